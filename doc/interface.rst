@@ -1,0 +1,541 @@
+Interface specification
+=======================
+
+The branch prefetch engine (``bpe``) has one AXI4-Lite configuration port on
+``clk_cfg`` and four streaming interfaces on ``clk_core``. This document gives
+what you see at each port and register, cycle by cycle where the behaviour is
+fixed, and says where the order or timing is left free. A testbench can be
+written from it without the RTL.
+
+An *edge* is a rising edge of ``clk_core`` unless ``clk_cfg`` is named. A
+signal "after edge k" is its value in the cycle between edge k and edge k+1.
+A transfer "at edge k" completes when edge k samples both handshake signals
+high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1176 ps (850 MHz)
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - Configuration clock, ``clk_core`` divided by two, rising with every
+       other rising edge of ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - clk_core
+     - Core reset, active low, synchronous
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - clk_cfg
+     - Configuration reset, active low, synchronous
+   * - ``dec_hint_valid``
+     - in
+     - 2
+     - clk_core
+     - Lane valid bits of a decode beat
+   * - ``dec_hint0``, ``dec_hint1``
+     - in
+     - 64 each
+     - clk_core
+     - Hint of lane 0 and lane 1
+   * - ``dec_hint_ready``
+     - out
+     - 1
+     - clk_core
+     - The engine takes a beat at the next edge
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - clk_core
+     - A request is issued in this cycle
+   * - ``l2_req_kind``
+     - out
+     - 1
+     - clk_core
+     - 0 record line, 1 site line
+   * - ``l2_req_tag``
+     - out
+     - 4
+     - clk_core
+     - Request tag
+   * - ``l2_req_addr``
+     - out
+     - 42
+     - clk_core
+     - Line address (byte address bits 47:6)
+   * - ``l2_req_credit``
+     - in
+     - 1
+     - clk_core
+     - One request credit for each cycle in which it is high
+   * - ``l2_rsp_valid``
+     - in
+     - 1
+     - clk_core
+     - A response line is on the bus
+   * - ``l2_rsp_tag``
+     - in
+     - 4
+     - clk_core
+     - Tag of the request being answered
+   * - ``l2_rsp_data``
+     - in
+     - 512
+     - clk_core
+     - The 64-byte line, byte i at bits 8i+7:8i
+   * - ``btb_valid``
+     - out
+     - 2
+     - clk_core
+     - Lane valid bits of the insertion port
+   * - ``btb_entry0``, ``btb_entry1``
+     - out
+     - 64 each
+     - clk_core
+     - BTB entries, lane 0 older than lane 1
+   * - ``btb_ready``
+     - in
+     - 1
+     - clk_core
+     - The BTB write port can take entries
+   * - ``btb_busy``
+     - in
+     - 1
+     - clk_core
+     - The BTB serves a demand lookup in this cycle
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - clk_cfg
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot`` signals
+   * - ``evt_hint_new``, ``evt_hint_dup``
+     - out
+     - 1 each
+     - clk_core
+     - One-cycle pulse at each filter decision
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     -
+     - Scan chain ends; ``scan_out`` is driven low until the chains are
+       stitched after placement
+
+Every output is driven from a flop. Every input is sampled by a flop, except
+``btb_ready`` and ``btb_busy`` (see `BTB insertion`_).
+
+Formats
+-------
+
+.. list-table:: Hint (``dec_hint0``, ``dec_hint1``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - Ignored
+   * - 47:6
+     - Record line address (the filter key)
+   * - 5:0
+     - Ignored
+
+A record line holds eight site descriptors. Descriptor d is at bits
+64d+63:64d of the line.
+
+.. list-table:: Site descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - Valid
+   * - 62:58
+     - Ignored
+   * - 57:42
+     - Slot mask; bit 42+s selects slot s
+   * - 41:0
+     - Site line address
+
+A site line holds sixteen 32-bit instruction slots. Slot s is the word at bits
+32s+31:32s of the line, and its program counter (PC) is the 48-bit value
+{line address, s[3:0], 2'b00}.
+
+.. list-table:: BTB entry (``btb_entry0``, ``btb_entry1``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:61
+     - Kind (table below); 0 means no entry
+   * - 60:46
+     - PC bits 16:2
+   * - 45:0
+     - Target bits 47:2; 0 for kinds 4 to 6
+
+A slot is kept when its mask bit is set and its word is one of the A64
+branches below. Any other word is dropped. The direct target is the slot PC
+plus the sign-extended offset shifted left by two, modulo 2^48.
+
+.. list-table:: Branch decode
+   :header-rows: 1
+
+   * - Instruction
+     - Match on word w
+     - Kind
+     - Offset
+   * - B
+     - w[31:26] = 000101
+     - 1
+     - w[25:0]
+   * - BL
+     - w[31:26] = 100101
+     - 2
+     - w[25:0]
+   * - B.cond
+     - w[31:24] = 0x54 and w[4] = 0
+     - 3
+     - w[23:5]
+   * - CBZ, CBNZ
+     - w[30:25] = 011010
+     - 3
+     - w[23:5]
+   * - TBZ, TBNZ
+     - w[30:25] = 011011
+     - 3
+     - w[18:5]
+   * - BR
+     - w & 0xFFFFFC1F = 0xD61F0000
+     - 4
+     - none
+   * - BLR
+     - w & 0xFFFFFC1F = 0xD63F0000
+     - 5
+     - none
+   * - RET
+     - w & 0xFFFFFC1F = 0xD65F0000
+     - 6
+     - none
+
+Kind 7 is never produced.
+
+Decode intake and duplicate filter
+----------------------------------
+
+A beat is taken at edge k when ``dec_hint_ready`` is high after edge k-1 and
+``dec_hint_valid`` is not zero. Either lane can be valid alone. The valid
+hints of a beat are handled lane 0 first, one hint a cycle, in the order they
+were taken.
+
+Issue and decision timing. Hint h, taken at edge t(h), is issued to the filter
+at edge i(h) = max(t(h) + 1, i(h-1) + 1), where h-1 is the hint taken before
+it. Its decision is registered at edge i(h) + 1, so exactly one of
+``evt_hint_new`` and ``evt_hint_dup`` is high after that edge, for one cycle.
+The filter never stalls. The filter latency of h is i(h) + 1 - t(h) cycles,
+2 for lane 0 of a beat taken into an empty intake, and never more than 4.
+
+Ready rule. Let n(k) be the number of taken hints not yet issued after edge
+k, and f(k) the number of hint queue entries that are neither held nor
+reserved after edge k. ``dec_hint_ready`` is a flop. After edge k it is high
+exactly when all of these hold:
+
+* ``rst_core_n`` was sampled high at edge k, and by the edge before it,
+* the filter clearing sweep is complete (see `Resets`_),
+* n(k) is at most 2,
+* f(k) is at least 4.
+
+A taken beat reserves one entry for each valid lane at the edge that takes
+it. A duplicate returns its entry at its decision edge. A new hint turns its
+reservation into a held entry at its decision edge. A held entry is freed at
+the edge after which its record request is on the L2 port. The hint queue
+holds 128 entries. With a continuous supply of full beats and room in the
+queue, a beat is taken every second cycle, which is one hint a cycle.
+
+Duplicate decision. Each hint's key is bits 47:6 of the hint. Decisions are
+made in the order hints were taken, and each decision sees every earlier
+decision, whatever the pipeline spacing. A hint is a duplicate when either
+of these holds, and new otherwise:
+
+* its key equals the key of one of the last 48 new hints since the core reset
+  (the recent-hint CAM),
+* its partial tag is stored in one of the two ways of its filter set.
+
+From the 42-bit key, the set (8 bits) and partial tag (32 bits) are::
+
+   set      = key[7:0] ^ key[15:8] ^ key[23:16] ^ key[31:24]
+   tag_raw  = key[39:8] ^ {30'b0, key[41:40]}
+   tag      = (tag_raw == 0) ? 32'h1 : tag_raw
+
+Tag value 0 marks an empty way and is never produced by the hash, so a way
+cleared by the sweep never matches.
+
+On a new hint, the engine writes its tag into the way named by the set's
+replacement bit, inverts that bit, and writes the key into the CAM entry
+named by the fill pointer, which then advances by one, modulo 48. A duplicate
+changes no state. Two equal hints in one beat give lane 0 new (if it is new)
+and lane 1 duplicate. A hint that meets a write to its own set still in
+flight sees the result of that write.
+
+After a core reset every way holds 0, every replacement bit is 0 (way 0 is
+written first), every CAM entry is empty and the fill pointer is 0.
+
+Hint queue and record fetch
+---------------------------
+
+Each new hint enters the hint queue in decision order. A record request for
+the hint at the head is issued when the engine holds an L2 credit, a free
+tag and a free record buffer, and ``CTRL.FETCH_EN`` is 1. Record requests
+leave in hint queue order, with ``l2_req_kind`` 0 and ``l2_req_addr`` equal
+to the key.
+
+L2 requests and credits
+-----------------------
+
+``l2_req_valid`` is high for one cycle for each request. There is no ready
+signal. The L2 samples the request at the edge that ends that cycle.
+
+* Credits. A cycle with ``l2_req_credit`` high gives the engine one credit.
+  Every request uses one. The engine holds none after a core reset and counts
+  up to 63; the L2 must never have more than 63 credits given and unused. A
+  credit and a request in one cycle are both counted. A credit sampled at
+  edge k can be used by a request that appears after edge k+1 at the
+  earliest.
+* Tags. The engine has 16 tags, shared by both kinds. A tag is held from its
+  request until the edge that samples its response, and is not used again
+  before then. Which free tag is chosen is free.
+* Kinds. Record and site requests share the port. Each kind leaves in its own
+  order (record requests in hint queue order, site requests in descriptor
+  order); how the two kinds interleave is free. Site requests of one record
+  are never overtaken by those of a later record.
+* Responses. The L2 answers each request once, in any order, with a
+  ``l2_rsp_valid`` cycle carrying the request's tag. Responses are never
+  back-pressured. The engine holds room for every response when it issues
+  the request. A response with a tag that is not held is a protocol error,
+  and the engine's behaviour is then undefined.
+* A record response fills the record buffer reserved for it. Its
+  descriptors are then handled in index order, one a cycle at most. A
+  descriptor whose valid bit is 0, or whose mask is 0, is skipped and makes
+  no request. Every other descriptor gives one site request, with
+  ``l2_req_kind`` 1 and ``l2_req_addr`` equal to the descriptor's line
+  address.
+* A site request is issued only when the engine holds a credit, a free tag
+  and room for popcount(mask) entries in the compaction queue (64 entries),
+  and ``CTRL.FETCH_EN`` is 1. The reservation is returned entry by entry as
+  the line's kept branches leave the compaction queue, and the unkept part
+  when the line is predecoded.
+
+Throughput bounds:
+
+* One request a cycle. A record of eight sites costs one response cycle in
+  nine, so the sustained site line rate is at most 8/9 of the bus.
+* Full line rate needs a tag round trip, from the edge after which a request
+  is on the port to the edge that samples its response, of at most 14
+  cycles. Longer round trips limit the rate to 16 / (round trip + 2) lines a
+  cycle.
+* The engine has three record buffers, so record fetches run ahead of site
+  fetches by up to two records.
+
+Predecode and insertion order
+-----------------------------
+
+Every site line response is taken into predecode in the cycle after the edge
+that samples it. The kept slots of a line become BTB entries, and entries
+leave in the order their site lines were sampled from the L2, and in slot
+order within a line. Record lines are never predecoded.
+
+Up to four entries a cycle move from the compaction queue into the staging
+buffer, two rows of two entries, one row to each bank. Lines with more than
+four kept branches therefore pass at 4/k lines a cycle; the compaction queue
+holds the excess. The staging buffer holds 256 rows, 512 entries.
+
+Timing. The first entry of a site line sampled at edge r, when no earlier
+entry is in the compaction queue and the staging buffer has room, is in the
+staging buffer after edge r+4 and is *staged* from then on. When the
+staging buffer holds no rows, a single entry without a partner is still
+written; otherwise it waits in the compaction queue for the next entry.
+
+BTB insertion
+-------------
+
+An entry pair is taken at edge k when ``btb_valid[0]``, ``btb_ready`` and not
+``btb_busy`` are all high in the cycle before edge k. Both lanes are taken
+together. The engine yields in every cycle that the BTB is busy.
+
+* ``btb_valid[1]`` is high only with ``btb_valid[0]``.
+* Until it is taken, ``btb_valid[0]`` and ``btb_entry0`` hold. A valid
+  ``btb_entry1`` also holds. ``btb_valid[1]`` can rise while lane 0 waits,
+  when the next entry reaches the output; lane 1 then carries that entry.
+* ``btb_entry1`` is undefined when ``btb_valid[1]`` is low.
+
+Rate and latency:
+
+* While two or more entries are staged beyond the compaction queue and the
+  BTB is free at every edge, two entries are taken at every edge.
+* A lone entry is sent only when the next entry in order was not staged at
+  least three edges earlier.
+* Insertion latency. From an edge that samples the BTB free (``btb_ready``
+  high, ``btb_busy`` low) with entries staged and ``btb_valid[0]`` low, the
+  first entry is at the output after at most five edges, across either bank
+  and any row change, 255 to 0 included. The design gives three.
+
+Configuration registers
+-----------------------
+
+The slave handles one write and one read at a time, each independently.
+
+* Write. ``axi_awready`` and ``axi_wready`` are flops. Each is high while its
+  channel holds nothing. The address and data may arrive in either order or
+  together. Once both are held, the write takes effect at the next
+  ``clk_cfg`` edge and ``axi_bvalid`` rises after it; ``axi_awready`` and
+  ``axi_wready`` rise again after the edge that takes the response.
+* Read. ``axi_arready`` is a flop, high while no read is held. The data is
+  registered at the next ``clk_cfg`` edge, with ``axi_rvalid``, and held
+  until ``axi_rready``.
+* A write and a read of one register in flight together: the order is free.
+* Address bits 1:0 are ignored. ``axi_wstrb`` selects bytes of a write.
+* Unmapped addresses read 0 and answer SLVERR (2'b10). A write to an unmapped
+  or read-only register answers SLVERR and changes nothing. Other accesses
+  answer OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x42504501
+     - Block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000001
+     - Bit 0 FETCH_EN: when 0, no new L2 request is issued. Other bits read 0
+   * - 0x008
+     - STATUS
+     - RO, core
+     -
+     - Bits 7:0 hint queue entries held, bits 12:8 tags held, bit 13 filter
+       sweep in progress
+   * - 0x00C
+     - CREDITS
+     - RO, core
+     - 0
+     - Bits 5:0 L2 credits held
+   * - 0x010
+     - CNT_CLEAR
+     - WO, core
+     -
+     - Writing 1 to bit 0 clears every event counter; reads return 0 with OKAY
+   * - 0x020
+     - CNT_HINT_NEW
+     - RO, core
+     - 0
+     - New hint decisions
+   * - 0x024
+     - CNT_HINT_DUP
+     - RO, core
+     - 0
+     - Duplicate hint decisions
+   * - 0x028
+     - CNT_RECORD_REQ
+     - RO, core
+     - 0
+     - Record requests issued
+   * - 0x02C
+     - CNT_SITE_REQ
+     - RO, core
+     - 0
+     - Site requests issued
+   * - 0x030
+     - CNT_ENTRIES
+     - RO, core
+     - 0
+     - Entries taken by the BTB
+   * - 0x034
+     - CNT_YIELD
+     - RO, core
+     - 0
+     - Cycles in which ``btb_valid[0]`` and ``btb_busy`` are both high
+
+Counters are 32 bits, wrap, and run on ``clk_core``. A read returns the value
+at the ``clk_cfg`` edge that registers the data. An access to a register
+marked core waits while the core is in reset and completes after the reset
+ends. A counter clear takes effect within four ``clk_core`` cycles of the
+write's response; events in those cycles may or may not be counted.
+
+Clocks
+------
+
+``clk_cfg`` rises with every other rising edge of ``clk_core``, in phase at
+the ports. Paths between the two clocks are synchronous paths of one
+``clk_core`` period. The skew between the two clock ports at the block's
+boundary must stay within 20 ps either way; the constraints add it to the
+uncertainty of the paths between the clocks.
+
+Resets
+------
+
+Both resets are synchronous and registered at their pins. Let R be the first
+edge of a clock that samples its reset high again.
+
+Core reset alone (``rst_core_n`` low for at least two ``clk_core`` edges):
+
+* ``dec_hint_ready``, ``l2_req_valid``, ``btb_valid``, ``evt_hint_new`` and
+  ``evt_hint_dup`` are low after the first edge that samples the reset low.
+  A beat offered at that edge is not taken.
+* Every core state is cleared: intake, filter (by a sweep), CAM, hint queue,
+  credits, tags, record buffers, compaction queue, staging buffer, output
+  and event counters.
+* L2 responses and credits sampled while the reset is low are ignored. The
+  L2 side is reset with the engine, so no response of an earlier request
+  arrives after R.
+* The filter sweep clears the 128 rows of both banks in the 128 edges after
+  R. ``dec_hint_ready`` is first high after edge R+128, so the first beat
+  can be taken at edge R+129.
+* Configuration registers keep their values. A core register access waiting
+  for the reset completes after it.
+
+Configuration reset alone (``rst_cfg_n`` low for at least two ``clk_cfg``
+edges):
+
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low after the first
+  ``clk_cfg`` edge that samples the reset low; ``axi_bvalid`` and
+  ``axi_rvalid`` are low from then too. A transfer offered at that edge is
+  discarded, and its response is never sent.
+* CTRL returns to its reset value. The core follows from its next edge.
+* The core keeps running. Event counters keep their values.
+* A reset of either domain alone never issues a command to the core, such as
+  a counter clear, whatever commands came before it.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit on each rising edge of its
+clock. There are 16 chains: 15 on ``clk_core`` and one on ``clk_cfg``. In the
+RTL ``scan_out`` is tied low; the chains are stitched after placement and
+their order and lengths are recorded in the run records. In functional mode
+``scan_en`` is held at 0.
