@@ -1,0 +1,768 @@
+// Branch prefetch engine reference model
+
+package bpe_model_pkg;
+
+  localparam int HintQueueDepth = 128;
+  localparam int CamEntries = 48;
+  localparam int TagCount = 16;
+  localparam int RecordBuffers = 3;
+  localparam int CompactionEntries = 64;
+  localparam int CreditLimit = 63;
+  localparam int SweepEdges = 128;
+  localparam int IntakeLimit = 2;
+  localparam int ReadyFreeEntries = 4;
+  localparam int StageDelay = 4;
+  localparam int StageWritesPerEdge = 4;
+  localparam int StageModelLimit = 480;
+  localparam int InsertLatencyLimit = 5;
+  localparam int LoneEntryEdges = 5;
+  localparam int SteadyEdges = 6;
+  localparam int HistoryDepth = 256;
+  localparam int ClearSettleEdges = 5;
+  localparam longint Never = 64'h3fff_ffff_ffff_ffff;
+
+  // Port values sampled at one clk_core edge
+  typedef struct {
+    bit          rst_n;
+    bit [1:0]    dec_valid;
+    bit [63:0]   dec_hint0;
+    bit [63:0]   dec_hint1;
+    bit          dec_ready;
+    bit          req_valid;
+    bit          req_kind;
+    bit [3:0]    req_tag;
+    bit [41:0]   req_addr;
+    bit          req_credit;
+    bit          rsp_valid;
+    bit [3:0]    rsp_tag;
+    bit [511:0]  rsp_data;
+    bit [1:0]    btb_valid;
+    bit [63:0]   btb_entry0;
+    bit [63:0]   btb_entry1;
+    bit          btb_ready;
+    bit          btb_busy;
+    bit          evt_new;
+    bit          evt_dup;
+  } port_sample_t;
+
+  typedef struct {
+    int unsigned hint_new;
+    int unsigned hint_dup;
+    int unsigned record_req;
+    int unsigned site_req;
+    int unsigned entries;
+    int unsigned yield;
+  } event_counts_t;
+
+  typedef struct {
+    bit [41:0] key;
+    longint    taken;
+  } intake_hint_t;
+
+  typedef struct {
+    bit [3:0]   tag;
+    bit         arrived;
+    bit [511:0] line;
+    int         next;
+  } record_slot_t;
+
+  typedef struct {
+    bit [63:0] entry;
+    longint    avail;
+    longint    staged;
+  } staged_entry_t;
+
+  // Hint key and filter hash
+  function automatic bit [41:0] hint_key(bit [63:0] hint);
+    return hint[47:6];
+  endfunction
+
+  function automatic bit [7:0] filter_set(bit [41:0] key);
+    return key[7:0] ^ key[15:8] ^ key[23:16] ^ key[31:24];
+  endfunction
+
+  function automatic bit [31:0] filter_tag_raw(bit [41:0] key);
+    return key[39:8] ^ {30'b0, key[41:40]};
+  endfunction
+
+  function automatic bit [31:0] filter_tag(bit [41:0] key);
+    bit [31:0] raw;
+    raw = filter_tag_raw(key);
+    return (raw == 0) ? 32'h1 : raw;
+  endfunction
+
+  // Branch decode of one slot
+  function automatic bit [63:0] predecode_slot(bit [31:0] word, bit [47:0] pc);
+    bit [2:0]  kind;
+    bit [47:0] offset;
+    bit [47:0] target;
+
+    kind = 0;
+    offset = 0;
+    if (word[31:26] == 6'b000101) begin
+      kind = 1;
+      offset = {{22{word[25]}}, word[25:0]};
+    end else if (word[31:26] == 6'b100101) begin
+      kind = 2;
+      offset = {{22{word[25]}}, word[25:0]};
+    end else if (word[31:24] == 8'h54 && word[4] == 1'b0) begin
+      kind = 3;
+      offset = {{29{word[23]}}, word[23:5]};
+    end else if (word[30:25] == 6'b011010) begin
+      kind = 3;
+      offset = {{29{word[23]}}, word[23:5]};
+    end else if (word[30:25] == 6'b011011) begin
+      kind = 3;
+      offset = {{34{word[18]}}, word[18:5]};
+    end else if ((word & 32'hFFFF_FC1F) == 32'hD61F_0000) begin
+      kind = 4;
+    end else if ((word & 32'hFFFF_FC1F) == 32'hD63F_0000) begin
+      kind = 5;
+    end else if ((word & 32'hFFFF_FC1F) == 32'hD65F_0000) begin
+      kind = 6;
+    end
+
+    if (kind == 0) return 64'h0;
+    target = pc + (offset << 2);
+    if (kind >= 4) target = 48'h0;
+    return {kind, pc[16:2], target[47:2]};
+  endfunction
+
+  // Kept entries of one site line in slot order
+  function automatic void predecode_line(bit [41:0] line_addr, bit [15:0] mask, bit [511:0] data,
+                                         ref bit [63:0] kept[$]);
+    bit [63:0] entry;
+    bit [47:0] pc;
+
+    kept.delete();
+    for (int s = 0; s < 16; s++) begin
+      if (!mask[s]) continue;
+      pc = {line_addr, s[3:0], 2'b00};
+      entry = predecode_slot(data[32*s +: 32], pc);
+      if (entry != 0) kept.push_back(entry);
+    end
+  endfunction
+
+  class bpe_model;
+
+    // Run bookkeeping
+    longint      edge_no;
+    int unsigned errors;
+    int unsigned printed;
+    bit          active;
+    bit          reset_low_prev;
+    longint      reset_release;
+    longint      reset_first_low;
+    port_sample_t prev;
+    bit          prev_valid;
+
+    // Filter
+    bit [31:0]   way0 [256];
+    bit [31:0]   way1 [256];
+    bit          replace [256];
+    bit [41:0]   cam_key [CamEntries];
+    bit          cam_valid [CamEntries];
+    int          cam_fill;
+
+    // Intake and decisions
+    intake_hint_t intake[$];
+    bit          issue_pending;
+    intake_hint_t issued;
+    int          expect_event;
+    int          reserved;
+    bit [41:0]   queue_keys[$];
+
+    // L2 port
+    int          credits_usable;
+    int          credits_new;
+    bit          tag_held [TagCount];
+    bit          tag_kind [TagCount];
+    bit [41:0]   tag_addr [TagCount];
+    bit [15:0]   tag_mask [TagCount];
+    record_slot_t records[$];
+    longint      fetch_stop_from;
+    longint      request_edges[$];
+
+    // Staging and insertion
+    staged_entry_t entries[$];
+    longint      head_index;
+    longint      write_index;
+    longint      last_take_edge;
+    bit          took_prev;
+    bit          latency_open;
+    longint      latency_start;
+
+    // Figures and coverage
+    int          filter_latency_max;
+    int          insert_latency_max;
+    int unsigned insert_latency_count;
+    int unsigned decisions;
+    int          free_min;
+    int unsigned ready_low_full_edges;
+    int unsigned all_tags_site_edges;
+    int unsigned lone_sends;
+    int unsigned record_wait_edges;
+    int          reserve_most;
+    bit          burst_armed;
+    bit          burst_open;
+    int unsigned burst_edges;
+    int unsigned burst_entries;
+    int          burst_figure;
+
+    // Event counts for the counter registers
+    event_counts_t counts;
+    event_counts_t history [HistoryDepth];
+    event_counts_t clear_low;
+    event_counts_t clear_high;
+    longint      clear_pending_edge;
+
+    function new();
+      edge_no = 0;
+      errors = 0;
+      printed = 0;
+      active = 0;
+      reset_low_prev = 0;
+      reset_release = -1;
+      reset_first_low = -1;
+      prev_valid = 0;
+      fetch_stop_from = Never;
+      filter_latency_max = -1;
+      insert_latency_max = -1;
+      insert_latency_count = 0;
+      decisions = 0;
+      free_min = HintQueueDepth;
+      ready_low_full_edges = 0;
+      all_tags_site_edges = 0;
+      lone_sends = 0;
+      record_wait_edges = 0;
+      reserve_most = 0;
+      burst_armed = 0;
+      burst_open = 0;
+      burst_figure = -1;
+      clear_state();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (printed < 40) begin
+        $display("MISMATCH edge %0d: %s", edge_no, message);
+        printed++;
+      end
+    endfunction
+
+    // Clear every core state
+    function void clear_state();
+      for (int s = 0; s < 256; s++) begin
+        way0[s] = 0;
+        way1[s] = 0;
+        replace[s] = 0;
+      end
+      for (int i = 0; i < CamEntries; i++) begin
+        cam_key[i] = 0;
+        cam_valid[i] = 0;
+      end
+      cam_fill = 0;
+      intake.delete();
+      issue_pending = 0;
+      expect_event = 0;
+      reserved = 0;
+      queue_keys.delete();
+      credits_usable = 0;
+      credits_new = 0;
+      for (int t = 0; t < TagCount; t++) begin
+        tag_held[t] = 0;
+        tag_kind[t] = 0;
+        tag_addr[t] = 0;
+        tag_mask[t] = 0;
+      end
+      records.delete();
+      request_edges.delete();
+      entries.delete();
+      head_index = 0;
+      write_index = 0;
+      last_take_edge = -Never;
+      took_prev = 0;
+      latency_open = 0;
+      burst_open = 0;
+      counts = '{default: 0};
+      clear_low = '{default: 0};
+      clear_high = '{default: 0};
+      clear_pending_edge = -1;
+      for (int i = 0; i < HistoryDepth; i++) history[i] = '{default: 0};
+    endfunction
+
+    function int free_entries();
+      return HintQueueDepth - queue_keys.size() - reserved;
+    endfunction
+
+    function int tags_held();
+      int n = 0;
+      for (int t = 0; t < TagCount; t++) n += tag_held[t];
+      return n;
+    endfunction
+
+    function int credits_held();
+      return credits_usable + credits_new;
+    endfunction
+
+    function bit sweep_active();
+      return active && !reset_low_prev && reset_release >= 0 && edge_no < reset_release + SweepEdges;
+    endfunction
+
+    function bit idle();
+      return intake.size() == 0 && !issue_pending && queue_keys.size() == 0 && records.size() == 0
+             && tags_held() == 0 && entries.size() == 0;
+    endfunction
+
+    // Counts at a past edge
+    function event_counts_t counts_at(longint at);
+      if (at > edge_no) at = edge_no;
+      if (at < 0 || edge_no - at >= HistoryDepth) return '{default: 0};
+      return history[at % HistoryDepth];
+    endfunction
+
+    // Record a counter clear
+    function void counter_clear(longint at);
+      clear_low = counts_at(at - 2);
+      clear_high = counts;
+      clear_pending_edge = at + ClearSettleEdges;
+    endfunction
+
+    // Stop requests after FETCH_EN clears
+    function void fetch_disable(longint from);
+      fetch_stop_from = from;
+      foreach (request_edges[i])
+        if (request_edges[i] >= from) fail($sformatf("L2 request after edge %0d with FETCH_EN 0", request_edges[i]));
+    endfunction
+
+    function void fetch_enable();
+      fetch_stop_from = Never;
+    endfunction
+
+    // Next expected site descriptor
+    function bit next_site(output bit [41:0] addr, output bit [15:0] mask);
+      bit [63:0] desc;
+
+      while (records.size() > 0) begin
+        if (!records[0].arrived) return 0;
+        while (records[0].next < 8) begin
+          desc = records[0].line[64*records[0].next +: 64];
+          if (desc[63] && desc[57:42] != 0) begin
+            addr = desc[41:0];
+            mask = desc[57:42];
+            return 1;
+          end
+          records[0].next++;
+        end
+        void'(records.pop_front());
+      end
+      return 0;
+    endfunction
+
+    // Drop finished records at the head
+    function void retire_records();
+      bit [41:0] addr;
+      bit [15:0] mask;
+      void'(next_site(addr, mask));
+    endfunction
+
+    // Checks of the cycle after edge k-1
+    function void check_request(port_sample_t s);
+      bit [41:0] addr;
+      bit [15:0] mask;
+      bit        due;
+
+      if (!s.req_valid) return;
+      request_edges.push_back(edge_no - 1);
+      if (request_edges.size() > 16) void'(request_edges.pop_front());
+      if (edge_no - 1 >= fetch_stop_from) fail("L2 request with FETCH_EN 0");
+      if (credits_usable <= 0) fail("L2 request without a usable credit");
+      credits_usable--;
+      if (tag_held[s.req_tag]) fail($sformatf("L2 request reuses held tag %0d", s.req_tag));
+      tag_held[s.req_tag] = 1;
+      tag_kind[s.req_tag] = s.req_kind;
+      tag_addr[s.req_tag] = s.req_addr;
+      tag_mask[s.req_tag] = 0;
+
+      if (s.req_kind == 0) begin
+        counts.record_req++;
+        if (queue_keys.size() == 0) begin
+          fail($sformatf("record request %h with no queued hint", s.req_addr));
+        end else begin
+          if (s.req_addr != queue_keys[0])
+            fail($sformatf("record request %h, expected %h", s.req_addr, queue_keys[0]));
+          void'(queue_keys.pop_front());
+        end
+        records.push_back('{tag: s.req_tag, arrived: 0, line: '0, next: 0});
+        if (records.size() > RecordBuffers)
+          fail($sformatf("%0d records unpacking or in flight, more than the record buffers", records.size()));
+      end else begin
+        counts.site_req++;
+        due = next_site(addr, mask);
+        if (!due) begin
+          fail($sformatf("site request %h with no descriptor due", s.req_addr));
+        end else begin
+          if (s.req_addr != addr) fail($sformatf("site request %h, expected %h", s.req_addr, addr));
+          tag_mask[s.req_tag] = mask;
+          records[0].next++;
+          retire_records();
+        end
+      end
+    endfunction
+
+    function void check_events(port_sample_t s);
+      bit want_new = (expect_event == 1);
+      bit want_dup = (expect_event == 2);
+
+      if (s.evt_new && s.evt_dup) fail("evt_hint_new and evt_hint_dup together");
+      if (s.evt_new != want_new || s.evt_dup != want_dup)
+        fail($sformatf("events new %0d dup %0d, expected new %0d dup %0d", s.evt_new, s.evt_dup, want_new, want_dup));
+      counts.hint_new += s.evt_new;
+      counts.hint_dup += s.evt_dup;
+      expect_event = 0;
+    endfunction
+
+    function void check_ready(port_sample_t s);
+      bit want;
+      int free = free_entries();
+
+      want = reset_release >= 0 && (edge_no - 1) >= reset_release + SweepEdges
+             && intake.size() <= IntakeLimit && free >= ReadyFreeEntries;
+      if (s.dec_ready != want)
+        fail($sformatf("dec_hint_ready %0d, expected %0d (intake %0d, free %0d)", s.dec_ready, want, intake.size(), free));
+      if (free < free_min) free_min = free;
+      if (free < ReadyFreeEntries) ready_low_full_edges++;
+    endfunction
+
+    function void check_output(port_sample_t s);
+      bit taken_prev;
+
+      if (s.btb_valid[1] && !s.btb_valid[0]) fail("btb_valid[1] without btb_valid[0]");
+      if (prev_valid && prev.btb_valid[0]) begin
+        taken_prev = prev.btb_ready && !prev.btb_busy;
+        if (!taken_prev) begin
+          if (!s.btb_valid[0] || s.btb_entry0 != prev.btb_entry0) fail("btb lane 0 changed before it was taken");
+          if (prev.btb_valid[1] && (!s.btb_valid[1] || s.btb_entry1 != prev.btb_entry1))
+            fail("btb lane 1 changed before it was taken");
+        end
+      end
+      if (s.btb_valid[0]) begin
+        if (entries.size() == 0) begin
+          fail($sformatf("btb entry %h with none expected", s.btb_entry0));
+        end else if (s.btb_entry0 != entries[0].entry) begin
+          fail($sformatf("btb_entry0 %h, expected %h", s.btb_entry0, entries[0].entry));
+        end
+        if (s.btb_valid[1]) begin
+          if (entries.size() < 2) fail($sformatf("btb_entry1 %h with none expected", s.btb_entry1));
+          else if (s.btb_entry1 != entries[1].entry)
+            fail($sformatf("btb_entry1 %h, expected %h", s.btb_entry1, entries[1].entry));
+        end
+      end
+
+      // Close an insertion latency measurement
+      if (latency_open && s.btb_valid[0]) begin
+        int latency = int'(edge_no - 1 - latency_start);
+        latency_open = 0;
+        insert_latency_count++;
+        if (latency > insert_latency_max) insert_latency_max = latency;
+        if (latency > InsertLatencyLimit)
+          fail($sformatf("first entry at the output %0d edges after edge %0d sampled the BTB free", latency, latency_start));
+      end
+      if (latency_open && edge_no - 1 - latency_start > 4 * InsertLatencyLimit) begin
+        fail($sformatf("no entry at the output %0d edges after edge %0d sampled the BTB free", 4 * InsertLatencyLimit, latency_start));
+        latency_open = 0;
+        insert_latency_max = 4 * InsertLatencyLimit;
+      end
+    endfunction
+
+    // Edge k events
+    function void decide();
+      bit [41:0] key;
+      bit [7:0]  set;
+      bit [31:0] tag;
+      bit        dup;
+      int        latency;
+
+      if (!issue_pending) return;
+      issue_pending = 0;
+      key = issued.key;
+      set = filter_set(key);
+      tag = filter_tag(key);
+      dup = (way0[set] == tag) || (way1[set] == tag);
+      for (int i = 0; i < CamEntries; i++)
+        if (cam_valid[i] && cam_key[i] == key) dup = 1;
+
+      reserved--;
+      if (dup) begin
+        expect_event = 2;
+      end else begin
+        expect_event = 1;
+        if (replace[set] == 0) way0[set] = tag;
+        else way1[set] = tag;
+        replace[set] = !replace[set];
+        cam_key[cam_fill] = key;
+        cam_valid[cam_fill] = 1;
+        cam_fill = (cam_fill + 1) % CamEntries;
+        queue_keys.push_back(key);
+      end
+      decisions++;
+      latency = int'(edge_no - issued.taken);
+      if (latency > filter_latency_max) filter_latency_max = latency;
+    endfunction
+
+    function void issue();
+      if (intake.size() == 0) return;
+      if (intake[0].taken + 1 > edge_no) return;
+      issued = intake.pop_front();
+      issue_pending = 1;
+    endfunction
+
+    function void take_beat(port_sample_t s);
+      if (!s.dec_ready || s.dec_valid == 0) return;
+      if (s.dec_valid[0]) begin
+        intake.push_back('{key: hint_key(s.dec_hint0), taken: edge_no});
+        reserved++;
+      end
+      if (s.dec_valid[1]) begin
+        intake.push_back('{key: hint_key(s.dec_hint1), taken: edge_no});
+        reserved++;
+      end
+    endfunction
+
+    function void pop_entry();
+      void'(entries.pop_front());
+      head_index++;
+      if (write_index < head_index) write_index = head_index;
+    endfunction
+
+    function void take_entries(port_sample_t s);
+      int lanes;
+      bit free = s.btb_ready && !s.btb_busy;
+
+      if (s.btb_valid[0] && s.btb_busy) counts.yield++;
+      if (!(s.btb_valid[0] && free)) begin
+        if (free && took_prev && entries.size() >= 2 && entries[1].staged >= 0
+            && entries[1].staged <= edge_no - SteadyEdges)
+          fail("no pair taken at a free edge while two entries were staged");
+        took_prev = 0;
+        return;
+      end
+
+      // The pair taken at edge k left the output at edge k-1, so the next entry
+      // counts as staged three edges earlier when edge k-4 sampled it staged.
+      lanes = s.btb_valid[1] ? 2 : 1;
+      if (lanes == 1) begin
+        lone_sends++;
+        if (entries.size() >= 2 && entries[1].staged >= 0 && entries[1].staged <= edge_no - LoneEntryEdges)
+          fail($sformatf("lone entry sent while the next was staged at edge %0d", entries[1].staged));
+      end
+      for (int i = 0; i < lanes; i++) begin
+        if (entries.size() == 0) break;
+        pop_entry();
+      end
+      counts.entries += lanes;
+      last_take_edge = edge_no;
+      took_prev = 1;
+      if (burst_open) burst_entries += lanes;
+    endfunction
+
+    function void take_response(port_sample_t s);
+      bit [63:0] kept[$];
+      int        index;
+
+      if (!s.rsp_valid) return;
+      if (!tag_held[s.rsp_tag]) begin
+        fail($sformatf("L2 response with tag %0d not held", s.rsp_tag));
+        return;
+      end
+      tag_held[s.rsp_tag] = 0;
+      if (tag_kind[s.rsp_tag] == 0) begin
+        index = -1;
+        foreach (records[i])
+          if (index < 0 && !records[i].arrived && records[i].tag == s.rsp_tag) index = i;
+        if (index < 0) begin
+          fail($sformatf("record response with tag %0d has no record", s.rsp_tag));
+          return;
+        end
+        records[index].arrived = 1;
+        records[index].line = s.rsp_data;
+        retire_records();
+      end else begin
+        predecode_line(tag_addr[s.rsp_tag], tag_mask[s.rsp_tag], s.rsp_data, kept);
+        foreach (kept[i]) entries.push_back('{entry: kept[i], avail: edge_no + StageDelay, staged: -1});
+      end
+    endfunction
+
+    // Latest staging edge of each entry
+    function void write_staging();
+      int slots = StageWritesPerEdge;
+      int index;
+      bit pair_ready;
+      bit lone_ready;
+
+      while (slots > 0) begin
+        index = int'(write_index - head_index);
+        if (index >= entries.size()) break;
+        if (index >= StageModelLimit) break;
+        pair_ready = index + 1 < entries.size() && entries[index].avail <= edge_no
+                     && entries[index + 1].avail <= edge_no;
+        lone_ready = index == 0 && entries[0].avail <= edge_no && last_take_edge <= edge_no - 2;
+        if (pair_ready) begin
+          slots--;
+        end else if (lone_ready && slots >= 2) begin
+          slots -= 2;
+        end else begin
+          break;
+        end
+        entries[index].staged = edge_no;
+        write_index++;
+      end
+    endfunction
+
+    function bit staged_at_least(int n);
+      return entries.size() >= n && entries[n-1].staged >= 0 && entries[n-1].staged <= edge_no - 1;
+    endfunction
+
+    function void track_latency(port_sample_t s);
+      bit free = s.btb_ready && !s.btb_busy;
+
+      if (!latency_open && free && !s.btb_valid[0] && staged_at_least(1)) begin
+        latency_open = 1;
+        latency_start = edge_no;
+      end
+
+      // Burst window of the entry figure
+      if (burst_armed && !burst_open && free && staged_at_least(2)) begin
+        burst_open = 1;
+        burst_edges = 0;
+        burst_entries = 0;
+      end
+      if (burst_open) begin
+        if (free && staged_at_least(2)) begin
+          burst_edges++;
+        end else begin
+          burst_open = 0;
+          burst_armed = 0;
+          burst_figure = (burst_edges == 0) ? 0 : int'(burst_entries * 1000 / burst_edges);
+        end
+      end
+    endfunction
+
+    // Open the entry figure window at the next free edge
+    function void arm_burst();
+      burst_armed = 1;
+      burst_open = 0;
+      burst_edges = 0;
+      burst_entries = 0;
+      burst_figure = -1;
+    endfunction
+
+    function void take_credit(port_sample_t s);
+      credits_usable += credits_new;
+      credits_new = s.req_credit ? 1 : 0;
+      if (credits_held() > CreditLimit) fail("L2 gave more than 63 unused credits");
+    endfunction
+
+    // Lower bound of compaction reservations
+    function void check_reservation();
+      int held = 0;
+
+      for (int t = 0; t < TagCount; t++)
+        if (tag_held[t] && tag_kind[t]) held += $countones(tag_mask[t]);
+      for (int i = entries.size() - 1; i >= 0; i--) begin
+        if (entries[i].avail <= edge_no) break;
+        held++;
+      end
+      if (held > reserve_most) reserve_most = held;
+      if (held > CompactionEntries)
+        fail($sformatf("site requests reserve at least %0d compaction entries", held));
+    endfunction
+
+    function void track_coverage();
+      int site_tags = 0;
+      for (int t = 0; t < TagCount; t++) site_tags += tag_held[t] && tag_kind[t];
+      if (site_tags == TagCount) begin
+        all_tags_site_edges++;
+        if (queue_keys.size() > 0) record_wait_edges++;
+      end
+    endfunction
+
+    function void record_history();
+      if (clear_pending_edge >= 0 && edge_no == clear_pending_edge) begin
+        clear_high = counts;
+        clear_pending_edge = -1;
+      end
+      history[edge_no % HistoryDepth] = counts;
+    endfunction
+
+    // Advance one clk_core edge
+    function void step(port_sample_t s, longint at_edge);
+      edge_no = at_edge;
+
+      // Cycle after edge k-1
+      if (active) begin
+        if (reset_low_prev) begin
+          if (s.dec_ready || s.req_valid || s.btb_valid != 0 || s.evt_new || s.evt_dup)
+            fail("core output active after an edge that sampled rst_core_n low");
+        end else begin
+          check_events(s);
+          check_request(s);
+          check_ready(s);
+          check_output(s);
+        end
+      end
+
+      // Edge k
+      if (!s.rst_n) begin
+        if (active && !reset_low_prev) take_entries(s);
+        if (!reset_low_prev) reset_first_low = edge_no;
+        clear_state();
+        active = 1;
+        reset_low_prev = 1;
+        reset_release = -1;
+        prev = s;
+        prev_valid = 0;
+        return;
+      end
+      if (!active) return;
+      if (reset_low_prev) reset_release = edge_no;
+      reset_low_prev = 0;
+
+      decide();
+      issue();
+      take_beat(s);
+      take_entries(s);
+      take_response(s);
+      take_credit(s);
+      check_reservation();
+      write_staging();
+      track_latency(s);
+      track_coverage();
+      record_history();
+      prev = s;
+      prev_valid = 1;
+    endfunction
+
+    // Expected counter read range
+    function void counter_range(int index, longint at, output longint low, output longint high);
+      event_counts_t earlier = counts_at(at - 3);
+      event_counts_t later = counts_at(at + 1);
+      longint values_low [6];
+      longint values_high [6];
+      longint base_low [6];
+      longint base_high [6];
+
+      values_low = '{earlier.hint_new, earlier.hint_dup, earlier.record_req, earlier.site_req, earlier.entries, earlier.yield};
+      values_high = '{later.hint_new, later.hint_dup, later.record_req, later.site_req, later.entries, later.yield};
+      base_low = '{clear_low.hint_new, clear_low.hint_dup, clear_low.record_req, clear_low.site_req,
+                   clear_low.entries, clear_low.yield};
+      base_high = '{clear_high.hint_new, clear_high.hint_dup, clear_high.record_req, clear_high.site_req,
+                    clear_high.entries, clear_high.yield};
+      low = values_low[index] - base_high[index];
+      high = values_high[index] - base_low[index];
+      if (low < 0) low = 0;
+    endfunction
+
+  endclass
+
+endpackage

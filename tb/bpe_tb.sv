@@ -1,0 +1,1778 @@
+// Branch prefetch engine testbench
+
+`timescale 1ns/1ps
+
+module bpe_tb;
+  import bpe_model_pkg::*;
+
+  localparam bit [11:0] RegId = 12'h000;
+  localparam bit [11:0] RegCtrl = 12'h004;
+  localparam bit [11:0] RegStatus = 12'h008;
+  localparam bit [11:0] RegCredits = 12'h00C;
+  localparam bit [11:0] RegClear = 12'h010;
+  localparam bit [11:0] RegHintNew = 12'h020;
+  localparam bit [11:0] RegHintDup = 12'h024;
+  localparam bit [11:0] RegRecordReq = 12'h028;
+  localparam bit [11:0] RegSiteReq = 12'h02C;
+  localparam bit [11:0] RegEntries = 12'h030;
+  localparam bit [11:0] RegYield = 12'h034;
+  localparam bit [31:0] IdValue = 32'h4250_4501;
+  localparam bit [1:0] RespOkay = 2'b00;
+  localparam bit [1:0] RespSlverr = 2'b10;
+
+  localparam int BtbFree = 0;
+  localparam int BtbBusy = 1;
+  localparam int BtbStalled = 2;
+  localparam int BtbRandom = 3;
+
+  // Clocks
+  real    period_ns;
+  bit     clk_core;
+  bit     clk_cfg;
+  longint core_edge;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 0;
+    clk_cfg = 0;
+    core_edge = 0;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_core) core_edge++;
+      clk_core = !clk_core;
+      if (clk_core) clk_cfg = !clk_cfg;
+    end
+  end
+
+  // Ports
+  logic         rst_core_n;
+  logic         rst_cfg_n;
+  logic [1:0]   dec_hint_valid;
+  logic [63:0]  dec_hint0;
+  logic [63:0]  dec_hint1;
+  logic         dec_hint_ready;
+  logic         l2_req_valid;
+  logic         l2_req_kind;
+  logic [3:0]   l2_req_tag;
+  logic [41:0]  l2_req_addr;
+  logic         l2_req_credit;
+  logic         l2_rsp_valid;
+  logic [3:0]   l2_rsp_tag;
+  logic [511:0] l2_rsp_data;
+  logic [1:0]   btb_valid;
+  logic [63:0]  btb_entry0;
+  logic [63:0]  btb_entry1;
+  logic         btb_ready;
+  logic         btb_busy;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         evt_hint_new;
+  logic         evt_hint_dup;
+  logic [15:0]  scan_out;
+
+  bpe dut (
+    .clk_core       (clk_core),
+    .clk_cfg        (clk_cfg),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .dec_hint_valid (dec_hint_valid),
+    .dec_hint0      (dec_hint0),
+    .dec_hint1      (dec_hint1),
+    .dec_hint_ready (dec_hint_ready),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_kind    (l2_req_kind),
+    .l2_req_tag     (l2_req_tag),
+    .l2_req_addr    (l2_req_addr),
+    .l2_req_credit  (l2_req_credit),
+    .l2_rsp_valid   (l2_rsp_valid),
+    .l2_rsp_tag     (l2_rsp_tag),
+    .l2_rsp_data    (l2_rsp_data),
+    .btb_valid      (btb_valid),
+    .btb_entry0     (btb_entry0),
+    .btb_entry1     (btb_entry1),
+    .btb_ready      (btb_ready),
+    .btb_busy       (btb_busy),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .evt_hint_new   (evt_hint_new),
+    .evt_hint_dup   (evt_hint_dup),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0),
+    .scan_out       (scan_out)
+  );
+
+  // Run state
+  string    test_name;
+  int       seed;
+  int       tb_errors;
+  int       tb_printed;
+  longint   watchdog_edges;
+  bpe_model model;
+
+  function automatic void tb_fail(string message);
+    tb_errors++;
+    if (tb_printed < 40) begin
+      $display("FAIL edge %0d: %s", core_edge, message);
+      tb_printed++;
+    end
+  endfunction
+
+  // Random streams
+  function automatic longint unsigned mix64(longint unsigned x);
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  function automatic longint unsigned next_random(ref longint unsigned state);
+    state = state + 64'h9E37_79B9_7F4A_7C15;
+    return mix64(state);
+  endfunction
+
+  function automatic int below(ref longint unsigned state, input int n);
+    if (n <= 1) return 0;
+    return int'(next_random(state) % longint'(n));
+  endfunction
+
+  longint unsigned rng_test;
+  longint unsigned rng_decode;
+  longint unsigned rng_l2;
+  longint unsigned rng_btb;
+  longint unsigned content_salt;
+
+  // Site line content
+  int site_dense;
+
+  function automatic bit [31:0] site_word(bit [41:0] line_addr, int slot);
+    longint unsigned h;
+    bit [31:0] r;
+    int kind;
+
+    h = mix64({22'b0, line_addr} ^ (longint'(slot + 1) << 44) ^ content_salt);
+    r = h[63:32];
+    kind = site_dense ? int'(h[15:0] % 12) : int'(h[3:0]);
+    case (kind)
+      0, 10:   return {6'b000101, r[25:0]};
+      1:       return {6'b100101, r[25:0]};
+      2, 11:   return {8'h54, r[23:5], 1'b0, r[3:0]};
+      3:       return {r[31], 6'b011010, r[24], r[23:5], r[4:0]};
+      4:       return {r[31], 6'b011011, r[24], r[23:19], r[18:5], r[4:0]};
+      5:       return 32'hD61F_0000 | {22'b0, r[4:0], 5'b0};
+      6:       return 32'hD63F_0000 | {22'b0, r[4:0], 5'b0};
+      7:       return 32'hD65F_0000 | {22'b0, r[4:0], 5'b0};
+      8:       return {6'b100101, r[25:0]};
+      9:       return {r[31], 6'b011011, r[24], r[23:19], r[18:5], r[4:0]};
+      12:      return {8'h54, r[23:5], 1'b1, r[3:0]};
+      13:      return 32'hD61F_0000 | {22'b0, r[4:0], 5'b0} | {21'b0, 1'b1, 10'b0};
+      14:      return {8'h8B, r[23:0]};
+      default: return 32'hD503_201F;
+    endcase
+  endfunction
+
+  function automatic bit [511:0] site_line(bit [41:0] line_addr);
+    bit [511:0] line;
+    for (int s = 0; s < 16; s++) line[32*s +: 32] = site_word(line_addr, s);
+    return line;
+  endfunction
+
+  function automatic bit slot_is_branch(bit [41:0] line_addr, int slot);
+    return predecode_slot(site_word(line_addr, slot), {line_addr, slot[3:0], 2'b00}) != 0;
+  endfunction
+
+  // Record line content
+  int record_sites;
+  int kept_min;
+  int kept_max;
+  int extra_max;
+  int invalid_percent;
+  int zero_mask_percent;
+
+  function automatic bit [511:0] record_line(bit [41:0] key);
+    longint unsigned state;
+    bit [511:0] line;
+    bit [41:0]  site;
+    bit [15:0]  mask;
+    bit         valid;
+    int         want;
+    int         extra;
+    int         start;
+    int         s;
+
+    state = mix64({22'b0, key} ^ content_salt ^ 64'h5151_0000_0000_0000);
+    for (int d = 0; d < 8; d++) begin
+      site = next_random(state);
+      case (below(state, 40))
+        0: site = 42'h0;
+        1: site = '1;
+        2: site[41:12] = '0;
+        default: ;
+      endcase
+      want = kept_min + below(state, kept_max - kept_min + 1);
+      extra = below(state, extra_max + 1);
+      start = below(state, 16);
+      mask = 0;
+      for (int i = 0; i < 16; i++) begin
+        s = (start + i) % 16;
+        if (slot_is_branch(site, s)) begin
+          if (want > 0) begin
+            mask[s] = 1;
+            want--;
+          end
+        end else if (extra > 0) begin
+          mask[s] = 1;
+          extra--;
+        end
+      end
+      valid = d < record_sites && below(state, 100) >= invalid_percent;
+      if (valid && below(state, 100) < zero_mask_percent) mask = 0;
+      if (!valid) mask = mask | 16'h0001;
+      line[64*d +: 64] = {valid, 5'(next_random(state)), mask, site};
+    end
+    return line;
+  endfunction
+
+  // Hint keys
+  function automatic bit [41:0] fresh_key();
+    return 42'(next_random(rng_test));
+  endfunction
+
+  function automatic bit [41:0] key_for(bit [7:0] set, bit [31:0] tag, bit [1:0] high);
+    bit [41:0] key;
+    key[41:40] = high;
+    key[39:8] = tag ^ {30'b0, high};
+    key[7:0] = set ^ key[15:8] ^ key[23:16] ^ key[31:24];
+    return key;
+  endfunction
+
+  function automatic bit [63:0] hint_of(bit [41:0] key);
+    longint unsigned noise = next_random(rng_decode);
+    return {noise[15:0], key, noise[21:16]};
+  endfunction
+
+  // Resets
+  bit core_reset_hold;
+  bit cfg_reset_hold;
+  longint last_core_reset_edge;
+
+  initial begin
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    core_reset_hold = 1;
+    cfg_reset_hold = 1;
+    last_core_reset_edge = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) last_core_reset_edge = core_edge;
+    rst_core_n <= !core_reset_hold;
+  end
+
+  always @(posedge clk_cfg) rst_cfg_n <= !cfg_reset_hold;
+
+  // Decode driver
+  typedef struct {
+    bit [1:0]  valid;
+    bit [63:0] hint0;
+    bit [63:0] hint1;
+  } beat_t;
+
+  beat_t       beats[$];
+  int          dec_gap_percent;
+  bit          dec_stream;
+  int          stream_new_percent;
+  bit [41:0]   stream_recent[$];
+
+  function automatic beat_t beat_of(bit [1:0] valid, bit [41:0] key0, bit [41:0] key1);
+    beat_t beat;
+    beat.valid = valid;
+    beat.hint0 = hint_of(key0);
+    beat.hint1 = hint_of(key1);
+    return beat;
+  endfunction
+
+  function automatic bit [41:0] stream_key();
+    bit [41:0] key;
+    if (stream_recent.size() == 0 || below(rng_decode, 100) < stream_new_percent) begin
+      key = 42'(next_random(rng_decode));
+      stream_recent.push_back(key);
+      if (stream_recent.size() > 32) void'(stream_recent.pop_front());
+      return key;
+    end
+    return stream_recent[below(rng_decode, stream_recent.size())];
+  endfunction
+
+  initial begin
+    dec_hint_valid = 0;
+    dec_hint0 = 0;
+    dec_hint1 = 0;
+    dec_gap_percent = 0;
+    dec_stream = 0;
+    stream_new_percent = 12;
+  end
+
+  always @(posedge clk_core) begin
+    if (dec_hint_valid != 0 && dec_hint_ready && rst_core_n && beats.size() > 0) void'(beats.pop_front());
+    if (dec_stream && beats.size() < 2) beats.push_back(beat_of(2'b11, stream_key(), stream_key()));
+    if (beats.size() > 0 && below(rng_decode, 100) >= dec_gap_percent) begin
+      dec_hint_valid <= beats[0].valid;
+      dec_hint0 <= beats[0].hint0;
+      dec_hint1 <= beats[0].hint1;
+    end else begin
+      dec_hint_valid <= 0;
+      dec_hint0 <= next_random(rng_decode);
+      dec_hint1 <= next_random(rng_decode);
+    end
+  end
+
+  // L2 model
+  typedef struct {
+    bit [3:0]  tag;
+    bit        kind;
+    bit [41:0] addr;
+    longint    due;
+  } l2_open_t;
+
+  l2_open_t l2_open[$];
+  int       l2_latency_min;
+  int       l2_latency_max;
+  int       l2_record_latency;
+  bit       l2_shuffle;
+  int       l2_gap;
+  bit       l2_freeze;
+  bit       l2_credit_hold;
+  bit       l2_credit_return;
+  int       l2_credit_initial;
+  bit       l2_reset_noise;
+  int       l2_credit_backlog;
+  int       l2_credit_out;
+  bit       l2_in_reset;
+  longint   l2_last_response;
+  bit       l2_rsp_site;
+  int       l2_most_open;
+
+  initial begin
+    l2_req_credit = 0;
+    l2_rsp_valid = 0;
+    l2_rsp_tag = 0;
+    l2_rsp_data = 0;
+    l2_rsp_site = 0;
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    l2_record_latency = -1;
+    l2_shuffle = 0;
+    l2_gap = 0;
+    l2_freeze = 0;
+    l2_credit_hold = 0;
+    l2_credit_return = 1;
+    l2_credit_initial = 16;
+    l2_reset_noise = 0;
+    l2_credit_backlog = 0;
+    l2_credit_out = 0;
+    l2_in_reset = 1;
+    l2_last_response = -1000;
+    l2_most_open = 0;
+  end
+
+  function automatic int l2_choose();
+    int eligible[$];
+    int best;
+
+    if (l2_freeze) return -1;
+    if (core_edge + 1 - l2_last_response < l2_gap) return -1;
+    foreach (l2_open[i])
+      if (l2_open[i].due <= core_edge + 1) eligible.push_back(i);
+    if (eligible.size() == 0) return -1;
+    if (l2_shuffle) return eligible[below(rng_l2, eligible.size())];
+    best = eligible[0];
+    foreach (eligible[i])
+      if (l2_open[eligible[i]].due < l2_open[best].due) best = eligible[i];
+    return best;
+  endfunction
+
+  always @(posedge clk_core) begin
+    int pick;
+    int latency;
+
+    l2_req_credit <= 0;
+    l2_rsp_valid <= 0;
+    l2_rsp_site <= 0;
+
+    // Accept the request sampled at this edge
+    if (rst_core_n && l2_req_valid) begin
+      if (!l2_req_kind && l2_record_latency >= 0) latency = l2_record_latency;
+      else latency = l2_latency_min + below(rng_l2, l2_latency_max - l2_latency_min + 1);
+      l2_open.push_back('{tag: l2_req_tag, kind: l2_req_kind, addr: l2_req_addr, due: core_edge + latency});
+      l2_credit_out--;
+      if (l2_open.size() > l2_most_open) l2_most_open = l2_open.size();
+    end
+
+    if (core_reset_hold) begin
+      l2_open.delete();
+      l2_credit_backlog = 0;
+      l2_credit_out = 0;
+      l2_in_reset = 1;
+      if (l2_reset_noise) begin
+        l2_req_credit <= below(rng_l2, 2);
+        l2_rsp_valid <= below(rng_l2, 2);
+        l2_rsp_tag <= below(rng_l2, 16);
+        l2_rsp_data <= {8{next_random(rng_l2)}};
+      end
+    end else begin
+      if (l2_in_reset) begin
+        l2_in_reset = 0;
+        l2_credit_backlog = l2_credit_initial;
+      end
+
+      pick = l2_choose();
+      if (pick >= 0) begin
+        l2_rsp_valid <= 1;
+        l2_rsp_tag <= l2_open[pick].tag;
+        l2_rsp_site <= l2_open[pick].kind;
+        l2_rsp_data <= l2_open[pick].kind ? site_line(l2_open[pick].addr) : record_line(l2_open[pick].addr);
+        l2_last_response = core_edge + 1;
+        l2_open.delete(pick);
+        if (l2_credit_return) l2_credit_backlog++;
+      end else begin
+        l2_rsp_tag <= below(rng_l2, 16);
+      end
+
+      if (!l2_credit_hold && l2_credit_backlog > 0 && l2_credit_out < CreditLimit) begin
+        l2_req_credit <= 1;
+        l2_credit_backlog--;
+        l2_credit_out++;
+      end
+    end
+  end
+
+  // BTB model
+  int btb_mode;
+  int btb_busy_percent;
+  int btb_stall_percent;
+  int btb_run_max;
+  int btb_run;
+  bit btb_state_busy;
+  bit btb_state_stall;
+
+  initial begin
+    btb_ready = 0;
+    btb_busy = 0;
+    btb_mode = BtbFree;
+    btb_busy_percent = 30;
+    btb_stall_percent = 15;
+    btb_run_max = 6;
+    btb_run = 0;
+  end
+
+  always @(posedge clk_core) begin
+    case (btb_mode)
+      BtbBusy: begin
+        btb_ready <= below(rng_btb, 4) != 0;
+        btb_busy <= 1;
+      end
+      BtbStalled: begin
+        btb_ready <= 0;
+        btb_busy <= below(rng_btb, 2);
+      end
+      BtbRandom: begin
+        if (btb_run == 0) begin
+          btb_state_busy = below(rng_btb, 100) < btb_busy_percent;
+          btb_state_stall = below(rng_btb, 100) < btb_stall_percent;
+          btb_run = 1 + below(rng_btb, btb_run_max);
+        end
+        btb_run--;
+        btb_ready <= !btb_state_stall;
+        btb_busy <= btb_state_busy;
+      end
+      default: begin
+        btb_ready <= 1;
+        btb_busy <= 0;
+      end
+    endcase
+  end
+
+  // Model and window counts
+  int unsigned window_edges;
+  int unsigned window_events;
+  int unsigned window_sites;
+  int unsigned window_records;
+  bit          window_open;
+  int          window_free_min;
+
+  initial begin
+    model = new();
+    window_open = 0;
+  end
+
+  always @(posedge clk_core) begin
+    port_sample_t s;
+
+    s.rst_n = rst_core_n;
+    s.dec_valid = dec_hint_valid;
+    s.dec_hint0 = dec_hint0;
+    s.dec_hint1 = dec_hint1;
+    s.dec_ready = dec_hint_ready;
+    s.req_valid = l2_req_valid;
+    s.req_kind = l2_req_kind;
+    s.req_tag = l2_req_tag;
+    s.req_addr = l2_req_addr;
+    s.req_credit = l2_req_credit;
+    s.rsp_valid = l2_rsp_valid;
+    s.rsp_tag = l2_rsp_tag;
+    s.rsp_data = l2_rsp_data;
+    s.btb_valid = btb_valid;
+    s.btb_entry0 = btb_entry0;
+    s.btb_entry1 = btb_entry1;
+    s.btb_ready = btb_ready;
+    s.btb_busy = btb_busy;
+    s.evt_new = evt_hint_new;
+    s.evt_dup = evt_hint_dup;
+    model.step(s, core_edge);
+
+    if (window_open) begin
+      window_edges++;
+      window_events += evt_hint_new + evt_hint_dup;
+      if (rst_core_n && l2_rsp_valid) begin
+        if (l2_rsp_site) window_sites++;
+        else window_records++;
+      end
+      if (model.free_entries() < window_free_min) window_free_min = model.free_entries();
+    end
+
+    if (core_edge > watchdog_edges) begin
+      $display("FAIL edge %0d: watchdog expired in test %s", core_edge, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // AXI4-Lite master
+  typedef struct {
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [3:0]  strb;
+    int        order;
+    int        lag;
+    int        hold;
+    int        id;
+  } axi_op_t;
+
+  axi_op_t     write_ops[$];
+  axi_op_t     read_ops[$];
+  axi_op_t     write_op;
+  axi_op_t     read_op;
+  bit          write_active;
+  bit          write_aw_done;
+  bit          write_w_done;
+  bit          write_b_seen;
+  int          write_age;
+  int          write_wait;
+  bit          read_active;
+  bit          read_ar_done;
+  bit          read_r_seen;
+  int          read_wait;
+  int          next_op_id;
+  bit [1:0]    write_resp_of [int];
+  bit          write_discarded [int];
+  bit [1:0]    read_resp_of [int];
+  bit [31:0]   read_data_of [int];
+  longint      read_edge_of [int];
+  bit          read_discarded [int];
+
+  function automatic bit is_core_register(bit [11:0] addr);
+    bit [9:0] word = addr[11:2];
+    return word == 2 || word == 3 || word == 4 || (word >= 8 && word <= 13);
+  endfunction
+
+  initial begin
+    axi_awvalid = 0;
+    axi_awaddr = 0;
+    axi_wvalid = 0;
+    axi_wdata = 0;
+    axi_wstrb = 0;
+    axi_bready = 0;
+    axi_arvalid = 0;
+    axi_araddr = 0;
+    axi_rready = 0;
+    write_active = 0;
+    read_active = 0;
+    next_op_id = 1;
+  end
+
+  // Write channel
+  always @(posedge clk_cfg) begin
+    bit aw_go;
+    bit w_go;
+
+    if (write_active) begin
+      if (!rst_cfg_n) begin
+        write_discarded[write_op.id] = 1;
+        write_active = 0;
+      end else begin
+        if (axi_awvalid && axi_awready) write_aw_done = 1;
+        if (axi_wvalid && axi_wready) write_w_done = 1;
+        if (axi_bvalid && !write_b_seen) begin
+          write_b_seen = 1;
+          write_wait = 0;
+          if (write_op.addr[11:2] == RegCtrl[11:2] && write_op.strb[0] && !write_op.data[0] && axi_bresp == RespOkay)
+            model.fetch_disable(core_edge - 1);
+          if (write_op.addr[11:2] == RegClear[11:2] && write_op.strb[0] && write_op.data[0] && axi_bresp == RespOkay)
+            model.counter_clear(core_edge - 2);
+        end
+        if (axi_bvalid && axi_bready) begin
+          write_resp_of[write_op.id] = axi_bresp;
+          write_active = 0;
+        end
+      end
+    end
+
+    if (!write_active && write_ops.size() > 0) begin
+      write_op = write_ops.pop_front();
+      write_active = 1;
+      write_aw_done = 0;
+      write_w_done = 0;
+      write_b_seen = 0;
+      write_age = 0;
+      if (write_op.addr[11:2] == RegCtrl[11:2] && write_op.strb[0] && write_op.data[0]) model.fetch_enable();
+    end
+
+    write_age++;
+    if (write_b_seen) write_wait++;
+    aw_go = write_active && !write_aw_done && (write_op.order != 2 || write_age > write_op.lag);
+    w_go = write_active && !write_w_done && (write_op.order != 1 || write_age > write_op.lag);
+    axi_awvalid <= aw_go;
+    axi_awaddr <= aw_go ? write_op.addr : 12'(next_random(rng_test));
+    axi_wvalid <= w_go;
+    axi_wdata <= w_go ? write_op.data : 32'(next_random(rng_test));
+    axi_wstrb <= w_go ? write_op.strb : 4'(next_random(rng_test));
+    axi_bready <= write_active && (write_op.hold < 0 || (write_b_seen && write_wait > write_op.hold));
+  end
+
+  // Read channel
+  always @(posedge clk_cfg) begin
+    bit ar_go;
+
+    if (read_active) begin
+      if (!rst_cfg_n) begin
+        read_discarded[read_op.id] = 1;
+        read_active = 0;
+      end else begin
+        if (axi_arvalid && axi_arready) read_ar_done = 1;
+        if (axi_rvalid && !read_r_seen) begin
+          read_r_seen = 1;
+          read_wait = 0;
+          read_edge_of[read_op.id] = core_edge - 2;
+        end
+        if (axi_rvalid && axi_rready) begin
+          read_resp_of[read_op.id] = axi_rresp;
+          read_data_of[read_op.id] = axi_rdata;
+          read_active = 0;
+        end
+      end
+    end
+
+    if (!read_active && read_ops.size() > 0) begin
+      read_op = read_ops.pop_front();
+      read_active = 1;
+      read_ar_done = 0;
+      read_r_seen = 0;
+    end
+
+    if (read_r_seen) read_wait++;
+    ar_go = read_active && !read_ar_done;
+    axi_arvalid <= ar_go;
+    axi_araddr <= ar_go ? read_op.addr : 12'(next_random(rng_test));
+    axi_rready <= read_active && (read_op.hold < 0 || (read_r_seen && read_wait > read_op.hold));
+  end
+
+  // AXI port rules
+  bit     cfg_reset_seen;
+  bit     cfg_low_prev;
+  bit     cfg_low_prev2;
+  bit     mon_aw_held;
+  bit     mon_w_held;
+  bit     mon_ar_held;
+  longint mon_write_due;
+  longint mon_read_due;
+  bit     mon_write_core;
+  bit     mon_read_core;
+  longint mon_write_start;
+  longint mon_read_start;
+  bit     mon_b_prev;
+  bit     mon_r_prev;
+  bit [1:0]  mon_bresp_prev;
+  bit [1:0]  mon_rresp_prev;
+  bit [31:0] mon_rdata_prev;
+  bit [11:0] mon_write_addr;
+  bit [11:0] mon_read_addr;
+
+  initial begin
+    cfg_reset_seen = 0;
+    cfg_low_prev = 1;
+    cfg_low_prev2 = 1;
+    mon_aw_held = 0;
+    mon_w_held = 0;
+    mon_ar_held = 0;
+    mon_b_prev = 0;
+    mon_r_prev = 0;
+  end
+
+  always @(posedge clk_cfg) begin
+    bit write_exempt;
+    bit read_exempt;
+
+    // Cycle after the previous clk_cfg edge
+    if (!cfg_reset_seen) begin
+    end else if (cfg_low_prev) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+        tb_fail("AXI ready or valid high after an edge that sampled rst_cfg_n low");
+    end else begin
+      if (!cfg_low_prev2) begin
+        if (axi_awready != !mon_aw_held) tb_fail($sformatf("axi_awready %0d with the write address channel %s", axi_awready, mon_aw_held ? "held" : "empty"));
+        if (axi_wready != !mon_w_held) tb_fail($sformatf("axi_wready %0d with the write data channel %s", axi_wready, mon_w_held ? "held" : "empty"));
+        if (axi_arready != !mon_ar_held) tb_fail($sformatf("axi_arready %0d with the read channel %s", axi_arready, mon_ar_held ? "held" : "empty"));
+      end
+
+      write_exempt = mon_write_core && last_core_reset_edge + 2 >= mon_write_start;
+      read_exempt = mon_read_core && last_core_reset_edge + 2 >= mon_read_start;
+      if (axi_bvalid) begin
+        if (!(mon_aw_held && mon_w_held)) tb_fail("axi_bvalid without a held write");
+        else if (core_edge - 2 < mon_write_due) tb_fail("axi_bvalid before the write took effect");
+        if (mon_write_core && !rst_core_n) tb_fail("core register write answered during core reset");
+        if (mon_b_prev && axi_bresp != mon_bresp_prev) tb_fail("axi_bresp changed while axi_bvalid waited");
+      end else if (mon_b_prev) begin
+        tb_fail("axi_bvalid fell before axi_bready");
+      end else if (mon_aw_held && mon_w_held && core_edge - 2 >= mon_write_due && !write_exempt) begin
+        tb_fail($sformatf("axi_bvalid low one clk_cfg edge after the write to %h was held", mon_write_addr));
+      end
+
+      if (axi_rvalid) begin
+        if (!mon_ar_held) tb_fail("axi_rvalid without a held read");
+        else if (core_edge - 2 < mon_read_due) tb_fail("axi_rvalid before the read was registered");
+        if (mon_read_core && !rst_core_n) tb_fail("core register read answered during core reset");
+        if (mon_r_prev && (axi_rresp != mon_rresp_prev || axi_rdata != mon_rdata_prev))
+          tb_fail("axi_rdata or axi_rresp changed while axi_rvalid waited");
+      end else if (mon_r_prev) begin
+        tb_fail("axi_rvalid fell before axi_rready");
+      end else if (mon_ar_held && core_edge - 2 >= mon_read_due && !read_exempt) begin
+        tb_fail($sformatf("axi_rvalid low one clk_cfg edge after the read of %h was taken", mon_read_addr));
+      end
+    end
+
+    // This clk_cfg edge
+    cfg_low_prev2 = cfg_low_prev;
+    if (!rst_cfg_n) begin
+      cfg_reset_seen = 1;
+      cfg_low_prev = 1;
+      mon_aw_held = 0;
+      mon_w_held = 0;
+      mon_ar_held = 0;
+      mon_b_prev = 0;
+      mon_r_prev = 0;
+    end else begin
+      cfg_low_prev = 0;
+      mon_b_prev = axi_bvalid && !axi_bready;
+      mon_r_prev = axi_rvalid && !axi_rready;
+      mon_bresp_prev = axi_bresp;
+      mon_rresp_prev = axi_rresp;
+      mon_rdata_prev = axi_rdata;
+      if (axi_bvalid && axi_bready) begin
+        mon_aw_held = 0;
+        mon_w_held = 0;
+      end
+      if (axi_rvalid && axi_rready) mon_ar_held = 0;
+      if (axi_awvalid && axi_awready) begin
+        mon_aw_held = 1;
+        mon_write_addr = axi_awaddr;
+      end
+      if (axi_wvalid && axi_wready) mon_w_held = 1;
+      if ((axi_awvalid && axi_awready || axi_wvalid && axi_wready) && mon_aw_held && mon_w_held) begin
+        mon_write_due = core_edge + 2;
+        mon_write_start = core_edge;
+        mon_write_core = is_core_register(mon_write_addr);
+      end
+      if (axi_arvalid && axi_arready) begin
+        mon_ar_held = 1;
+        mon_read_addr = axi_araddr;
+        mon_read_due = core_edge + 2;
+        mon_read_start = core_edge;
+        mon_read_core = is_core_register(axi_araddr);
+      end
+    end
+  end
+
+  // Test steps
+  task automatic settle();
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_core(int edges);
+    repeat (edges) @(posedge clk_core);
+    settle();
+  endtask
+
+  task automatic wait_cfg(int edges);
+    repeat (edges) @(posedge clk_cfg);
+    settle();
+  endtask
+
+  function automatic int submit_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF,
+                                      int order = 0, int lag = 0, int hold = 0);
+    int id = next_op_id++;
+    write_ops.push_back('{addr: addr, data: data, strb: strb, order: order, lag: lag, hold: hold, id: id});
+    return id;
+  endfunction
+
+  function automatic int submit_read(bit [11:0] addr, int hold = 0);
+    int id = next_op_id++;
+    read_ops.push_back('{addr: addr, data: 0, strb: 0, order: 0, lag: 0, hold: hold, id: id});
+    return id;
+  endfunction
+
+  task automatic await_write(int id, output bit [1:0] resp);
+    int waited = 0;
+    while (!write_resp_of.exists(id) && !write_discarded.exists(id)) begin
+      wait_core(1);
+      waited++;
+      if (waited == 4000) begin
+        tb_fail($sformatf("AXI write %0d never answered", id));
+        break;
+      end
+    end
+    resp = write_resp_of.exists(id) ? write_resp_of[id] : 2'bxx;
+  endtask
+
+  task automatic await_read(int id, output bit [31:0] data, output bit [1:0] resp, output longint at);
+    int waited = 0;
+    while (!read_resp_of.exists(id) && !read_discarded.exists(id)) begin
+      wait_core(1);
+      waited++;
+      if (waited == 4000) begin
+        tb_fail($sformatf("AXI read %0d never answered", id));
+        break;
+      end
+    end
+    data = read_data_of.exists(id) ? read_data_of[id] : 0;
+    resp = read_resp_of.exists(id) ? read_resp_of[id] : 2'bxx;
+    at = read_edge_of.exists(id) ? read_edge_of[id] : -1;
+  endtask
+
+  task automatic cfg_write(bit [11:0] addr, bit [31:0] data, bit [1:0] want_resp = RespOkay,
+                           bit [3:0] strb = 4'hF, int order = 0, int lag = 0, int hold = 0);
+    bit [1:0] resp;
+    await_write(submit_write(addr, data, strb, order, lag, hold), resp);
+    if (resp !== want_resp) tb_fail($sformatf("write %h answered %b, expected %b", addr, resp, want_resp));
+  endtask
+
+  task automatic cfg_read(bit [11:0] addr, output bit [31:0] data, input bit [1:0] want_resp = RespOkay,
+                          input int hold = 0);
+    bit [1:0] resp;
+    longint   at;
+    await_read(submit_read(addr, hold), data, resp, at);
+    if (resp !== want_resp) tb_fail($sformatf("read %h answered %b, expected %b", addr, resp, want_resp));
+  endtask
+
+  task automatic expect_read(bit [11:0] addr, bit [31:0] want, bit [1:0] want_resp = RespOkay);
+    bit [31:0] data;
+    cfg_read(addr, data, want_resp);
+    if (data !== want) tb_fail($sformatf("read %h gave %h, expected %h", addr, data, want));
+  endtask
+
+  // Check one counter
+  task automatic check_counter(bit [11:0] addr, int hold = 0);
+    bit [31:0] data;
+    bit [1:0]  resp;
+    longint    at;
+    longint    low;
+    longint    high;
+    int        index = (int'(addr) - int'(RegHintNew)) / 4;
+
+    await_read(submit_read(addr, hold), data, resp, at);
+    if (resp !== RespOkay) tb_fail($sformatf("counter %h answered %b", addr, resp));
+    model.counter_range(index, at, low, high);
+    if (longint'(data) < low || longint'(data) > high)
+      tb_fail($sformatf("counter %h reads %0d, bench counted %0d to %0d", addr, data, low, high));
+  endtask
+
+  task automatic check_all_counters();
+    for (bit [11:0] addr = RegHintNew; addr <= RegYield; addr += 4) check_counter(addr);
+  endtask
+
+  task automatic check_status();
+    bit [31:0] data;
+    cfg_read(RegStatus, data);
+    if (data[7:0] != model.queue_keys.size() || data[12:8] != model.tags_held() || data[13] != model.sweep_active())
+      tb_fail($sformatf("STATUS %h, expected held %0d tags %0d sweep %0d", data, model.queue_keys.size(),
+                        model.tags_held(), model.sweep_active()));
+    if (data[31:14] != 0) tb_fail($sformatf("STATUS %h has reserved bits set", data));
+    cfg_read(RegCredits, data);
+    if (data != model.credits_held())
+      tb_fail($sformatf("CREDITS %h, expected %0d", data, model.credits_held()));
+  endtask
+
+  task automatic core_reset(int edges);
+    core_reset_hold = 1;
+    wait_core(edges + 1);
+    core_reset_hold = 0;
+    wait_core(1);
+  endtask
+
+  task automatic cfg_reset(int edges);
+    model.fetch_enable();
+    cfg_reset_hold = 1;
+    wait_cfg(edges + 1);
+    cfg_reset_hold = 0;
+    wait_cfg(1);
+  endtask
+
+  // Drain all work
+  task automatic drain(int limit = 20000);
+    int waited = 0;
+    while (!(model.idle() && beats.size() == 0 && l2_open.size() == 0)) begin
+      wait_core(1);
+      waited++;
+      if (waited >= limit) begin
+        tb_fail($sformatf("work left after %0d edges: intake %0d, queue %0d, records %0d, tags %0d, entries %0d",
+                          limit, model.intake.size(), model.queue_keys.size(), model.records.size(),
+                          model.tags_held(), model.entries.size()));
+        return;
+      end
+    end
+    wait_core(8);
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (!dec_hint_ready) begin
+      wait_core(1);
+      if (++waited > 400) begin
+        tb_fail("dec_hint_ready never rose");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void set_profile(int sites, int low, int high, int extra, int invalid, int zero);
+    record_sites = sites;
+    kept_min = low;
+    kept_max = high;
+    extra_max = extra;
+    invalid_percent = invalid;
+    zero_mask_percent = zero;
+  endfunction
+
+  function automatic void push_keys(bit [41:0] keys[$]);
+    for (int i = 0; i < keys.size(); i += 2) begin
+      if (i + 1 < keys.size()) beats.push_back(beat_of(2'b11, keys[i], keys[i+1]));
+      else beats.push_back(beat_of(2'b01, keys[i], 0));
+    end
+  endfunction
+
+  task automatic bring_up();
+    $display("[%0d] bring-up: both resets", core_edge);
+    core_reset_hold = 1;
+    cfg_reset_hold = 1;
+    wait_core(6);
+    core_reset_hold = 0;
+    cfg_reset_hold = 0;
+    wait_core(1);
+    wait_ready();
+    $display("[%0d] bring-up: sweep done, dec_hint_ready high", core_edge);
+  endtask
+
+  // Short traffic for both latencies
+  task automatic baseline(int hints);
+    bit [41:0] keys[$];
+    for (int i = 0; i < hints; i++) keys.push_back(fresh_key());
+    keys.push_back(keys[0]);
+    push_keys(keys);
+    drain();
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int hint_figure;
+    int line_figure;
+    int mixed_figure;
+    int busy_edges;
+
+    set_profile(8, 1, 3, 1, 0, 0);
+    bring_up();
+
+    // Sustained stream
+    $display("[%0d] workload: full beats, one hint in %0d%% new, L2 latency 10, 16 credits", core_edge, stream_new_percent);
+    dec_stream = 1;
+    wait_core(400);
+    window_edges = 0;
+    window_events = 0;
+    window_sites = 0;
+    window_records = 0;
+    window_free_min = HintQueueDepth;
+    window_open = 1;
+    wait_core(4000);
+    window_open = 0;
+    hint_figure = window_events * 1000 / window_edges;
+    line_figure = window_sites * 1000 / (window_edges - window_records);
+    mixed_figure = window_sites * 1000 / window_edges;
+    $display("[%0d] workload: window %0d edges, %0d decisions, %0d site lines, %0d record lines, fewest free entries %0d",
+             core_edge, window_edges, window_events, window_sites, window_records, window_free_min);
+    if (window_free_min < ReadyFreeEntries) tb_fail("hint queue ran out of room in the rate window");
+
+    // Burst after a busy period
+    $display("[%0d] workload: BTB busy while lines keep arriving", core_edge);
+    btb_mode = BtbBusy;
+    busy_edges = 0;
+    while (model.entries.size() < 520 && busy_edges < 1500) begin
+      wait_core(1);
+      busy_edges++;
+    end
+    dec_stream = 0;
+    cfg_write(RegCtrl, 0);
+    wait_core(60);
+    $display("[%0d] workload: %0d entries waiting, BTB released", core_edge, model.entries.size());
+    model.arm_burst();
+    btb_mode = BtbFree;
+    busy_edges = 0;
+    while (model.burst_armed && busy_edges < 3000) begin
+      wait_core(1);
+      busy_edges++;
+    end
+    if (model.burst_armed) tb_fail("burst window never closed");
+    $display("[%0d] workload: burst of %0d entries in %0d edges", core_edge, model.burst_entries, model.burst_edges);
+    cfg_write(RegCtrl, 1);
+    drain();
+    check_all_counters();
+
+    $display("FIGURE hints_per_kcycle %0d", hint_figure);
+    $display("FIGURE lines_per_kcycle %0d", line_figure);
+    $display("FIGURE lines_with_records_per_kcycle %0d", mixed_figure);
+    $display("FIGURE entries_per_kcycle %0d", model.burst_figure);
+    $display("FIGURE predecode_slots 16");
+  endtask
+
+  task automatic run_filter();
+    bit [41:0] keys[$];
+    bit [41:0] a;
+    bit [41:0] b;
+    bit [41:0] c;
+    bit [41:0] filler[$];
+    bit [41:0] pool[$];
+    bit [7:0]  set;
+
+    set_profile(2, 1, 2, 0, 10, 10);
+    bring_up();
+
+    // Raw tag 0 straight after the sweep
+    $display("[%0d] filter: raw tag 0 key first after reset", core_edge);
+    a = key_for(8'h00, 32'h0, 2'b00);
+    b = key_for(8'h00, 32'h1, 2'b01);
+    c = key_for(8'h00, 32'h1, 2'b00);
+    keys = '{a, b, c, key_for(8'h37, 32'h1, 2'b10)};
+    push_keys(keys);
+    drain();
+
+    // Same set and same hint
+    $display("[%0d] filter: same set back to back, same hint in both lanes", core_edge);
+    set = 8'h5A;
+    keys = '{key_for(set, 32'h1111, 0), key_for(set, 32'h2222, 0), key_for(set, 32'h3333, 0),
+             key_for(set, 32'h1111, 1), key_for(set, 32'h4444, 0), key_for(set, 32'h4444, 0)};
+    push_keys(keys);
+    a = fresh_key();
+    beats.push_back(beat_of(2'b11, a, a));
+    beats.push_back(beat_of(2'b10, 0, a));
+    beats.push_back(beat_of(2'b01, a, fresh_key()));
+    drain();
+
+    // Equal hints two apart
+    $display("[%0d] filter: equal hints two apart, way 0 replaced while way 1 holds the later tag", core_edge);
+    set = 8'hC3;
+    a = key_for(set, 32'hAAAA_0001, 0);
+    b = key_for(set, 32'hBBBB_0002, 0);
+    c = key_for(set, 32'hCCCC_0003, 0);
+    keys = '{a, b};
+    for (int i = 0; i < 50; i++) keys.push_back(key_for(8'(i + 1), 32'h7000 + i, 0));
+    push_keys(keys);
+    drain();
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      keys.delete();
+      keys.push_back(key_for(set, 32'hD000_0000 + spacing, 2'b11));
+      for (int i = 1; i < spacing; i++) keys.push_back(fresh_key());
+      keys.push_back(b);
+      keys.push_back(a);
+      push_keys(keys);
+      drain();
+    end
+    keys = '{c, fresh_key(), c, fresh_key(), fresh_key(), c};
+    push_keys(keys);
+    beats.push_back(beat_of(2'b10, 0, key_for(8'h99, 32'h55, 0)));
+    beats.push_back(beat_of(2'b01, fresh_key(), 0));
+    beats.push_back(beat_of(2'b10, 0, key_for(8'h99, 32'h55, 0)));
+    drain();
+
+    // Recent-hint CAM depth
+    $display("[%0d] filter: recent-hint CAM at 47 and 48 new hints", core_edge);
+    for (int depth = 46; depth <= 49; depth++) begin
+      set = 8'(8'h10 + depth);
+      a = key_for(set, 32'hE000_0000 + depth, 0);
+      keys = '{a, key_for(set, 32'hE100_0000 + depth, 0), key_for(set, 32'hE200_0000 + depth, 0)};
+      for (int i = 0; i < depth - 2; i++) keys.push_back(fresh_key());
+      keys.push_back(a);
+      push_keys(keys);
+      drain();
+    end
+
+    // Dense random stream over few sets
+    $display("[%0d] filter: random stream over 12 sets, mixed lanes and gaps", core_edge);
+    for (int i = 0; i < 160; i++) pool.push_back(key_for(8'(below(rng_test, 12) * 19), 32'(below(rng_test, 40) + 1), 2'(below(rng_test, 2))));
+    dec_gap_percent = 25;
+    for (int i = 0; i < 1200; i++) begin
+      case (below(rng_test, 4))
+        0: beats.push_back(beat_of(2'b01, pool[below(rng_test, 160)], fresh_key()));
+        1: beats.push_back(beat_of(2'b10, fresh_key(), pool[below(rng_test, 160)]));
+        default: beats.push_back(beat_of(2'b11, pool[below(rng_test, 160)], pool[below(rng_test, 160)]));
+      endcase
+      if (beats.size() > 40) wait_core(20);
+    end
+    drain();
+    dec_gap_percent = 0;
+
+    // Core reset, then raw tag 0
+    $display("[%0d] filter: core reset in the stream, raw tag 0 key after it", core_edge);
+    for (int i = 0; i < 60; i++) beats.push_back(beat_of(2'b11, pool[below(rng_test, 160)], pool[below(rng_test, 160)]));
+    wait_core(37);
+    core_reset(3);
+    beats.delete();
+    keys = '{key_for(8'h00, 32'h0, 2'b00), key_for(8'h00, 32'h1, 2'b01), pool[0], pool[1], pool[0]};
+    push_keys(keys);
+    drain();
+  endtask
+
+  task automatic run_credits();
+    bit [41:0] keys[$];
+    int waited;
+
+    set_profile(3, 1, 2, 1, 0, 0);
+    l2_credit_hold = 1;
+    bring_up();
+
+    // Fill the hint queue with no credits
+    $display("[%0d] credits: credits withheld, full beats of new hints", core_edge);
+    dec_stream = 1;
+    stream_new_percent = 100;
+    waited = 0;
+    while (model.ready_low_full_edges < 200 && waited < 3000) begin
+      wait_core(1);
+      waited++;
+    end
+    if (model.ready_low_full_edges < 200) tb_fail("hint queue never filled");
+    $display("[%0d] credits: queue full, %0d held, %0d reserved", core_edge, model.queue_keys.size(), model.reserved);
+    dec_stream = 0;
+    wait_core(10);
+    check_status();
+
+    // Release credits
+    $display("[%0d] credits: credits released", core_edge);
+    l2_credit_hold = 0;
+    drain();
+
+    // Credit count, fetch disabled
+    $display("[%0d] credits: credit count with FETCH_EN 0", core_edge);
+    cfg_write(RegCtrl, 0);
+    l2_credit_backlog = l2_credit_backlog + 40;
+    wait_core(80);
+    check_status();
+    for (int i = 0; i < 20; i++) keys.push_back(fresh_key());
+    push_keys(keys);
+    wait_core(60);
+    check_status();
+    cfg_write(RegCtrl, 1);
+    drain();
+
+    // Credit starvation in bursts
+    $display("[%0d] credits: credits withheld in bursts", core_edge);
+    stream_new_percent = 40;
+    dec_stream = 1;
+    for (int i = 0; i < 12; i++) begin
+      l2_credit_hold = 1;
+      wait_core(40 + below(rng_test, 60));
+      l2_credit_hold = 0;
+      wait_core(20 + below(rng_test, 40));
+    end
+    dec_stream = 0;
+    drain();
+
+    // Noise during core reset
+    $display("[%0d] credits: noise on the L2 inputs during core reset", core_edge);
+    l2_reset_noise = 1;
+    core_reset(6);
+    l2_reset_noise = 0;
+    wait_ready();
+    wait_core(30);
+    check_status();
+    baseline(12);
+    check_status();
+  endtask
+
+  task automatic run_tags();
+    int waited;
+
+    set_profile(8, 1, 3, 1, 0, 0);
+    l2_latency_min = 70;
+    l2_latency_max = 110;
+    l2_record_latency = 10;
+    l2_shuffle = 1;
+    l2_credit_initial = 48;
+    bring_up();
+
+    $display("[%0d] tags: site latency 70 to 110, record latency 10, 48 credits, out of order", core_edge);
+    stream_new_percent = 30;
+    dec_stream = 1;
+    waited = 0;
+    while (model.record_wait_edges < 50 && waited < 4000) begin
+      wait_core(1);
+      waited++;
+    end
+    $display("[%0d] tags: %0d edges with 16 site tags held and a record waiting", core_edge, model.record_wait_edges);
+    if (model.record_wait_edges == 0) tb_fail("all 16 tags never held by site fetches with a record waiting");
+
+    // Status with responses frozen
+    l2_freeze = 1;
+    dec_stream = 0;
+    wait_core(200);
+    check_status();
+    l2_freeze = 0;
+    drain();
+    l2_record_latency = -1;
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    l2_record_latency = -1;
+    l2_shuffle = 0;
+    baseline(8);
+  endtask
+
+  task automatic run_reorder();
+    $display("[%0d] reorder: random latency 3 to 60, out of order, BTB random", core_edge);
+    set_profile(8, 0, 5, 3, 15, 10);
+    l2_latency_min = 3;
+    l2_latency_max = 60;
+    l2_shuffle = 1;
+    btb_mode = BtbRandom;
+    bring_up();
+    stream_new_percent = 25;
+    dec_stream = 1;
+    dec_gap_percent = 20;
+    for (int phase = 0; phase < 8; phase++) begin
+      l2_gap = below(rng_test, 3);
+      l2_credit_hold = below(rng_test, 4) == 0;
+      btb_busy_percent = below(rng_test, 60);
+      btb_stall_percent = below(rng_test, 30);
+      set_profile(below(rng_test, 9), 0, 1 + below(rng_test, 8), below(rng_test, 4), below(rng_test, 30), below(rng_test, 20));
+      $display("[%0d] reorder: phase %0d, gap %0d, busy %0d%%, stall %0d%%, %0d sites a record", core_edge, phase,
+               l2_gap, btb_busy_percent, btb_stall_percent, record_sites);
+      wait_core(2500);
+    end
+    dec_stream = 0;
+    l2_credit_hold = 0;
+    btb_mode = BtbFree;
+    drain();
+    l2_shuffle = 0;
+    l2_gap = 0;
+  endtask
+
+  task automatic run_btb();
+    bit [41:0] keys[$];
+
+    // Every row, one at a time
+    $display("[%0d] btb: 300 lines of one or two branches into an empty buffer", core_edge);
+    set_profile(8, 1, 2, 0, 0, 0);
+    l2_gap = 14;
+    bring_up();
+    for (int i = 0; i < 40; i++) keys.push_back(fresh_key());
+    push_keys(keys);
+    drain();
+    $display("[%0d] btb: %0d latency measurements, most %0d", core_edge, model.insert_latency_count, model.insert_latency_max);
+    if (model.insert_latency_count < 300) tb_fail("fewer than 300 insertion latency measurements");
+
+    // Busy and ready stress with a backlog
+    $display("[%0d] btb: ready and busy stress with lines back to back", core_edge);
+    l2_gap = 0;
+    set_profile(8, 1, 4, 1, 0, 0);
+    btb_mode = BtbRandom;
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      btb_busy_percent = 10 + 15 * pattern;
+      btb_stall_percent = 5 * pattern;
+      btb_run_max = 1 + 4 * pattern;
+      keys.delete();
+      for (int i = 0; i < 16; i++) keys.push_back(fresh_key());
+      push_keys(keys);
+      wait_core(500);
+    end
+    btb_mode = BtbFree;
+    drain();
+
+    // Staging full and wrapped
+    $display("[%0d] btb: buffer filled past 256 rows, then released", core_edge);
+    btb_mode = BtbBusy;
+    keys.delete();
+    for (int i = 0; i < 60; i++) keys.push_back(fresh_key());
+    push_keys(keys);
+    wait_core(900);
+    btb_mode = BtbFree;
+    drain();
+    btb_mode = BtbStalled;
+    keys.delete();
+    for (int i = 0; i < 30; i++) keys.push_back(fresh_key());
+    push_keys(keys);
+    wait_core(500);
+    btb_mode = BtbRandom;
+    drain();
+    btb_mode = BtbFree;
+  endtask
+
+  task automatic run_sparse();
+    bit [41:0] keys[$];
+    int lengths[5] = '{900, 61, 25, 430, 13};
+
+    set_profile(8, 1, 1, 2, 0, 0);
+    l2_gap = 10;
+    bring_up();
+    foreach (lengths[n]) begin
+      $display("[%0d] sparse: single-branch lines ten edges apart, BTB busy for %0d edges", core_edge, lengths[n]);
+      keys.delete();
+      for (int i = 0; i < 2 + lengths[n] / 80; i++) keys.push_back(fresh_key());
+      push_keys(keys);
+      wait_core(40);
+      btb_mode = BtbBusy;
+      wait_core(lengths[n]);
+      $display("[%0d] sparse: %0d entries waiting, BTB released", core_edge, model.entries.size());
+      model.arm_burst();
+      btb_mode = BtbFree;
+      drain();
+      if (model.burst_figure >= 0)
+        $display("[%0d] sparse: %0d entries in %0d edges", core_edge, model.burst_entries, model.burst_edges);
+      model.burst_armed = 0;
+    end
+
+    // Send odd lines close together with short stalls, so that half rows meet a moving output.
+    $display("[%0d] sparse: lines of one or three branches one to four edges apart, short BTB stalls", core_edge);
+    set_profile(8, 1, 3, 1, 0, 0);
+    for (int phase = 0; phase < 6; phase++) begin
+      l2_gap = 1 + phase % 4;
+      btb_mode = BtbRandom;
+      btb_busy_percent = 10 * phase;
+      btb_stall_percent = 40 - 5 * phase;
+      btb_run_max = 2 + 3 * phase;
+      keys.delete();
+      for (int i = 0; i < 12; i++) keys.push_back(fresh_key());
+      push_keys(keys);
+      wait_core(700);
+    end
+    btb_mode = BtbFree;
+    l2_gap = 0;
+    drain();
+  endtask
+
+  // Line rate with the BTB busy
+  task automatic line_rate(int kept, int edges, output real rate);
+    bit [41:0] keys[$];
+    int waited;
+
+    set_profile(8, kept, kept, 0, 0, 0);
+    for (int i = 0; i < 40; i++) keys.push_back(fresh_key());
+    btb_mode = BtbBusy;
+    push_keys(keys);
+    waited = 0;
+    while (model.entries.size() == 0 && waited < 500) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(20);
+    window_edges = 0;
+    window_sites = 0;
+    window_records = 0;
+    window_open = 1;
+    wait_core(edges);
+    window_open = 0;
+    rate = real'(window_sites) / real'(window_edges - window_records);
+    $display("[%0d] compact: %0d kept a line, %0d site lines in %0d edges without a record line, %0d entries waiting",
+             core_edge, kept, window_sites, window_edges - window_records, model.entries.size());
+    btb_mode = BtbFree;
+    drain();
+  endtask
+
+  task automatic run_compact();
+    real rate;
+
+    site_dense = 1;
+    bring_up();
+    line_rate(3, 90, rate);
+    if (rate < 0.95) tb_fail($sformatf("three kept a line gave %.3f lines an edge, not one", rate));
+    line_rate(4, 70, rate);
+    if (rate < 0.95) tb_fail($sformatf("four kept a line gave %.3f lines an edge, not one", rate));
+    line_rate(8, 60, rate);
+    if (rate < 0.45 || rate > 0.55) tb_fail($sformatf("eight kept a line gave %.3f lines an edge, not 4/8", rate));
+    site_dense = 0;
+  endtask
+
+  task automatic run_reset_core();
+    longint low;
+    longint high;
+    int read_id;
+    int status_id;
+    bit [31:0] data;
+    bit [1:0]  resp;
+    longint    at;
+
+    set_profile(6, 0, 4, 1, 10, 5);
+    l2_latency_min = 8;
+    l2_latency_max = 30;
+    l2_shuffle = 1;
+    btb_mode = BtbRandom;
+    bring_up();
+    stream_new_percent = 30;
+    dec_stream = 1;
+    wait_core(600);
+
+    // One counter clear
+    $display("[%0d] reset_core: one counter clear in traffic", core_edge);
+    cfg_write(RegClear, 1);
+    wait_core(200);
+    check_counter(RegHintNew);
+    check_counter(RegEntries);
+
+    // Core reset in traffic
+    $display("[%0d] reset_core: core reset alone in traffic, counter read during it", core_edge);
+    l2_reset_noise = 1;
+    core_reset_hold = 1;
+    wait_core(3);
+    read_id = submit_read(RegHintNew);
+    wait_core(6);
+    core_reset_hold = 0;
+    status_id = submit_read(RegStatus);
+    wait_core(1);
+    l2_reset_noise = 0;
+    await_read(read_id, data, resp, at);
+    model.counter_range(0, at, low, high);
+    if (resp !== RespOkay || data < low || data > high)
+      tb_fail($sformatf("CNT_HINT_NEW read across core reset gave %h %b, expected %0d to %0d", data, resp, low, high));
+    if (at <= model.reset_release) tb_fail("counter read registered before core reset ended");
+    await_read(status_id, data, resp, at);
+    if (at < model.reset_release + 120 && data[13] !== 1'b1)
+      tb_fail($sformatf("STATUS %h read at edge %0d shows no sweep after reset at %0d", data, at, model.reset_release));
+    wait_ready();
+    $display("[%0d] reset_core: traffic resumed", core_edge);
+    wait_core(800);
+    dec_stream = 0;
+    btb_mode = BtbFree;
+    drain();
+    check_all_counters();
+
+    // More core resets
+    $display("[%0d] reset_core: FETCH_EN 0 kept across core reset", core_edge);
+    cfg_write(RegCtrl, 0);
+    core_reset(2);
+    dec_stream = 1;
+    wait_core(300);
+    dec_stream = 0;
+    if (model.counts.record_req != 0) tb_fail("record requests after core reset with FETCH_EN 0");
+    cfg_write(RegCtrl, 1);
+    drain();
+    $display("[%0d] reset_core: reset during the sweep", core_edge);
+    core_reset(2);
+    wait_core(50);
+    core_reset(4);
+    wait_ready();
+    $display("[%0d] reset_core: reset with entries held at the output", core_edge);
+    dec_stream = 1;
+    wait_core(300);
+    btb_mode = BtbBusy;
+    wait_core(200);
+    core_reset(2);
+    btb_mode = BtbFree;
+    wait_core(400);
+    dec_stream = 0;
+    drain();
+
+    // A clear still works
+    cfg_write(RegClear, 1);
+    wait_core(20);
+    check_all_counters();
+    l2_shuffle = 0;
+  endtask
+
+  task automatic run_reset_cfg();
+    int unsigned requests;
+    int write_id;
+    int read_id;
+    bit [31:0] data;
+    bit [1:0]  resp;
+    longint    at;
+
+    set_profile(6, 0, 4, 1, 10, 5);
+    btb_mode = BtbRandom;
+    bring_up();
+    stream_new_percent = 30;
+    dec_stream = 1;
+    wait_core(400);
+
+    // Three counter clears
+    $display("[%0d] reset_cfg: three counter clears", core_edge);
+    repeat (3) begin
+      cfg_write(RegClear, 1);
+      wait_core(40);
+    end
+    cfg_write(RegCtrl, 0);
+    wait_core(100);
+
+    // Clear offered at the reset edge
+    $display("[%0d] reset_cfg: cfg reset alone, a clear offered at its first edge", core_edge);
+    wait_cfg(1);
+    cfg_reset_hold = 1;
+    model.fetch_enable();
+    write_id = submit_write(RegClear, 1);
+    wait_cfg(4);
+    read_id = submit_read(RegCtrl);
+    void'(submit_write(RegCtrl, 1, 4'hF, 1, 2));
+    cfg_reset_hold = 0;
+    wait_cfg(1);
+    await_write(write_id, resp);
+    if (!write_discarded.exists(write_id)) tb_fail("write offered at the reset edge was answered");
+    await_read(read_id, data, resp, at);
+    if (data !== 32'h1 || resp !== RespOkay) tb_fail($sformatf("CTRL after cfg reset read %h %b", data, resp));
+    requests = model.counts.record_req + model.counts.site_req;
+    wait_core(100);
+    if (model.counts.record_req + model.counts.site_req == requests) tb_fail("no L2 request after cfg reset");
+    check_all_counters();
+
+    // Reset with a read response waiting
+    $display("[%0d] reset_cfg: cfg reset with a read response waiting", core_edge);
+    read_id = submit_read(RegId, 40);
+    wait_cfg(6);
+    cfg_reset(3);
+    await_read(read_id, data, resp, at);
+    if (!read_discarded.exists(read_id)) tb_fail("read response survived cfg reset");
+    check_all_counters();
+
+    // Reset with a write half taken
+    $display("[%0d] reset_cfg: cfg reset with a write half taken", core_edge);
+    write_id = submit_write(RegClear, 1, 4'hF, 1, 30);
+    wait_cfg(5);
+    cfg_reset(2);
+    await_write(write_id, resp);
+    wait_core(20);
+    check_all_counters();
+
+    dec_stream = 0;
+    btb_mode = BtbFree;
+    drain();
+    check_all_counters();
+    cfg_write(RegClear, 1);
+    wait_core(20);
+    check_all_counters();
+  endtask
+
+  task automatic run_axi();
+    bit [31:0] data;
+    int write_id;
+    int read_id;
+    bit [1:0]  resp;
+    longint    at;
+    bit [11:0] unmapped[8] = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC};
+
+    set_profile(4, 0, 3, 1, 5, 5);
+    btb_mode = BtbRandom;
+    bring_up();
+
+    // Every register at reset
+    $display("[%0d] axi: register values after reset", core_edge);
+    expect_read(RegId, IdValue);
+    expect_read(RegId | 12'h1, IdValue);
+    expect_read(RegId | 12'h3, IdValue);
+    expect_read(RegCtrl, 1);
+    expect_read(RegClear, 0);
+    check_status();
+    check_all_counters();
+    foreach (unmapped[i]) expect_read(unmapped[i], 0, RespSlverr);
+
+    // Writes
+    $display("[%0d] axi: writes, strobes, read-only and unmapped", core_edge);
+    cfg_write(RegCtrl, 32'hFFFF_FFFE);
+    expect_read(RegCtrl, 0);
+    cfg_write(RegCtrl, 32'h1, RespOkay, 4'b1110);
+    expect_read(RegCtrl, 0);
+    cfg_write(RegCtrl, 32'hFFFF_FFFF, RespOkay, 4'b0001, 1, 3);
+    expect_read(RegCtrl, 1);
+    cfg_write(RegCtrl | 12'h2, 32'h0, RespOkay, 4'hF, 2, 3);
+    expect_read(RegCtrl, 0);
+    cfg_write(RegCtrl, 32'h1, RespOkay, 4'hF, 0, 0, 5);
+    expect_read(RegCtrl, 1);
+    cfg_write(RegId, 0, RespSlverr);
+    cfg_write(RegStatus, 0, RespSlverr);
+    cfg_write(RegCredits, 0, RespSlverr);
+    cfg_write(RegHintNew, 0, RespSlverr);
+    cfg_write(RegYield, 0, RespSlverr, 4'hF, 1, 4);
+    foreach (unmapped[i]) cfg_write(unmapped[i], 32'hFFFF_FFFF, RespSlverr, 4'hF, i % 3, i);
+    expect_read(RegId, IdValue);
+    expect_read(RegCtrl, 1);
+
+    // Counters against the bench's counts
+    $display("[%0d] axi: counters in traffic", core_edge);
+    stream_new_percent = 30;
+    dec_stream = 1;
+    btb_busy_percent = 50;
+    for (int i = 0; i < 6; i++) begin
+      wait_core(150);
+      check_all_counters();
+    end
+    $display("[%0d] axi: clears that must not clear", core_edge);
+    cfg_write(RegClear, 1, RespOkay, 4'b1110);
+    cfg_write(RegClear, 0);
+    check_all_counters();
+    $display("[%0d] axi: clear in traffic", core_edge);
+    cfg_write(RegClear, 1, RespOkay, 4'hF, 2, 2);
+    wait_core(9);
+    check_all_counters();
+    wait_core(300);
+    check_all_counters();
+
+    // CTRL read and write together
+    $display("[%0d] axi: CTRL read and write in flight together", core_edge);
+    dec_stream = 0;
+    write_id = submit_write(RegCtrl, 0, 4'hF, 0, 0, 3);
+    read_id = submit_read(RegCtrl, 2);
+    await_write(write_id, resp);
+    await_read(read_id, data, resp, at);
+    if (data !== 0 && data !== 1) tb_fail($sformatf("CTRL read in flight with a write gave %h", data));
+    wait_core(40);
+    check_status();
+    cfg_write(RegCtrl, 1);
+    read_id = submit_read(RegEntries, -1);
+    await_read(read_id, data, resp, at);
+
+    dec_stream = 0;
+    btb_mode = BtbFree;
+    drain();
+    check_all_counters();
+    check_status();
+  endtask
+
+  task automatic run_random();
+    $display("[%0d] random: every stimulus knob varied in phases", core_edge);
+    bring_up();
+    for (int phase = 0; phase < 16; phase++) begin
+      set_profile(below(rng_test, 9), 0, 1 + below(rng_test, 6), below(rng_test, 3), below(rng_test, 25), below(rng_test, 15));
+      l2_latency_min = 2 + below(rng_test, 20);
+      l2_latency_max = l2_latency_min + below(rng_test, 60);
+      l2_shuffle = below(rng_test, 2);
+      l2_gap = below(rng_test, 4);
+      btb_mode = below(rng_test, 4);
+      btb_busy_percent = below(rng_test, 80);
+      btb_stall_percent = below(rng_test, 40);
+      btb_run_max = 1 + below(rng_test, 20);
+      stream_new_percent = 5 + below(rng_test, 60);
+      dec_gap_percent = below(rng_test, 50);
+      dec_stream = 1;
+      $display("[%0d] random: phase %0d, latency %0d to %0d, BTB mode %0d, %0d%% new", core_edge, phase,
+               l2_latency_min, l2_latency_max, btb_mode, stream_new_percent);
+      wait_core(1500);
+      if (phase == 5) core_reset(2 + below(rng_test, 4));
+      if (phase == 9) cfg_reset(2);
+    end
+    dec_stream = 0;
+    btb_mode = BtbFree;
+    drain();
+    check_all_counters();
+  endtask
+
+  // Run selection and verdict
+  initial begin
+    bit known;
+
+    tb_errors = 0;
+    tb_printed = 0;
+    seed = 1;
+    site_dense = 0;
+    set_profile(8, 1, 3, 1, 0, 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    rng_test = mix64(64'(seed) * 64'h1000_0001 + 1);
+    rng_decode = mix64(64'(seed) * 64'h1000_0001 + 2);
+    rng_l2 = mix64(64'(seed) * 64'h1000_0001 + 3);
+    rng_btb = mix64(64'(seed) * 64'h1000_0001 + 4);
+    content_salt = mix64(64'(seed) * 64'h1000_0001 + 5);
+    watchdog_edges = 60000;
+    $display("bpe_tb: test %s, seed %0d, clk_core %.3f ns", test_name, seed, period_ns);
+    settle();
+
+    known = 1;
+    case (test_name)
+      "workload":       run_workload();
+      "filter_hazards": run_filter();
+      "l2_stress": begin
+        run_credits();
+        run_tags();
+      end
+      "l2_reorder":     run_reorder();
+      "btb_stress":     run_btb();
+      "sparse_lines":   run_sparse();
+      "dense_lines":    run_compact();
+      "reset_core":     run_reset_core();
+      "reset_cfg":      run_reset_cfg();
+      "axi_regs":       run_axi();
+      "random":         run_random();
+      default: begin
+        tb_fail($sformatf("unknown test %s", test_name));
+        known = 0;
+      end
+    endcase
+    if (known) begin
+      baseline(6);
+      drain();
+    end
+
+    $display("bpe_tb: %0d decisions, %0d entries, %0d lone sends, %0d record requests, %0d site requests",
+             model.decisions, model.counts.entries, model.lone_sends, model.counts.record_req, model.counts.site_req);
+    $display("bpe_tb: at least %0d compaction entries reserved at most, %0d L2 requests open at most",
+             model.reserve_most, l2_most_open);
+    if (model.filter_latency_max < 0) tb_fail("no filter decision was measured");
+    if (model.insert_latency_max < 0) tb_fail("no insertion latency was measured");
+    if (model.filter_latency_max > 4) tb_fail($sformatf("filter latency %0d", model.filter_latency_max));
+    $display("FIGURE filter_latency %0d", model.filter_latency_max);
+    $display("FIGURE insert_latency %0d", model.insert_latency_max);
+    $display("bpe_tb: %0d model mismatches, %0d bench failures", model.errors, tb_errors);
+    if (model.errors == 0 && tb_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
