@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan in ``doc/plan.rst`` was reviewed against the requirements by working
+concrete cases through it cycle by cycle, and by recomputing its budgets. Each
+row below is a fault that such a case showed, with the fix that was made to
+the plan. Rows R1 to R11 came from the first review. Rows R12 to R16 came from a
+second review of the corrected plan. No requirement was eased.
+
+The bench runs are named by their plus-arguments (``+test=NAME``) and are
+described in ``doc/verification.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Ready counted room only for the hints already in flight. With two free
+       hint queue entries and no L2 credits, a beat is taken and a second one
+       lands before the ready flop falls. The third new hint has no entry, so
+       it is lost or the filter stalls past four cycles.
+     - Serious
+     - Each beat reserves an entry per lane when taken, a duplicate returns its
+       entry at the decision, and ``dec_hint_ready`` is set only when four
+       unreserved entries remain.
+     - ``+test=l2_stress``
+   * - R2
+     - With all 16 tags held by site fetches, a record fetch is issued on a
+       reused tag, and a record is then predecoded as code or a code line is
+       unpacked as descriptors.
+     - Serious
+     - Every request takes one of the 16 tags, and the tracker keeps a kind
+       bit per tag.
+     - ``+test=l2_stress``
+   * - R3
+     - With 8 predecode slots, a site line arriving in the cycle after another
+       overwrites the response register before the second half of the first
+       is predecoded.
+     - Serious
+     - With 8 slots a line buffer holds site lines, reserved at each site
+       fetch. The 16-slot build is made first, and 8 only under the rule in
+       ``doc/plan.rst``.
+     - Trial synthesis record in ``runs/``, and ``+test=dense_lines`` if the
+       8-slot build is made
+   * - R4
+     - Sparse lines with one kept branch each are written as half rows, so
+       after a long BTB busy period staging drains at one entry a cycle
+       instead of two.
+     - Serious
+     - A lone entry waits in the compaction queue for its partner and is
+       written as a half row only when the staging macros hold no rows.
+     - ``+test=sparse_lines``
+   * - R5
+     - With three kept branches a line, one staging row a cycle drains two of
+       the three entries made, and the reservations throttle site fetches
+       while staging has room.
+     - Serious
+     - Banks interleave on row bit 0, and compaction writes up to two rows a
+       cycle, one to each bank. Lines with k > 4 kept branches pass at 4/k
+       lines a cycle, as specified.
+     - ``+test=dense_lines``
+   * - R6
+     - With a registered reset, a ready output is loaded high again at the
+       first edge that samples the reset, and a transfer is accepted while the
+       logic behind it is in reset. An AXI write accepted this way never gets
+       its response.
+     - Serious
+     - The ready and valid output flops also clear from the reset pin, and a
+       transfer offered at that first edge is discarded.
+     - ``+test=reset_core``, ``+test=reset_cfg``
+   * - R7
+     - After a core reset the clearing sweep leaves value V in every way, and
+       the first hint whose partial tag equals V is wrongly a duplicate.
+     - Minor
+     - V is 0, a tag value that the hash never produces.
+     - ``+test=filter_hazards``
+   * - R8
+     - Records and site lines share the request port and response bus, so the
+       site line rate is below one a cycle, and two record buffers lower it
+       further once the round trip passes ten cycles.
+     - Minor
+     - The 8/9 bus bound is specified, and the record buffers are sized from
+       the L2 round trip. The measurement window was changed again by R14.
+     - ``+test=workload``
+   * - R9
+     - ``btb_ready`` and ``btb_busy`` must enable the output register in the
+       same cycle, or a pair is sent twice or skipped, which contradicted the
+       rule that every input is registered.
+     - Minor
+     - The exception is specified, its endpoints are placed beside the east
+       pins, and its budget (about 525 ps) is derived.
+     - ``+test=btb_stress``, and routed timing in sign-off
+   * - R10
+     - The input budget was given as one range for every input, whereas decode
+       has about 645 ps after its delay and L2 about 495 ps.
+     - Minor
+     - Budgets are derived per interface in ``doc/plan.rst``.
+     - Routed timing in sign-off
+   * - R11
+     - A one-cycle core event in a cycle that starts at a ``clk_cfg`` edge is
+       missed by a counter on ``clk_cfg``, so counts read about half.
+     - Minor
+     - Event counters run on ``clk_core`` and are read as synchronous core
+       registers. Commands from ``clk_cfg`` reach ``clk_core`` as levels or
+       toggles.
+     - ``+test=axi_regs``
+   * - R12
+     - During a BTB busy period, lone entries written into empty macros pile
+       up as half rows in the skid, and each costs a BTB cycle when the BTB is
+       free again.
+     - Serious
+     - The skid and the output register are repacked by entry, and
+       ``btb_valid[1]`` can rise while lane 0 waits.
+     - ``+test=sparse_lines``, ``+test=btb_stress``
+   * - R13
+     - A reset of one domain alone clears one side of the counter clear toggle
+       crossing, the two sides differ, and the core sees a clear that was
+       never written.
+     - Serious
+     - While either reset is active, and until the toggle is seen after both
+       end, the core copy follows the live toggle and detection is
+       suppressed.
+     - ``+test=reset_core``, ``+test=reset_cfg``
+   * - R14
+     - With a long L2 round trip, the 16 tags and the compaction reservations
+       hold the line rate below one a cycle, and a goal measured only over
+       back-to-back responses cannot see it.
+     - Serious
+     - The compaction queue has 64 entries and there are three record
+       buffers. The round-trip bound is specified in ``doc/interface.rst``,
+       and ``lines_per_kcycle`` is measured over a long window with
+       descriptors waiting, excluding only record response cycles.
+     - ``+test=workload``, ``+test=l2_stress``
+   * - R15
+     - Filter forwarding relied on a read of a row that is written at the same
+       edge, and such a read returns undefined data.
+     - Serious
+     - The complete row of every write in flight is forwarded, and a read
+       that collides with a write is never used. The project's macro model
+       returns the inverted row on such a read, so any use of it fails in
+       simulation.
+     - ``+test=filter_hazards``
+   * - R16
+     - The skew between the ``clk_core`` and ``clk_cfg`` ports was neither
+       limited nor included in hold timing, so a skew of a few tens of
+       picoseconds could break hold between the domains.
+     - Serious
+     - The skew is limited to 20 ps either way in ``doc/integration.rst`` and
+       added to the uncertainty between the clocks for setup and hold.
+     - Setup and hold in sign-off, both modes and corners

@@ -1,0 +1,124 @@
+Integration notes
+=================
+
+The branch prefetch engine (``bpe``) is delivered as one hardened block for
+each core. These notes give what you need to place it in the core and to
+connect its clocks, resets, scan and supplies. The ports and their behaviour
+are specified in ``doc/interface.rst``, and the floorplan and budgets in
+``doc/plan.rst``.
+
+Views
+-----
+
+``make`` builds the views below from a clean checkout. They are written to
+``build/handoff/`` (the location is to be confirmed when the Makefile is
+written).
+
+=============  ==============================================================
+View           Content
+=============  ==============================================================
+GDS            Routed layout of the block
+LEF            Abstract with outline, pins, obstructions and the keep-out
+Liberty        Timing model of the block, one file per sign-off corner
+Netlist        Final Verilog netlist with scan stitched
+SPEF           Extracted parasitics of the routed block
+SDC            Constraints for each mode (``func`` and ``shift``)
+Rebank note    ``doc/rebank.rst``
+=============  ==============================================================
+
+The Liberty view of ``fakeregfile_128x64`` is typical only, so timing in the
+block's Liberty that passes through the macros is an estimate. The kit has no
+layout view of ``fakeregfile_128x64``, so the block GDS refers to the seven
+macro instances by cell name, and their layout must be merged when the memory
+release provides it.
+
+Clocks
+------
+
+``clk_core`` runs at 1176 ps (850 MHz). ``clk_cfg`` runs at 2352 ps and must be
+divided by two from ``clk_core`` in the core's clock controller, rising with
+every other rising edge of ``clk_core``. Paths between the two clocks inside
+the block are timed as synchronous paths of one ``clk_core`` period, so the two
+clocks must arrive in phase. The skew between the ``clk_core`` and ``clk_cfg``
+ports must stay within 20 ps either way. The block's constraints add that 20 ps
+to the uncertainty of the paths between the clocks, for setup and for hold.
+Both clocks enter on the south edge. In shift mode you drive both clocks at
+5000 ps (200 MHz).
+
+The insertion delay and skew of the block's clock trees are measured at
+sign-off and are recorded in ``runs/``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and synchronous to
+``clk_core`` and ``clk_cfg``. Each is registered at its pin and must be driven
+from a flop in the core's reset controller. Each must stay low for at least
+two edges of its own clock. Either reset can be asserted alone. The L2 side of
+the interface must be reset together with ``rst_core_n``, because the engine
+ignores responses and credits during a core reset and starts each reset with
+no credits. After a core reset ends, decode is not accepted for 128 cycles
+while the filter is cleared.
+
+Scan
+----
+
+The block has full scan with 16 chains, ordered by location, each within one
+clock domain. Chains 0 to 14 are on ``clk_core`` and chain 15 is on
+``clk_cfg``. Each scan port has half the period of its chain's clock outside
+the block.
+
+==============  ====  ====  ================================================
+Port            Dir   Bits  Use
+==============  ====  ====  ================================================
+``scan_en``     in    1     Shift enable. Hold at 0 in functional mode. It
+                            also opens every clock gate.
+``scan_in``     in    16    Chain inputs
+``scan_out``    out   16    Chain outputs
+==============  ====  ====  ================================================
+
+The order and length of each chain are recorded with the stitched netlist in
+``runs/``.
+
+Pins and keep-out
+-----------------
+
+========  ===============================================  ====================
+Edge      Ports                                            Span
+========  ===============================================  ====================
+North     ``dec_`` (decode)                                West of the keep-out
+West      ``l2_`` (L2 request and response)                Full height
+East      ``btb_`` (BTB insertion)                         Below the keep-out
+South     ``axi_``, ``evt_``, clocks, resets, ``scan_``    Full width
+========  ===============================================  ====================
+
+The north-east corner of the block, one fifth of its width by one fifth of its
+height, is kept free for the core's process monitor and thermal diode. It
+holds no cell, macro or pin of the block, and the block routes nothing there
+on M1 to M4. The block's supply mesh and signals on M5 to M9 may cross it.
+On the estimated outline of 117 x 152 um the keep-out is 23.4 x 30.5 um. The
+final size follows from the outline fixed at RTL freeze.
+
+The constraints assume that a ``BUFx4f_ASAP7_75t_L`` drives every input and
+that every output drives 8 fF. Signals of the block use M1 to M7. Chip-level
+signals must not be routed over the block.
+
+Supply and IR drop
+------------------
+
+M8 and M9 carry only supply, and the block's VDD and VSS are its M8 and M9
+mesh. The block's IR analysis assumes that bumps sit directly on its M9
+straps, on a 50 um pitch for each rail, with 16 um pads. On the estimated
+outline this gives about six bump sites per rail, and the block's IR run
+feeds each rail at those sites.
+
+The static IR drop limit of 3% per rail is shared between the block and the
+levels above it, because their drops add. The block takes 1.5% from its M9
+straps to the cell rails and macro pins. The bumps, package and chip supply
+must hold the drop at the block's M9 straps to the other 1.5%. At the typical
+supply of 0.7 V each share is 10.5 mV.
+
+The analysis uses the block's power in the workload run, with the
+specification's 2.5 mW added for each of the seven macros (17.5 mW in all).
+The block's power is recorded in ``runs/`` once it has been measured. Until
+then no IR figure is claimed.

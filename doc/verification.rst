@@ -1,0 +1,312 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench,
+``bpe_tb`` in ``tb/bpe_tb.sv``, against a reference model written from
+``doc/interface.rst``, the package ``bpe_model_pkg`` in ``model/bpe_model.sv``.
+The testbench instantiates ``bpe`` as ``dut`` with its default parameters, so
+it tests the 16-slot build. It drives every input, and at every rising edge of
+``clk_core`` it hands the model the values that the edge samples. The model
+predicts every transfer and fails the run on the first difference of each
+kind.
+
+You run the bench with Verilator, as sign-off does::
+
+   signoff run signoff/bpe.toml --only design,bench
+
+The monitors start judging a port at the first edge that samples its reset
+low, so the runs also hold on a netlist that starts from random values. Each
+run is selected by ``+test=NAME`` (and ``+seed=N`` where it matters), and
+the list of runs is the ``bench.plusargs`` entry of ``design.json``. A run
+prints its progress with the edge number, one ``FIGURE`` line for each figure
+it measures, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
+run that passes 60,000 edges.
+
+Reference model
+---------------
+
+The model keeps the state that the specification makes visible: the intake
+and issue schedule, the filter ways, replacement bits and the recent-hint
+CAM, the reserved and held hint queue entries, the credits, the 16 tags with
+their kinds, the records in request order, and the expected BTB entries. Its
+``step`` function is called once an edge with the sampled ports, and it
+checks the cycle that the edge ends before it applies the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port or register
+     - What the model checks
+   * - ``evt_hint_new``, ``evt_hint_dup``
+     - The exact edge and outcome of every decision, from the issue rule
+       i(h) = max(t(h) + 1, i(h-1) + 1) and a filter and CAM that see every
+       earlier decision
+   * - ``dec_hint_ready``
+     - Its value in every cycle, from the ready rule, with held entries freed
+       by the record requests seen on the L2 port in that cycle
+   * - L2 requests
+     - A usable credit (one sampled at least two edges earlier), a tag that is
+       not held, record addresses in hint queue order, site addresses in
+       descriptor order of the records in request order, no more than three
+       records waiting or unpacking, no more than 64 compaction entries
+       reserved, and no request after the ``clk_core`` edge that follows
+       the write that clears ``CTRL.FETCH_EN``
+   * - L2 responses
+     - A held tag; a record line fills its record, a site line is predecoded
+       with the mask of its descriptor
+   * - BTB port
+     - The content of every valid lane against the expected entries in order,
+       lanes held until taken, ``btb_valid[1]`` only with ``btb_valid[0]``,
+       the lone-entry rule, two entries at every free edge in steady state, and
+       the insertion latency
+   * - Resets
+     - Core outputs low after every edge that samples ``rst_core_n`` low, no
+       beat taken at that edge, credits and responses ignored while it is low,
+       ``dec_hint_ready`` first high after edge R+128
+   * - Counter registers
+     - The read value against the bench's own count of port events, allowing
+       the read edge, and the clear window, to move by the few edges that the
+       specification leaves open
+
+The model cannot see when an entry is written into the staging buffer, so it
+takes the latest edge that the specification allows. An entry of a line
+sampled at edge r is available at edge r+4. The model writes at most four
+entries an edge, in order, and writes an entry once the next entry is also
+available, or alone once every earlier entry was taken at least two edges
+before. An entry counts as staged from the edge after that write. Because this
+edge is never earlier than the design's, the latency and rate checks built on
+it never fail a design that meets the specification, at the cost of some
+strictness for the last entry before a pause.
+
+The compaction reservation is checked from below. At every edge the model
+adds the mask bits of every site request still open to the entries whose
+line arrived less than four edges before, and fails the run if the sum
+exceeds 64.
+
+The rate checks on the BTB port are these:
+
+* A lone entry taken at edge k fails when the next entry was staged by edge
+  k-5. The lone entry left the output at edge k-1, and the next entry counts
+  as staged three edges before that when edge k-4 sampled it staged.
+* An edge that samples the BTB free, after an edge that took entries, fails
+  when it takes nothing while the next two entries were staged by edge k-6.
+* From an edge that samples the BTB free, with ``btb_valid[0]`` low and an
+  entry staged, ``btb_valid[0]`` must be high within five edges.
+
+Testbench models
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Model
+     - Behaviour
+   * - Decode driver
+     - Offers beats from a list, or a stream of full beats in which a set
+       share of hints is new and the rest repeat one of the last 32 new keys.
+       Lanes can be valid alone, cycles can be left idle, and the ignored hint
+       bits carry random values.
+   * - L2 model
+     - Samples each request and answers it after a latency drawn from a set
+       range, in order or shuffled among the responses that are due, with an
+       optional gap between responses. After each core reset it gives its
+       initial credits as one pulse a cycle from the first cycle after the
+       reset, and it returns one credit with each response. It never has more
+       than 63 credits given and unused. Credits can be withheld, responses
+       frozen, and random credits and responses driven during a core reset.
+   * - Record and line content
+     - A record line is a fixed function of its address. Each descriptor
+       selects a set number of branch slots of its site line and may add
+       masked slots that hold no branch. Descriptors can be invalid or have an
+       empty mask. Site lines mix every branch form with near misses (B.cond
+       with bit 4 set, a BR with a stray bit, other instructions), and some
+       site addresses sit at the ends of the address range so that targets
+       wrap.
+   * - BTB model
+     - Free, busy, stalled (ready low), or random runs of each.
+   * - AXI4-Lite master
+     - One write and one read at a time on their own channels. The address
+       and data of a write come together or either one first, and the
+       response ready can be delayed. A monitor checks the ready flops, the
+       response timing of one ``clk_cfg`` edge, held responses, and that a
+       core register is not answered during a core reset.
+
+The workload's L2 model has a latency of 10 cycles from the edge that samples
+a request to the edge that samples its response, answers in order, gives 16
+initial credits, and returns one credit with each response. This gives a tag
+round trip of 11 cycles, within the 14 that the full line rate needs.
+
+Bench figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Figure
+     - Definition
+   * - ``hints_per_kcycle``
+     - Decode offers a full beat in every cycle, with 12% of hints new. Over
+       4000 edges, starting 400 edges after the stream starts, the figure is
+       the number of ``evt_`` pulses times 1000 divided by 4000. The run fails
+       if the hint queue had fewer than four free entries in the window.
+   * - ``lines_per_kcycle``
+     - In the same window, with eight valid descriptors a record, one to
+       three kept branches a line (two on average) and the BTB free, the
+       figure is the number of site line responses times 1000, divided by the
+       window's edges less those that sampled a record line.
+   * - ``lines_with_records_per_kcycle``
+     - The same site lines divided by all edges of the window. It is at most
+       8/9 of 1000.
+   * - ``entries_per_kcycle``
+     - The BTB is held busy while the stream runs until 520 entries wait.
+       Decode stops, ``CTRL.FETCH_EN`` is cleared, and the BTB is freed 60
+       edges later. The window runs from the first free edge with two entries
+       staged for as long as the BTB is free and two entries are staged. The
+       figure is the entries taken in the window times 1000 divided by its
+       edges.
+   * - ``predecode_slots``
+     - 16, the default of ``PREDECODE_SLOTS`` with which the bench
+       instantiates the engine.
+   * - ``insert_latency``
+     - Printed by every run. The most edges from an edge that samples the BTB
+       free, with ``btb_valid[0]`` low and an entry staged, to the edge after
+       which ``btb_valid[0]`` is high.
+   * - ``filter_latency``
+     - Printed by every run. The most edges from the edge that takes a hint to
+       the edge after which its ``evt_`` pulse is high. The model predicts
+       each edge exactly, so the figure is also the design's.
+
+A run that measures neither latency fails, so every run starts a few hints
+and ends with a short drain of its own.
+
+Runs
+----
+
+Every run starts with both resets, waits for the filter sweep, and ends by
+draining all work, checking that no hint, record, site line or entry is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Run
+     - What it drives and checks
+     - Covers
+   * - ``workload``
+     - The sustained stream of the figures above, then the BTB burst, then the
+       event counters against the bench's counts.
+     - Throughput, R8 (both line windows), R14, activity for power
+   * - ``filter_hazards``
+     - A hint whose raw tag is 0 first after reset and again after a core
+       reset in mid-stream; a partial-tag alias of it; one set back to back;
+       the same hint in both lanes and in consecutive single-lane beats; a
+       hint equal to the one two or up to four places ahead, with way 0 being
+       replaced while way 1 holds the later hint's tag; the CAM at 46 to 49 new
+       hints; a random stream over 12 sets with mixed lanes and gaps.
+     - Filter rules, R7, R15
+   * - ``l2_stress``
+     - Credits withheld while decode streams new hints until the queue is
+       full, then released; the credit count with ``FETCH_EN`` 0; credits
+       withheld in bursts; random credits and responses during a core reset.
+       Then site lines answered after 70 to 110 cycles and records after 10,
+       with 48 credits and shuffled responses, until all 16 tags are held by
+       site fetches with a record waiting, and STATUS with responses frozen.
+     - R1, R2, R14, credit and tag rules
+   * - ``l2_reorder``
+     - Eight phases of 2500 edges with shuffled responses, latency 3 to 60, response gaps,
+       withheld credits, invalid descriptors, empty masks, records without
+       sites, and a random BTB.
+     - Order of requests and entries under reordering
+   * - ``btb_stress``
+     - 320 site lines of one or two branches, 14 edges apart, each into an
+       empty buffer, which measures the insertion latency at more than 300
+       rows, through both banks and the change from row 255 to 0. Then random
+       ready and busy patterns over a backlog, a buffer filled past 256 rows,
+       and a long stall.
+     - R9, R12, insertion latency, bank and row changes
+   * - ``sparse_lines``
+     - Single-branch lines ten edges apart during BTB busy periods of 900,
+       61, 25, 430 and 13 edges, each then released. Then lines of one to
+       three branches one to four edges apart, with short BTB stalls, so that
+       half rows meet an output that is being drained.
+     - R4, R12
+   * - ``dense_lines``
+     - With the BTB busy, lines of three and of four kept branches must arrive
+       at one line per edge that carries no record line (at least 0.95), and
+       lines of eight at 4/8 (0.45 to 0.55), while staging has room.
+     - R5, R3 (16-slot build)
+   * - ``reset_core``
+     - After one counter clear, a core reset alone in traffic, with random L2
+       inputs during it, a counter read waiting through it and a STATUS read
+       and a decode beat in the first cycle after it; counters after it;
+       ``FETCH_EN`` 0 kept through a core reset; a reset during the sweep;
+       a reset with entries held at the output; a final clear.
+     - R6, R13, core reset rules
+   * - ``reset_cfg``
+     - After three counter clears and ``FETCH_EN`` 0, a cfg reset alone in
+       traffic, with a counter clear offered at its first edge, which must
+       be discarded; a read and a write in the first cycle after it; CTRL back
+       to 1 and requests resumed; counters unchanged. Then a cfg reset with a
+       read response waiting and one with a write half taken.
+     - R6, R13, cfg reset rules
+   * - ``axi_regs``
+     - Every register and eight unmapped addresses, address bits 1:0,
+       strobes, read-only and unmapped writes, either channel first, delayed
+       response ready, CTRL read and written together, and every counter read
+       during and after traffic, before and after clears that must not clear
+       and one that must.
+     - R11, register map
+   * - ``random`` (two seeds)
+     - Sixteen phases of 1500 edges that vary every knob above, with a core
+       reset and a cfg reset among them.
+     - Interactions
+
+R3 is covered by the 16-slot build only. The 8-slot build is not made, so the
+bench has no run for it. R10 and R16 are timing findings, covered by sign-off
+and not by the bench.
+
+Choices in the specification
+----------------------------
+
+Where the specification leaves room, the bench takes the reading below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Reading
+   * - Site request order across records
+     - Records are unpacked in record request order, whatever order their
+       responses arrive in.
+   * - ``FETCH_EN`` cleared
+     - The core follows CTRL from its next edge, as it does after a cfg
+       reset. So no request is on the port after the ``clk_core`` edge that
+       follows the ``clk_cfg`` edge at which the write takes effect.
+   * - AXI ready after a cfg reset
+     - A ready flop must be high from the second ``clk_cfg`` edge that samples
+       the reset high, while its channel is empty.
+   * - BTB transfer at the first edge that samples a core reset
+     - It completes, because ``btb_valid`` was high before that edge, and its
+       content is checked.
+   * - Counter read value
+     - It lies between the count three edges before the edge that registers
+       the data and the count one edge after it, which includes events issued
+       at that edge.
+   * - Lone entry
+     - The rule's three edges count back from the edge after which the lone
+       entry is at the output, and "staged" is judged as an edge samples it,
+       as in the insertion latency. Read from the take edge instead, no design
+       with a three-edge read path could meet it.
+
+Not covered
+-----------
+
+* Counter wrap at 2^32 and the 63-credit limit from the engine's side beyond
+  the credit count register.
+* The 8-slot build, the scan chains and ``scan_en``.
+* Exact compaction timing for a lone entry while other rows are staged,
+  which the specification does not fix.
