@@ -331,8 +331,10 @@ signal. The L2 samples the request at the edge that ends that cycle.
   back-pressured. The engine holds room for every response when it issues
   the request. A response with a tag that is not held is a protocol error,
   and the engine's behaviour is then undefined.
-* A record response fills the record buffer reserved for it. Its
-  descriptors are then handled in index order, one a cycle at most. A
+* A record response fills the record buffer reserved for it. Records are
+  unpacked in the order of their requests, whatever order their responses
+  arrive in, and the descriptors of a record are handled in index order, one
+  a cycle at most. A
   descriptor whose valid bit is 0, or whose mask is 0, is skipped and makes
   no request. Every other descriptor gives one site request, with
   ``l2_req_kind`` 1 and ``l2_req_addr`` equal to the descriptor's line
@@ -367,11 +369,13 @@ buffer, two rows of two entries, one row to each bank. Lines with more than
 four kept branches therefore pass at 4/k lines a cycle; the compaction queue
 holds the excess. The staging buffer holds 256 rows, 512 entries.
 
-Timing. The first entry of a site line sampled at edge r, when no earlier
-entry is in the compaction queue and the staging buffer has room, is in the
-staging buffer after edge r+4 and is *staged* from then on. When the
-staging buffer holds no rows, a single entry without a partner is still
-written; otherwise it waits in the compaction queue for the next entry.
+Timing. An entry written into the staging buffer at edge w is *staged*
+after edge w. The first entry of a site line sampled at edge r, when no
+earlier entry is in the compaction queue and the staging buffer has room, is
+written at edge r+4. A single entry without a partner is written only when it
+is the only entry in the compaction queue, the staging buffer holds no rows
+and the output path has room for it. Otherwise it waits in the compaction
+queue for the next entry.
 
 BTB insertion
 -------------
@@ -388,14 +392,16 @@ together. The engine yields in every cycle that the BTB is busy.
 
 Rate and latency:
 
-* While two or more entries are staged beyond the compaction queue and the
-  BTB is free at every edge, two entries are taken at every edge.
-* A lone entry is sent only when the next entry in order was not staged at
-  least three edges earlier.
+* An entry written at edge w can be at the output after edge w+3. At an
+  edge k that samples the BTB free, two entries are taken whenever the two
+  oldest entries not yet taken were both written at edge k-4 or earlier.
+* A lone entry is taken at edge k only when the next entry in order was
+  written at edge k-3 or later, or not yet.
 * Insertion latency. From an edge that samples the BTB free (``btb_ready``
   high, ``btb_busy`` low) with entries staged and ``btb_valid[0]`` low, the
   first entry is at the output after at most five edges, across either bank
-  and any row change, 255 to 0 included. The design gives three.
+  and any row change, 255 to 0 included. Counted from the edge after the
+  entry's write, the design gives two.
 
 Configuration registers
 -----------------------
@@ -411,6 +417,9 @@ The slave handles one write and one read at a time, each independently.
   registered at the next ``clk_cfg`` edge, with ``axi_rvalid``, and held
   until ``axi_rready``.
 * A write and a read of one register in flight together: the order is free.
+* A write to CTRL takes effect at a ``clk_cfg`` edge W, which is also a
+  ``clk_core`` edge. The core follows from edge W+1, so a request on the L2
+  port after edge W+1 or later obeys the new FETCH_EN.
 * Address bits 1:0 are ignored. ``axi_wstrb`` selects bytes of a write.
 * Unmapped addresses read 0 and answer SLVERR (2'b10). A write to an unmapped
   or read-only register answers SLVERR and changes nothing. Other accesses
@@ -481,10 +490,14 @@ The slave handles one write and one read at a time, each independently.
      - 0
      - Cycles in which ``btb_valid[0]`` and ``btb_busy`` are both high
 
-Counters are 32 bits, wrap, and run on ``clk_core``. A read returns the value
-at the ``clk_cfg`` edge that registers the data. An access to a register
-marked core waits while the core is in reset and completes after the reset
-ends. A counter clear takes effect within four ``clk_core`` cycles of the
+Counters are 32 bits, wrap, and run on ``clk_core``. An event is counted
+within two ``clk_core`` edges of the cycle in which it shows at the ports,
+and a read returns the value at the ``clk_cfg`` edge that registers the data.
+STATUS counts a held hint queue entry from its decision edge until its record
+request. An access to a register marked core, a SLVERR write to one
+included, waits while the registered core reset is active and completes after
+the reset ends. An access that completes at the first edge that samples
+``rst_core_n`` low returns the values from before the reset. A counter clear takes effect within four ``clk_core`` cycles of the
 write's response; events in those cycles may or may not be counted.
 
 Clocks
@@ -525,7 +538,10 @@ edges):
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low after the first
   ``clk_cfg`` edge that samples the reset low; ``axi_bvalid`` and
   ``axi_rvalid`` are low from then too. A transfer offered at that edge is
-  discarded, and its response is never sent.
+  discarded, and its response is never sent. A write that would take effect
+  at that edge is dropped too, with no effect and no response.
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high again after the
+  second ``clk_cfg`` edge that samples the reset high.
 * CTRL returns to its reset value. The core follows from its next edge.
 * The core keeps running. Event counters keep their values.
 * A reset of either domain alone never issues a command to the core, such as
