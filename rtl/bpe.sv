@@ -62,40 +62,41 @@ module bpe #(
   output logic [15:0]  scan_out
 );
 
-  logic                  core_rst_n;
-  logic                  cfg_rst_n;
+  logic                             core_rst_n;
+  logic                             cfg_rst_n;
 
-  logic [511:0]          line_data;
-  logic                  record_buffer_free;
-  logic [1:0]            record_buffer_next;
-  logic                  record_reserve;
-  logic                  record_fill;
-  logic [1:0]            record_fill_buffer;
-  logic                  site_valid;
-  logic [41:0]           site_address;
-  logic [15:0]           site_mask;
-  logic [4:0]            site_count;
-  logic                  site_accept;
-  logic                  site_line_valid;
-  logic [41:0]           site_line_address;
-  logic [15:0]           site_line_mask;
-  logic                  decoded_valid;
-  logic [15:0]           decoded_keep;
-  logic [15:0][63:0]     decoded_entry;
-  logic [4:0]            unkept_count;
-  logic [2:0]            released_count;
-  logic [1:0]            stage_rows;
-  logic [1:0][1:0][63:0] stage_entry;
-  logic                  stage_half;
-  logic                  staging_ready;
-  logic                  staging_empty;
-  logic                  staging_free_one;
-  logic                  staging_free_two;
-  logic                  read_enable;
-  logic [7:0]            read_row;
-  logic [1:0][1:0][63:0] read_entry;
-  logic                  read_half;
-  logic                  insert_room;
+  logic [511:0]                     line_data;
+  logic                             record_buffer_free;
+  logic [1:0]                       record_buffer_next;
+  logic                             record_reserve;
+  logic                             record_fill;
+  logic [1:0]                       record_fill_buffer;
+  logic                             site_valid;
+  logic                             site_offer;
+  logic [41:0]                      site_address;
+  logic [15:0]                      site_mask;
+  logic [4:0]                       site_count;
+  logic                             site_accept;
+  logic                             site_line_valid;
+  logic [41:0]                      site_line_address;
+  logic [15:0]                      site_line_mask;
+  logic                             decoded_valid;
+  logic [PREDECODE_SLOTS-1:0]       decoded_keep;
+  logic [PREDECODE_SLOTS-1:0][63:0] decoded_entry;
+  logic [4:0]                       unkept_count;
+  logic [2:0]                       released_count;
+  logic [1:0]                       stage_rows;
+  logic [1:0][1:0][63:0]            stage_entry;
+  logic                             stage_half;
+  logic                             staging_ready;
+  logic                             staging_empty;
+  logic                             staging_free_one;
+  logic                             staging_free_two;
+  logic                             read_enable;
+  logic [7:0]                       read_row;
+  logic [1:0][1:0][63:0]            read_entry;
+  logic                             read_half;
+  logic                             insert_room;
 
   // Register the resets at the pins
   always_ff @(posedge clk_core) begin
@@ -261,7 +262,7 @@ module bpe #(
     .record_reserve       (record_reserve),
     .record_fill          (record_fill),
     .record_fill_buffer   (record_fill_buffer),
-    .site_valid           (site_valid),
+    .site_valid           (site_offer),
     .site_address         (site_address),
     .site_mask            (site_mask),
     .site_count           (site_count),
@@ -299,24 +300,73 @@ module bpe #(
   );
 
   // Predecode
-  bpe_predecode #(
-    .SLOTS (PREDECODE_SLOTS)
-  ) u_predecode (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .line_valid    (site_line_valid),
-    .line_data     (line_data),
-    .line_address  (site_line_address),
-    .line_mask     (site_line_mask),
-    .decoded_valid (decoded_valid),
-    .decoded_keep  (decoded_keep),
-    .decoded_entry (decoded_entry),
-    .unkept_count  (unkept_count)
-  );
+  // At 8 slots a line takes two cycles, so a line buffer holds the site lines.
+  // Responses cannot be held back, so a site descriptor is offered to the
+  // tracker only while a buffer line is free.
+  if (PREDECODE_SLOTS == 16) begin : g_line_predecode
+    assign site_offer = site_valid;
+
+    bpe_predecode #(
+      .SLOTS (16)
+    ) u_predecode (
+      .clk           (clk_core),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .block_valid   (site_line_valid),
+      .block_data    (line_data),
+      .block_address (site_line_address),
+      .block_mask    (site_line_mask),
+      .decoded_valid (decoded_valid),
+      .decoded_keep  (decoded_keep),
+      .decoded_entry (decoded_entry),
+      .unkept_count  (unkept_count)
+    );
+  end else begin : g_half_predecode
+    logic         line_room;
+    logic         half_valid;
+    logic [255:0] half_data;
+    logic [42:0]  half_address;
+    logic [7:0]   half_mask;
+
+    assign site_offer = site_valid && line_room;
+
+    bpe_line_buffer u_line_buffer (
+      .clk          (clk_core),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .site_accept  (site_accept),
+      .line_room    (line_room),
+      .line_valid   (site_line_valid),
+      .line_data    (line_data),
+      .line_address (site_line_address),
+      .line_mask    (site_line_mask),
+      .half_valid   (half_valid),
+      .half_data    (half_data),
+      .half_address (half_address),
+      .half_mask    (half_mask)
+    );
+
+    bpe_predecode #(
+      .SLOTS (PREDECODE_SLOTS)
+    ) u_predecode (
+      .clk           (clk_core),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .block_valid   (half_valid),
+      .block_data    (half_data),
+      .block_address (half_address),
+      .block_mask    (half_mask),
+      .decoded_valid (decoded_valid),
+      .decoded_keep  (decoded_keep),
+      .decoded_entry (decoded_entry),
+      .unkept_count  (unkept_count)
+    );
+  end
 
   // Compaction
-  bpe_compact u_compact (
+  bpe_compact #(
+    .SLOTS (PREDECODE_SLOTS)
+  ) u_compact (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),

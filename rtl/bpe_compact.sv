@@ -1,48 +1,52 @@
 // Branch compaction queue
 
-module bpe_compact (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic                  decoded_valid,
-  input  logic [15:0]           decoded_keep,
-  input  logic [15:0][63:0]     decoded_entry,
-  input  logic                  staging_empty,
-  input  logic                  staging_free_one,
-  input  logic                  staging_free_two,
-  input  logic                  insert_room,
-  output logic [1:0]            stage_rows,
-  output logic [1:0][1:0][63:0] stage_entry,
-  output logic                  stage_half,
-  output logic [2:0]            released_count
+module bpe_compact #(
+  parameter int SLOTS = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   decoded_valid,
+  input  logic [SLOTS-1:0]       decoded_keep,
+  input  logic [SLOTS-1:0][63:0] decoded_entry,
+  input  logic                   staging_empty,
+  input  logic                   staging_free_one,
+  input  logic                   staging_free_two,
+  input  logic                   insert_room,
+  output logic [1:0]             stage_rows,
+  output logic [1:0][1:0][63:0]  stage_entry,
+  output logic                   stage_half,
+  output logic [2:0]             released_count
 );
 
-  logic [15:0][4:0]       dropped_prefix [5];
-  logic [15:0][3:0]       gap;
-  logic [4:0]             kept_count;
-  logic [4:0][15:0][63:0] shift_data;
-  logic [3:0][15:0]       shift_valid;
-  logic [3:0][15:0][3:0]  shift_gap;
-  logic                   pack_clk;
-  logic [15:0][63:0]      packed_entry;
-  logic [4:0]             packed_count;
-  logic [15:0][63:0]      rotate_data [5];
-  logic [63:0]            queue_entry [64];
-  logic [5:0]             head;
-  logic [5:0]             tail;
-  logic [6:0]             count;
-  logic [3:0][3:0]        column_row;
-  logic [3:0][63:0]       column_entry;
-  logic [3:0][63:0]       oldest;
-  logic [2:0]             entries_out;
+  localparam int LEVELS = $clog2(SLOTS);
+
+  logic [SLOTS-1:0][4:0]                    dropped_prefix [LEVELS+1];
+  logic [SLOTS-1:0][LEVELS-1:0]             gap;
+  logic [4:0]                               kept_count;
+  logic [LEVELS:0][SLOTS-1:0][63:0]         shift_data;
+  logic [LEVELS-1:0][SLOTS-1:0]             shift_valid;
+  logic [LEVELS-1:0][SLOTS-1:0][LEVELS-1:0] shift_gap;
+  logic                                     pack_clk;
+  logic [SLOTS-1:0][63:0]                   packed_entry;
+  logic [4:0]                               packed_count;
+  logic [SLOTS-1:0][63:0]                   rotate_data [LEVELS+1];
+  logic [63:0]                              queue_entry [64];
+  logic [5:0]                               head;
+  logic [5:0]                               tail;
+  logic [6:0]                               count;
+  logic [3:0][3:0]                          column_row;
+  logic [3:0][63:0]                         column_entry;
+  logic [3:0][63:0]                         oldest;
+  logic [2:0]                               entries_out;
 
   // Count dropped slots up to each slot
   always_comb begin
-    for (int slot = 0; slot < 16; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       dropped_prefix[0][slot] = 5'(!decoded_keep[slot]);
     end
-    for (int level = 0; level < 4; level++) begin
-      for (int slot = 0; slot < 16; slot++) begin
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         if (slot >= (1 << level)) begin
           dropped_prefix[level + 1][slot] = dropped_prefix[level][slot] + dropped_prefix[level][slot - (1 << level)];
         end else begin
@@ -54,13 +58,13 @@ module bpe_compact (
 
   // Take the distance each kept slot moves down
   always_comb begin
-    gap[0] = 4'd0;
-    for (int slot = 1; slot < 16; slot++) begin
-      gap[slot] = 4'(dropped_prefix[4][slot - 1]);
+    gap[0] = '0;
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      gap[slot] = LEVELS'(dropped_prefix[LEVELS][slot - 1]);
     end
   end
 
-  assign kept_count = 5'd16 - dropped_prefix[4][15];
+  assign kept_count = 5'(SLOTS) - dropped_prefix[LEVELS][SLOTS-1];
 
   // Pack kept slots to the bottom, one distance bit a level
   // Moving by the low bit first keeps slots in order without collisions.
@@ -68,22 +72,22 @@ module bpe_compact (
   assign shift_valid[0] = decoded_keep;
   assign shift_gap[0]   = gap;
 
-  for (genvar level = 0; level < 4; level++) begin : g_pack
-    for (genvar slot = 0; slot < 16; slot++) begin : g_slot
-      if (slot + (1 << level) < 16) begin : g_upper
+  for (genvar level = 0; level < LEVELS; level++) begin : g_pack
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      if (slot + (1 << level) < SLOTS) begin : g_upper
         logic move;
 
         assign move = shift_valid[level][slot + (1 << level)] && shift_gap[level][slot + (1 << level)][level];
         assign shift_data[level + 1][slot] = move ? shift_data[level][slot + (1 << level)] : shift_data[level][slot];
 
-        if (level < 3) begin : g_next
+        if (level < LEVELS - 1) begin : g_next
           assign shift_valid[level + 1][slot] = move || (shift_valid[level][slot] && !shift_gap[level][slot][level]);
           assign shift_gap[level + 1][slot]   = move ? shift_gap[level][slot + (1 << level)] : shift_gap[level][slot];
         end
       end else begin : g_top
         assign shift_data[level + 1][slot] = shift_data[level][slot];
 
-        if (level < 3) begin : g_next
+        if (level < LEVELS - 1) begin : g_next
           assign shift_valid[level + 1][slot] = shift_valid[level][slot] && !shift_gap[level][slot][level];
           assign shift_gap[level + 1][slot]   = shift_gap[level][slot];
         end
@@ -100,7 +104,7 @@ module bpe_compact (
   );
 
   always_ff @(posedge pack_clk) begin
-    packed_entry <= shift_data[4];
+    packed_entry <= shift_data[LEVELS];
   end
 
   always_ff @(posedge clk) begin
@@ -116,10 +120,10 @@ module bpe_compact (
   // Rotate the packed line to the queue tail
   always_comb begin
     rotate_data[0] = packed_entry;
-    for (int level = 0; level < 4; level++) begin
-      for (int position = 0; position < 16; position++) begin
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int position = 0; position < SLOTS; position++) begin
         if (tail[level]) begin
-          rotate_data[level + 1][position] = rotate_data[level][(position - (1 << level)) & 15];
+          rotate_data[level + 1][position] = rotate_data[level][(position - (1 << level)) & (SLOTS - 1)];
         end else begin
           rotate_data[level + 1][position] = rotate_data[level][position];
         end
@@ -143,7 +147,7 @@ module bpe_compact (
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= rotate_data[4][index % 16];
+      stored <= rotate_data[LEVELS][index % SLOTS];
     end
 
     assign queue_entry[index] = stored;

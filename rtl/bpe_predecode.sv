@@ -3,55 +3,59 @@
 module bpe_predecode #(
   parameter int SLOTS = 16
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
-  input  logic              line_valid,
-  input  logic [511:0]      line_data,
-  input  logic [41:0]       line_address,
-  input  logic [15:0]       line_mask,
-  output logic              decoded_valid,
-  output logic [15:0]       decoded_keep,
-  output logic [15:0][63:0] decoded_entry,
-  output logic [4:0]        unkept_count
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       block_valid,
+  input  logic [32*SLOTS-1:0]        block_data,
+  input  logic [45-$clog2(SLOTS):0]  block_address,
+  input  logic [SLOTS-1:0]           block_mask,
+  output logic                       decoded_valid,
+  output logic [SLOTS-1:0]           decoded_keep,
+  output logic [SLOTS-1:0][63:0]     decoded_entry,
+  output logic [4:0]                 unkept_count
 );
 
-  logic              decode_clk;
-  logic [15:0]       keep;
-  logic [15:0]       dropped;
-  logic [15:0][63:0] entry;
-  logic [4:0]        dropped_count;
+  // A block is the run of SLOTS words decoded in one cycle, the whole line
+  // at 16 slots and one half of it at 8. Its address is the word PC of its
+  // first slot divided by SLOTS.
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
-  // Stop elaboration of a narrower predecoder, which would need a line buffer
-  if (SLOTS != 16) begin : g_slots_unsupported
-    bpe_predecode_needs_16_slots u_unsupported ();
+  logic                   decode_clk;
+  logic [SLOTS-1:0]       keep;
+  logic [SLOTS-1:0]       dropped;
+  logic [SLOTS-1:0][63:0] entry;
+  logic [4:0]             dropped_count;
+
+  // Stop elaboration at a width without a line schedule
+  if (SLOTS != 16 && SLOTS != 8) begin : g_slots_unsupported
+    bpe_predecode_needs_8_or_16_slots u_unsupported ();
   end
 
-  // Decode every slot of the line
+  // Decode every slot of the block
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    bpe_predecode_slot #(
-      .SLOT (4'(slot))
-    ) u_slot (
-      .word         (line_data[32*slot +: 32]),
-      .line_address (line_address),
-      .mask_bit     (line_mask[slot]),
-      .keep         (keep[slot]),
-      .dropped      (dropped[slot]),
-      .entry        (entry[slot])
+    localparam logic [SLOT_BITS-1:0] INDEX = slot;
+
+    bpe_predecode_slot u_slot (
+      .word     (block_data[32*slot +: 32]),
+      .word_pc  ({block_address, INDEX}),
+      .mask_bit (block_mask[slot]),
+      .keep     (keep[slot]),
+      .dropped  (dropped[slot]),
+      .entry    (entry[slot])
     );
   end
 
-
   // Count the masked slots that hold no branch
   bpe_popcount16 u_dropped_count (
-    .bits  (dropped),
+    .bits  (16'(dropped)),
     .count (dropped_count)
   );
 
-  // Gate the result bank on a new line
+  // Gate the result bank on a new block
   bpe_clock_gate u_decode_gate (
     .clk         (clk),
-    .enable      (line_valid),
+    .enable      (block_valid),
     .test_enable (scan_en),
     .clk_gated   (decode_clk)
   );
@@ -66,7 +70,7 @@ module bpe_predecode #(
     if (!rst_n) begin
       decoded_valid <= 1'b0;
     end else begin
-      decoded_valid <= line_valid;
+      decoded_valid <= block_valid;
     end
   end
 

@@ -1,10 +1,8 @@
 // Predecode slot
 
-module bpe_predecode_slot #(
-  parameter logic [3:0] SLOT = 4'd0
-) (
+module bpe_predecode_slot (
   input  logic [31:0] word,
-  input  logic [41:0] line_address,
+  input  logic [45:0] word_pc,
   input  logic        mask_bit,
   output logic        keep,
   output logic        dropped,
@@ -68,11 +66,11 @@ module bpe_predecode_slot #(
   end
 
   // Add the offset to the slot PC in word units
-  assign target = {line_address, SLOT} + offset;
+  assign target = word_pc + offset;
 
   // Form the entry
   assign keep    = mask_bit && kind != 3'd0;
   assign dropped = mask_bit && kind == 3'd0;
-  assign entry   = {kind, line_address[10:0], SLOT, kind[2] ? 46'd0 : target};
+  assign entry   = {kind, word_pc[14:0], kind[2] ? 46'd0 : target};
 
 endmodule
