@@ -20,7 +20,8 @@ run is selected by ``+test=NAME`` (and ``+seed=N`` where it matters), and
 the list of runs is the ``bench.plusargs`` entry of ``design.json``. A run
 prints its progress with the edge number, one ``FIGURE`` line for each figure
 it measures, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
-run that passes 60,000 edges.
+run that passes 60,000 edges. The twelve runs take about 1.6 s of simulation
+together on the RTL, well inside the 40 s that ``design.json`` allows.
 
 Reference model
 ---------------
@@ -58,41 +59,73 @@ checks the cycle that the edge ends before it applies the edge.
    * - BTB port
      - The content of every valid lane against the expected entries in order,
        lanes held until taken, ``btb_valid[1]`` only with ``btb_valid[0]``,
-       the lone-entry rule, two entries at every free edge in steady state, and
-       the insertion latency
+       no entry at the output before its earliest edge, the pair and
+       lone-entry rules, and the insertion latency
    * - Resets
      - Core outputs low after every edge that samples ``rst_core_n`` low, no
        beat taken at that edge, credits and responses ignored while it is low,
        ``dec_hint_ready`` first high after edge R+128
    * - Counter registers
-     - The read value against the bench's own count of port events, allowing
-       the read edge, and the clear window, to move by the few edges that the
-       specification leaves open
+     - The read value against the bench's own count of port events, within
+       the window given below, and the counts from before a core reset for a
+       read registered at the first edge that samples it
 
 The model cannot see when an entry is written into the staging buffer, so it
 takes the latest edge that the specification allows. An entry of a line
-sampled at edge r is available at edge r+4. The model writes at most four
-entries an edge, in order, and writes an entry once the next entry is also
-available, or alone once every earlier entry was taken at least two edges
-before. An entry counts as staged from the edge after that write. Because this
-edge is never earlier than the design's, the latency and rate checks built on
-it never fail a design that meets the specification, at the cost of some
-strictness for the last entry before a pause.
+sampled at edge r is available at edge r+4, the edge at which the
+specification writes the first entry of a line that finds the compaction
+queue empty. The model writes at most four entries an edge, in order, and
+writes an entry once the next entry is also available, or alone once every
+earlier entry was taken at least two edges before. It writes nothing beyond
+480 entries waiting, so the staging buffer always has room for what it
+writes. An entry counts as staged from the edge after that write.
+
+The checks built on this write edge need it to be no earlier than the
+design's. That holds for every entry except one written alone, because the
+design may still pair that entry with one from a line sampled before the
+model's write, which is in its compaction queue but not yet available in the
+model. The pair and lone-entry checks therefore judge only the second oldest
+entry, which the model never writes alone while the oldest is waiting. The
+insertion latency is measured only from an entry written with the next
+entry, or written alone when no later line had been sampled by then.
 
 The compaction reservation is checked from below. At every edge the model
 adds the mask bits of every site request still open to the entries whose
 line arrived less than four edges before, and fails the run if the sum
 exceeds 64.
 
-The rate checks on the BTB port are these:
+The checks on the BTB port timing are these:
 
-* A lone entry taken at edge k fails when the next entry was staged by edge
-  k-5. The lone entry left the output at edge k-1, and the next entry counts
-  as staged three edges before that when edge k-4 sampled it staged.
-* An edge that samples the BTB free, after an edge that took entries, fails
-  when it takes nothing while the next two entries were staged by edge k-6.
-* From an edge that samples the BTB free, with ``btb_valid[0]`` low and an
-  entry staged, ``btb_valid[0]`` must be high within five edges.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - The run fails when
+   * - Earliest output
+     - An entry of a line sampled at edge r is at the output after an edge
+       before r+7, which is three edges after its earliest write at r+4.
+   * - Pair
+     - An edge k samples the BTB free and takes fewer than two entries while
+       the model wrote the second oldest waiting entry at edge k-4 or
+       earlier.
+   * - Lone entry
+     - An edge k takes a lone entry while the model wrote the next entry at
+       edge k-4 or earlier.
+   * - Insertion latency
+     - ``btb_valid[0]`` is still low five edges after an edge that samples
+       the BTB free with ``btb_valid[0]`` low and an entry staged.
+
+The pair and lone-entry rows are the rules of the specification, applied
+with the model's write edge. That edge is later than the design's for the
+last entry before a pause in the site lines, so the checks are weaker than
+the rules for that entry. The design meets the three rows above the latency
+with no edge to spare, and fails them when any limit is moved by one edge.
+
+A counter read registered at ``clk_cfg`` edge R must lie between the count at
+edge R-2 and the count at edge R+1. After a clear, the count is taken from a
+base that lies between the counts two edges before and five edges after the
+edge at which the ``CNT_CLEAR`` write took effect.
 
 Testbench models
 ----------------
@@ -129,14 +162,22 @@ Testbench models
    * - AXI4-Lite master
      - One write and one read at a time on their own channels. The address
        and data of a write come together or either one first, and the
-       response ready can be delayed. A monitor checks the ready flops, the
-       response timing of one ``clk_cfg`` edge, held responses, and that a
-       core register is not answered during a core reset.
+       response ready can be delayed. A monitor checks the ready flops, held
+       responses, and the exact ``clk_cfg`` edge of every response (see
+       below).
 
 The workload's L2 model has a latency of 10 cycles from the edge that samples
 a request to the edge that samples its response, answers in order, gives 16
 initial credits, and returns one credit with each response. This gives a tag
 round trip of 11 cycles, within the 14 that the full line rate needs.
+
+The AXI monitor expects each response exactly one ``clk_cfg`` edge after the
+edge at which the access became complete (both write channels, or the read
+address). An access to a core register moves on by one ``clk_cfg`` edge at
+every edge where the registered core reset is active, which is where
+``rst_core_n`` was sampled low at the ``clk_core`` edge before. A core
+register can therefore answer at the first edge that samples a core reset,
+and a register on ``clk_cfg`` answers on time whatever the core reset does.
 
 Bench figures
 -------------
@@ -214,7 +255,14 @@ draining all work, checking that no hint, record, site line or entry is left.
        Then site lines answered after 70 to 110 cycles and records after 10,
        with 48 credits and shuffled responses, until all 16 tags are held by
        site fetches with a record waiting, and STATUS with responses frozen.
-     - R1, R2, R14, credit and tag rules
+       Then lines of four kept branches with the BTB busy, until site
+       fetches stall on the compaction reservation while all three record
+       buffers stay filled for 200 edges, released in short free runs.
+       Last, records without valid descriptors answered in one or two edges,
+       with 20% to 90% new hints and decode gaps, so that the hint queue is
+       read as fast as it can while new hints arrive.
+     - R1, R2, R14, credit and tag rules, record buffer limit and hint queue
+       order
    * - ``l2_reorder``
      - Eight phases of 2500 edges with shuffled responses, latency 3 to 60, response gaps,
        withheld credits, invalid descriptors, empty masks, records without
@@ -243,8 +291,14 @@ draining all work, checking that no hint, record, site line or entry is left.
        inputs during it, a counter read waiting through it and a STATUS read
        and a decode beat in the first cycle after it; counters after it;
        ``FETCH_EN`` 0 kept through a core reset; a reset during the sweep;
-       a reset with entries held at the output; a final clear.
-     - R6, R13, core reset rules
+       a reset with entries held at the output. Then, while the core is held
+       in reset, a write that clears ``CTRL.FETCH_EN``, an ID read and an
+       unmapped write, which must answer before the reset ends, and a
+       ``CNT_CLEAR`` write, which must wait; no L2 request until
+       ``FETCH_EN`` is set again. Then eight counter reads, each with a core
+       reset starting one edge later than the last, one of them registered
+       at the first reset edge. A final clear.
+     - R6, R13, core reset rules, register access during a core reset
    * - ``reset_cfg``
      - After three counter clears and ``FETCH_EN`` 0, a cfg reset alone in
        traffic, with a counter clear offered at its first edge, which must
@@ -279,28 +333,22 @@ Where the specification leaves room, the bench takes the reading below.
 
    * - Point
      - Reading
-   * - Site request order across records
-     - Records are unpacked in record request order, whatever order their
-       responses arrive in.
-   * - ``FETCH_EN`` cleared
-     - The core follows CTRL from its next edge, as it does after a cfg
-       reset. So no request is on the port after the ``clk_core`` edge that
-       follows the ``clk_cfg`` edge at which the write takes effect.
-   * - AXI ready after a cfg reset
-     - A ready flop must be high from the second ``clk_cfg`` edge that samples
-       the reset high, while its channel is empty.
    * - BTB transfer at the first edge that samples a core reset
      - It completes, because ``btb_valid`` was high before that edge, and its
        content is checked.
    * - Counter read value
-     - It lies between the count three edges before the edge that registers
-       the data and the count one edge after it, which includes events issued
-       at that edge.
-   * - Lone entry
-     - The rule's three edges count back from the edge after which the lone
-       entry is at the output, and "staged" is judged as an edge samples it,
-       as in the insertion latency. Read from the take edge instead, no design
-       with a three-edge read path could meet it.
+     - An event may be counted at the edge after which it shows at the
+       ports, and the register may take the counter's value after the edge
+       that registers the data. This sets the upper bound one edge after
+       that edge.
+   * - Core register access after a core reset
+     - A waiting access completes at the first ``clk_cfg`` edge at which the
+       registered core reset is no longer active, because an access waits
+       only while it is active.
+   * - Staging writes
+     - No entry is written before the edge r+4 of its line, and four entries
+       move at every edge while they are available and the staging buffer
+       has room.
 
 Not covered
 -----------
@@ -310,3 +358,6 @@ Not covered
 * The 8-slot build, the scan chains and ``scan_en``.
 * Exact compaction timing for a lone entry while other rows are staged,
   which the specification does not fix.
+* The edge of a record request after its hint's decision, and the rate at
+  which the hint queue feeds record requests. The specification leaves both
+  free, so a hint queue that is slower but keeps the order passes.

@@ -15,8 +15,8 @@ package bpe_model_pkg;
   localparam int StageWritesPerEdge = 4;
   localparam int StageModelLimit = 480;
   localparam int InsertLatencyLimit = 5;
-  localparam int LoneEntryEdges = 5;
-  localparam int SteadyEdges = 6;
+  localparam int WrittenEdges = 4;
+  localparam int ReadEdges = 3;
   localparam int HistoryDepth = 256;
   localparam int ClearSettleEdges = 5;
   localparam longint Never = 64'h3fff_ffff_ffff_ffff;
@@ -70,6 +70,7 @@ package bpe_model_pkg;
     bit [63:0] entry;
     longint    avail;
     longint    staged;
+    bit        known;
   } staged_entry_t;
 
   // Hint key and filter hash
@@ -188,7 +189,6 @@ package bpe_model_pkg;
     longint      head_index;
     longint      write_index;
     longint      last_take_edge;
-    bit          took_prev;
     bit          latency_open;
     longint      latency_start;
 
@@ -202,6 +202,7 @@ package bpe_model_pkg;
     int unsigned all_tags_site_edges;
     int unsigned lone_sends;
     int unsigned record_wait_edges;
+    int unsigned records_full_edges;
     int          reserve_most;
     bit          burst_armed;
     bit          burst_open;
@@ -235,6 +236,8 @@ package bpe_model_pkg;
       all_tags_site_edges = 0;
       lone_sends = 0;
       record_wait_edges = 0;
+      records_full_edges = 0;
+      for (int i = 0; i < HistoryDepth; i++) history[i] = '{default: 0};
       reserve_most = 0;
       burst_armed = 0;
       burst_open = 0;
@@ -281,14 +284,12 @@ package bpe_model_pkg;
       head_index = 0;
       write_index = 0;
       last_take_edge = -Never;
-      took_prev = 0;
       latency_open = 0;
       burst_open = 0;
       counts = '{default: 0};
       clear_low = '{default: 0};
       clear_high = '{default: 0};
       clear_pending_edge = -1;
-      for (int i = 0; i < HistoryDepth; i++) history[i] = '{default: 0};
     endfunction
 
     function int free_entries();
@@ -457,6 +458,12 @@ package bpe_model_pkg;
           else if (s.btb_entry1 != entries[1].entry)
             fail($sformatf("btb_entry1 %h, expected %h", s.btb_entry1, entries[1].entry));
         end
+
+        // Check the earliest output edge, three edges after the earliest write
+        for (int lane = 0; lane < 2; lane++)
+          if (s.btb_valid[lane] && entries.size() > lane && edge_no - 1 < entries[lane].avail + ReadEdges)
+            fail($sformatf("btb lane %0d at the output after edge %0d, its line was sampled at edge %0d", lane,
+                           edge_no - 1, entries[lane].avail - StageDelay));
       end
 
       // Close an insertion latency measurement
@@ -535,26 +542,29 @@ package bpe_model_pkg;
       if (write_index < head_index) write_index = head_index;
     endfunction
 
+    // Check whether the second oldest entry was written by edge k-4
+    // Its modelled write edge is the latest allowed, and entries are written in
+    // order, so the oldest entry was written by then too.
+    function bit pair_written();
+      return entries.size() >= 2 && entries[1].staged >= 0 && entries[1].staged <= edge_no - WrittenEdges;
+    endfunction
+
     function void take_entries(port_sample_t s);
       int lanes;
       bit free = s.btb_ready && !s.btb_busy;
 
       if (s.btb_valid[0] && s.btb_busy) counts.yield++;
       if (!(s.btb_valid[0] && free)) begin
-        if (free && took_prev && entries.size() >= 2 && entries[1].staged >= 0
-            && entries[1].staged <= edge_no - SteadyEdges)
-          fail("no pair taken at a free edge while two entries were staged");
-        took_prev = 0;
+        if (free && pair_written())
+          fail($sformatf("no pair taken at a free edge, the next two entries written by edge %0d", entries[1].staged));
         return;
       end
 
-      // The pair taken at edge k left the output at edge k-1, so the next entry
-      // counts as staged three edges earlier when edge k-4 sampled it staged.
       lanes = s.btb_valid[1] ? 2 : 1;
       if (lanes == 1) begin
         lone_sends++;
-        if (entries.size() >= 2 && entries[1].staged >= 0 && entries[1].staged <= edge_no - LoneEntryEdges)
-          fail($sformatf("lone entry sent while the next was staged at edge %0d", entries[1].staged));
+        if (pair_written())
+          fail($sformatf("lone entry taken, the next entry written by edge %0d", entries[1].staged));
       end
       for (int i = 0; i < lanes; i++) begin
         if (entries.size() == 0) break;
@@ -562,7 +572,6 @@ package bpe_model_pkg;
       end
       counts.entries += lanes;
       last_take_edge = edge_no;
-      took_prev = 1;
       if (burst_open) burst_entries += lanes;
     endfunction
 
@@ -589,7 +598,7 @@ package bpe_model_pkg;
         retire_records();
       end else begin
         predecode_line(tag_addr[s.rsp_tag], tag_mask[s.rsp_tag], s.rsp_data, kept);
-        foreach (kept[i]) entries.push_back('{entry: kept[i], avail: edge_no + StageDelay, staged: -1});
+        foreach (kept[i]) entries.push_back('{entry: kept[i], avail: edge_no + StageDelay, staged: -1, known: 0});
       end
     endfunction
 
@@ -609,8 +618,10 @@ package bpe_model_pkg;
         lone_ready = index == 0 && entries[0].avail <= edge_no && last_take_edge <= edge_no - 2;
         if (pair_ready) begin
           slots--;
+          entries[index].known = 1;
         end else if (lone_ready && slots >= 2) begin
           slots -= 2;
+          entries[index].known = entries.size() == 1 || entries[1].avail - StageDelay >= edge_no;
         end else begin
           break;
         end
@@ -623,10 +634,13 @@ package bpe_model_pkg;
       return entries.size() >= n && entries[n-1].staged >= 0 && entries[n-1].staged <= edge_no - 1;
     endfunction
 
+    // Start the latency only from a write edge that the design cannot pass
+    // The design may still pair a lone entry with one from a line sampled before
+    // the model's write, and then writes it later.
     function void track_latency(port_sample_t s);
       bit free = s.btb_ready && !s.btb_busy;
 
-      if (!latency_open && free && !s.btb_valid[0] && staged_at_least(1)) begin
+      if (!latency_open && free && !s.btb_valid[0] && staged_at_least(1) && entries[0].known) begin
         latency_open = 1;
         latency_start = edge_no;
       end
@@ -680,11 +694,17 @@ package bpe_model_pkg;
 
     function void track_coverage();
       int site_tags = 0;
+      bit all_filled = records.size() == RecordBuffers;
+
       for (int t = 0; t < TagCount; t++) site_tags += tag_held[t] && tag_kind[t];
       if (site_tags == TagCount) begin
         all_tags_site_edges++;
         if (queue_keys.size() > 0) record_wait_edges++;
       end
+
+      // Count edges with every record buffer filled and a hint waiting
+      foreach (records[i]) all_filled &= records[i].arrived;
+      if (all_filled && queue_keys.size() > 0) records_full_edges++;
     endfunction
 
     function void record_history();
@@ -713,10 +733,16 @@ package bpe_model_pkg;
       end
 
       // Edge k
+      // Keep the counts at the first edge that samples a core reset, for a read
+      // that completes at that edge.
       if (!s.rst_n) begin
         if (active && !reset_low_prev) take_entries(s);
-        if (!reset_low_prev) reset_first_low = edge_no;
+        if (!reset_low_prev) begin
+          reset_first_low = edge_no;
+          record_history();
+        end
         clear_state();
+        if (reset_low_prev) record_history();
         active = 1;
         reset_low_prev = 1;
         reset_release = -1;
@@ -744,9 +770,11 @@ package bpe_model_pkg;
     endfunction
 
     // Expected counter read range
+    // A read registered at the first edge that samples a core reset returns the
+    // counts from before that reset.
     function void counter_range(int index, longint at, output longint low, output longint high);
-      event_counts_t earlier = counts_at(at - 3);
-      event_counts_t later = counts_at(at + 1);
+      event_counts_t earlier = counts_at(at - 2);
+      event_counts_t later = (at == reset_first_low) ? counts_at(at) : counts_at(at + 1);
       longint values_low [6];
       longint values_high [6];
       longint base_low [6];

@@ -283,20 +283,24 @@ module bpe_tb;
   // Resets
   bit core_reset_hold;
   bit cfg_reset_hold;
-  longint last_core_reset_edge;
+  bit core_low_at [64];
 
   initial begin
     rst_core_n = 0;
     rst_cfg_n = 0;
     core_reset_hold = 1;
     cfg_reset_hold = 1;
-    last_core_reset_edge = 0;
   end
 
   always @(posedge clk_core) begin
-    if (!rst_core_n) last_core_reset_edge = core_edge;
+    core_low_at[core_edge % 64] = !rst_core_n;
     rst_core_n <= !core_reset_hold;
   end
+
+  // Registered core reset at an edge, from the pin sampled one edge earlier
+  function automatic bit core_reset_registered(longint at);
+    return core_low_at[(at - 1) % 64];
+  endfunction
 
   always @(posedge clk_cfg) rst_cfg_n <= !cfg_reset_hold;
 
@@ -726,8 +730,6 @@ module bpe_tb;
   longint mon_read_due;
   bit     mon_write_core;
   bit     mon_read_core;
-  longint mon_write_start;
-  longint mon_read_start;
   bit     mon_b_prev;
   bit     mon_r_prev;
   bit [1:0]  mon_bresp_prev;
@@ -748,9 +750,6 @@ module bpe_tb;
   end
 
   always @(posedge clk_cfg) begin
-    bit write_exempt;
-    bit read_exempt;
-
     // Cycle after the previous clk_cfg edge
     if (!cfg_reset_seen) begin
     end else if (cfg_low_prev) begin
@@ -763,29 +762,31 @@ module bpe_tb;
         if (axi_arready != !mon_ar_held) tb_fail($sformatf("axi_arready %0d with the read channel %s", axi_arready, mon_ar_held ? "held" : "empty"));
       end
 
-      write_exempt = mon_write_core && last_core_reset_edge + 2 >= mon_write_start;
-      read_exempt = mon_read_core && last_core_reset_edge + 2 >= mon_read_start;
       if (axi_bvalid) begin
         if (!(mon_aw_held && mon_w_held)) tb_fail("axi_bvalid without a held write");
-        else if (core_edge - 2 < mon_write_due) tb_fail("axi_bvalid before the write took effect");
-        if (mon_write_core && !rst_core_n) tb_fail("core register write answered during core reset");
+        else if (!mon_b_prev && core_edge - 2 != mon_write_due)
+          tb_fail($sformatf("axi_bvalid rose after edge %0d, the write to %h was due at edge %0d", core_edge - 2,
+                            mon_write_addr, mon_write_due));
         if (mon_b_prev && axi_bresp != mon_bresp_prev) tb_fail("axi_bresp changed while axi_bvalid waited");
       end else if (mon_b_prev) begin
         tb_fail("axi_bvalid fell before axi_bready");
-      end else if (mon_aw_held && mon_w_held && core_edge - 2 >= mon_write_due && !write_exempt) begin
-        tb_fail($sformatf("axi_bvalid low one clk_cfg edge after the write to %h was held", mon_write_addr));
+      end else if (mon_aw_held && mon_w_held && core_edge - 2 >= mon_write_due) begin
+        tb_fail($sformatf("axi_bvalid low after edge %0d, the write to %h was due at edge %0d", core_edge - 2,
+                          mon_write_addr, mon_write_due));
       end
 
       if (axi_rvalid) begin
         if (!mon_ar_held) tb_fail("axi_rvalid without a held read");
-        else if (core_edge - 2 < mon_read_due) tb_fail("axi_rvalid before the read was registered");
-        if (mon_read_core && !rst_core_n) tb_fail("core register read answered during core reset");
+        else if (!mon_r_prev && core_edge - 2 != mon_read_due)
+          tb_fail($sformatf("axi_rvalid rose after edge %0d, the read of %h was due at edge %0d", core_edge - 2,
+                            mon_read_addr, mon_read_due));
         if (mon_r_prev && (axi_rresp != mon_rresp_prev || axi_rdata != mon_rdata_prev))
           tb_fail("axi_rdata or axi_rresp changed while axi_rvalid waited");
       end else if (mon_r_prev) begin
         tb_fail("axi_rvalid fell before axi_rready");
-      end else if (mon_ar_held && core_edge - 2 >= mon_read_due && !read_exempt) begin
-        tb_fail($sformatf("axi_rvalid low one clk_cfg edge after the read of %h was taken", mon_read_addr));
+      end else if (mon_ar_held && core_edge - 2 >= mon_read_due) begin
+        tb_fail($sformatf("axi_rvalid low after edge %0d, the read of %h was due at edge %0d", core_edge - 2,
+                          mon_read_addr, mon_read_due));
       end
     end
 
@@ -818,16 +819,20 @@ module bpe_tb;
       if (axi_wvalid && axi_wready) mon_w_held = 1;
       if ((axi_awvalid && axi_awready || axi_wvalid && axi_wready) && mon_aw_held && mon_w_held) begin
         mon_write_due = core_edge + 2;
-        mon_write_start = core_edge;
         mon_write_core = is_core_register(mon_write_addr);
       end
       if (axi_arvalid && axi_arready) begin
         mon_ar_held = 1;
         mon_read_addr = axi_araddr;
         mon_read_due = core_edge + 2;
-        mon_read_start = core_edge;
         mon_read_core = is_core_register(axi_araddr);
       end
+
+      // Hold a core register access at an edge where the registered core reset is active
+      if (mon_aw_held && mon_w_held && mon_write_core && mon_write_due == core_edge && core_reset_registered(core_edge))
+        mon_write_due = core_edge + 2;
+      if (mon_ar_held && mon_read_core && mon_read_due == core_edge && core_reset_registered(core_edge))
+        mon_read_due = core_edge + 2;
     end
   end
 
@@ -1280,6 +1285,69 @@ module bpe_tb;
     baseline(8);
   endtask
 
+  task automatic run_records_ahead();
+    int unsigned start;
+    int waited;
+
+    set_profile(8, 4, 4, 0, 0, 0);
+    btb_mode = BtbFree;
+    bring_up();
+
+    // Stall site fetches behind a full staging buffer
+    $display("[%0d] records ahead: BTB busy until site fetches stall, new hints keep coming", core_edge);
+    btb_mode = BtbBusy;
+    stream_new_percent = 100;
+    dec_stream = 1;
+    start = model.records_full_edges;
+    waited = 0;
+    while (model.records_full_edges - start < 200 && waited < 3000) begin
+      wait_core(1);
+      waited++;
+    end
+    $display("[%0d] records ahead: %0d edges with every record buffer filled, %0d entries waiting", core_edge,
+             model.records_full_edges - start, model.entries.size());
+    if (model.records_full_edges - start < 200) tb_fail("record buffers never all filled while site fetches stalled");
+
+    // Free the BTB in short runs so that sites leave one by one while records refill
+    $display("[%0d] records ahead: BTB free in short runs", core_edge);
+    btb_mode = BtbRandom;
+    btb_busy_percent = 85;
+    btb_stall_percent = 0;
+    btb_run_max = 3;
+    wait_core(1500);
+    dec_stream = 0;
+    btb_mode = BtbFree;
+    drain();
+  endtask
+
+  task automatic run_queue_rate();
+    int unsigned records;
+
+    // Records without sites, answered at once, so the queue is read as fast as it can
+    set_profile(0, 1, 1, 0, 0, 0);
+    l2_latency_min = 1;
+    l2_latency_max = 2;
+    btb_mode = BtbFree;
+    bring_up();
+    dec_stream = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      stream_new_percent = 20 + 10 * phase;
+      dec_gap_percent = 10 * (phase % 4);
+      l2_gap = phase % 3;
+      records = model.counts.record_req;
+      wait_core(300);
+      $display("[%0d] queue rate: %0d%% new, decode gaps %0d%%, response gap %0d, %0d record requests in 300 edges, %0d held",
+               core_edge, stream_new_percent, dec_gap_percent, l2_gap, model.counts.record_req - records,
+               model.queue_keys.size());
+    end
+    dec_stream = 0;
+    dec_gap_percent = 0;
+    l2_gap = 0;
+    drain();
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+  endtask
+
   task automatic run_reorder();
     $display("[%0d] reorder: random latency 3 to 60, out of order, BTB random", core_edge);
     set_profile(8, 0, 5, 3, 15, 10);
@@ -1449,6 +1517,8 @@ module bpe_tb;
     longint high;
     int read_id;
     int status_id;
+    int write_id;
+    int first_edge_reads;
     bit [31:0] data;
     bit [1:0]  resp;
     longint    at;
@@ -1520,6 +1590,65 @@ module bpe_tb;
     core_reset(2);
     btb_mode = BtbFree;
     wait_core(400);
+    dec_stream = 0;
+    drain();
+
+    // Configuration registers during a core reset
+    // Registers on clk_cfg answer at once, and a write to CTRL must reach the core
+    // when it leaves reset.
+    $display("[%0d] reset_core: CTRL, ID and an unmapped address accessed while the core is held in reset", core_edge);
+    dec_stream = 1;
+    wait_core(200);
+    core_reset_hold = 1;
+    wait_core(4);
+    write_id = submit_write(RegCtrl, 0);
+    read_id = submit_read(RegId);
+    await_write(write_id, resp);
+    if (resp !== RespOkay) tb_fail($sformatf("CTRL write during core reset answered %b", resp));
+    if (!model.reset_low_prev) tb_fail("CTRL write waited for the core reset to end");
+    await_read(read_id, data, resp, at);
+    if (data !== IdValue || resp !== RespOkay) tb_fail($sformatf("ID read during core reset gave %h %b", data, resp));
+    if (!model.reset_low_prev) tb_fail("ID read waited for the core reset to end");
+    cfg_write(12'h100, 32'hFFFF_FFFF, RespSlverr);
+    if (!model.reset_low_prev) tb_fail("unmapped write waited for the core reset to end");
+    expect_read(RegCtrl, 0);
+    write_id = submit_write(RegClear, 1);
+    wait_core(24);
+    if (write_resp_of.exists(write_id)) tb_fail("CNT_CLEAR write answered during core reset");
+    core_reset_hold = 0;
+    wait_core(1);
+    await_write(write_id, resp);
+    if (resp !== RespOkay) tb_fail($sformatf("CNT_CLEAR write after core reset answered %b", resp));
+    wait_ready();
+    wait_core(300);
+    $display("[%0d] reset_core: %0d hints held, %0d L2 requests with FETCH_EN 0", core_edge, model.queue_keys.size(),
+             model.counts.record_req + model.counts.site_req);
+    if (model.counts.record_req + model.counts.site_req != 0) tb_fail("L2 request after CTRL was cleared during core reset");
+    if (model.queue_keys.size() == 0) tb_fail("no hint held while FETCH_EN was 0");
+    cfg_write(RegCtrl, 1);
+    wait_core(100);
+    if (model.counts.record_req == 0) tb_fail("no record request after FETCH_EN was set again");
+
+    // Counter reads around the first reset edge
+    $display("[%0d] reset_core: counter reads registered around the first edge of a core reset", core_edge);
+    first_edge_reads = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_ready();
+      wait_core(60);
+      read_id = submit_read(RegHintNew);
+      wait_core(offset);
+      core_reset_hold = 1;
+      wait_core(3);
+      core_reset_hold = 0;
+      await_read(read_id, data, resp, at);
+      model.counter_range(0, at, low, high);
+      if (resp !== RespOkay || data < low || data > high)
+        tb_fail($sformatf("CNT_HINT_NEW read at edge %0d around a core reset from edge %0d gave %0d %b, expected %0d to %0d",
+                          at, model.reset_first_low, data, resp, low, high));
+      if (at == model.reset_first_low) first_edge_reads++;
+    end
+    $display("[%0d] reset_core: %0d of 8 reads registered at the first reset edge", core_edge, first_edge_reads);
+    if (first_edge_reads == 0) tb_fail("no counter read registered at the first edge of a core reset");
     dec_stream = 0;
     drain();
 
@@ -1741,6 +1870,8 @@ module bpe_tb;
       "l2_stress": begin
         run_credits();
         run_tags();
+        run_records_ahead();
+        run_queue_rate();
       end
       "l2_reorder":     run_reorder();
       "btb_stress":     run_btb();
