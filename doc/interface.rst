@@ -307,6 +307,12 @@ tag and a free record buffer, and ``CTRL.FETCH_EN`` is 1. Record requests
 leave in hint queue order, with ``l2_req_kind`` 0 and ``l2_req_addr`` equal
 to the key.
 
+Timing. A new hint decided at edge d, with no earlier hint held in the
+queue, is at the head from edge d+1. If a credit, a free tag and a free
+record buffer are held after edge d+1 and FETCH_EN is 1, its record request
+is on the port after edge d+2, unless a site request takes the port at that
+edge, in which case it follows at the next edge the port is free.
+
 L2 requests and credits
 -----------------------
 
