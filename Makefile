@@ -1,0 +1,147 @@
+# Branch prefetch engine build
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+BUILD_DIR     := $(CURDIR)/build
+PLATFORM_COPY := $(BUILD_DIR)/platform/asap7
+WORK          := $(BUILD_DIR)/flow
+STAMPS        := $(WORK)/stamps
+RESULTS       := $(WORK)/results/asap7/bpe/base
+LOGS          := $(WORK)/logs/asap7/bpe/base
+
+# Flow runs
+# The platform's config.mk overwrites DONT_USE_CELLS, so it is given on the
+# command line. DFFHQx4 has no scan twin.
+FLOW_CPUS ?= 0-7
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+# Fail a stage whose SDC names something that the design lacks
+CHECK_LOGS = $(PYTHON) flow/scripts/check_logs.py
+
+# Check constraints, macros and supplies of a placed database
+# Arguments: database, SDC, placement state (global or legal), log name.
+FLOW_CHECKS = FLOW_CHECK_ODB=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_STAGE=$(3) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=$(4)
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all tech synth floorplan global_place place checks check-cases ci-flow early bumps image clean FORCE
+all: place
+
+# Technology
+tech: $(STAMPS)/tech.done
+
+$(STAMPS)/tech.inputs: FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ flow/scripts/setup_platform.py $(FLOW_HOME)/platforms/asap7
+
+$(STAMPS)/tech.done: $(STAMPS)/tech.inputs
+	$(PYTHON) flow/scripts/setup_platform.py --source $(FLOW_HOME)/platforms/asap7 --dest $(PLATFORM_COPY)
+	touch $@
+
+# Synthesis
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.inputs: $(STAMPS)/tech.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ design.json $(RTL_FILES) flow/config.mk flow/settings/synth.mk \
+		flow/scripts/synth.tcl flow/scripts/bpe_clock_gate_icg.v flow/constraints/bpe_flow.sdc \
+		$(PLATFORM_COPY)/MANIFEST.sha256 --setting '$(DONT_USE)'
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	@start=$$(date +%s); $(ORFS) do-yosys do-1_synth && \
+		echo "synth: $$(( $$(date +%s) - start )) s"
+	$(CHECK_LOGS) $(LOGS)/1_*.log
+	touch $@
+
+# Floorplan, macros, taps, power grid and scan flops
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(RESULTS)/1_2_yosys.v flow/config.mk flow/settings/floorplan.mk \
+		flow/constraints/bpe_flow.sdc flow/scripts/outline.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl \
+		flow/scripts/macros.tcl flow/scripts/power_grid.tcl flow/scripts/power_check.tcl --setting '$(DONT_USE)'
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	rm -f $(RESULTS)/2_* $(LOGS)/2_*
+	@start=$$(date +%s); $(ORFS) do-floorplan && \
+		echo "floorplan: $$(( $$(date +%s) - start )) s"
+	$(CHECK_LOGS) $(LOGS)/2_*.log
+	touch $@
+
+# Global placement and scan stitching
+global_place: $(STAMPS)/global_place.done
+
+$(STAMPS)/global_place.inputs: $(STAMPS)/floorplan.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/floorplan.inputs flow/settings/place.mk \
+		flow/scripts/scan_stitch.tcl
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.inputs
+	rm -f $(RESULTS)/3_* $(LOGS)/3_*
+	@start=$$(date +%s); $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		echo "global_place: $$(( $$(date +%s) - start )) s"
+	$(CHECK_LOGS) $(LOGS)/3_*.log
+	$(call FLOW_CHECKS,3_3_place_gp.odb,2_floorplan.sdc,global,3_3_flow_checks)
+	touch $@
+
+# Repair and detailed placement
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.inputs: $(STAMPS)/global_place.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/global_place.inputs flow/scripts/place_repair.tcl
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	@start=$$(date +%s); $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+		echo "place: $$(( $$(date +%s) - start )) s"
+	$(CHECK_LOGS) $(LOGS)/3_*.log
+	$(call FLOW_CHECKS,3_place.odb,3_place.sdc,legal,3_6_flow_checks)
+	touch $@
+
+# Project checks of the floorplan and scan targets
+PLACED ?= $(RESULTS)/3_place.odb
+CHECK_ARGUMENTS = --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED) --chains $(RESULTS)/scan_chains.txt \
+	--limits signoff/bpe.limits.toml --settings flow/config.mk $(wildcard flow/settings/*.mk)
+
+checks:
+	openroad -python -exit flow/scripts/check_targets.py $(CHECK_ARGUMENTS)
+	$(PYTHON) flow/scripts/check_withdrawn.py $(PLATFORM_COPY) $(RESULTS)
+
+# Show that each project check fails on its bad input
+check-cases:
+	$(PYTHON) tests/run_cases.py --results $(RESULTS) --placed $(PLACED) --work $(BUILD_DIR)/checks --orfs "$(ORFS)"
+
+# Sign-off's early checks on a placed database
+early:
+	signoff run signoff/bpe.toml --early $(patsubst $(CURDIR)/%,%,$(PLACED))
+
+# Bump feed points for sign-off's drop analysis
+bumps: $(STAMPS)/floorplan.done
+	openroad -python -exit flow/scripts/bumps.py $(RESULTS)/2_floorplan.odb signoff/bpe.bumps.toml
+
+# Picture of the placed block
+IMAGE_LEFS = $(addprefix $(PLATFORM_COPY)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef)
+
+image:
+	mkdir -p $(BUILD_DIR)/images
+	openroad -no_init -no_splash -exit <(printf 'read_db %s\nwrite_def %s\n' $(PLACED) $(BUILD_DIR)/images/bpe_placed.def)
+	$(PYTHON_EXE) flow/scripts/image.py $(BUILD_DIR)/images/bpe_placed.def $(BUILD_DIR)/images/bpe_placed.png --lef $(IMAGE_LEFS)
+
+# CI: the flow from a clean build through global placement, then the checks
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) clean && \
+	$(MAKE) global_place && \
+	$(MAKE) early PLACED=$(RESULTS)/3_3_place_gp.odb && \
+	$(MAKE) checks PLACED=$(RESULTS)/3_3_place_gp.odb && \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s"
+
+clean:
+	rm -rf $(WORK) $(PLATFORM_COPY) $(BUILD_DIR)/checks
+
+FORCE:

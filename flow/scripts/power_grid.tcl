@@ -1,0 +1,39 @@
+# Power grid
+
+# Global connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M1 and M2 rails, M5 and M6 straps as the kit's grid, thin M7 straps, and
+# an M8 and M9 mesh that carries the current from the bumps. Each rail's M9
+# straps repeat every 8 um, so every 16 um bump pad covers two of them.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the V6 and V8 cuts for the DRC deck
+# pdngen's default arrays put V6 cuts 34 nm apart and V8 cuts too close for
+# the deck, which wants 45 nm and 57 nm with margin.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Register file grid
+# M5 straps over the macro's horizontal M4 supply straps, joined to the
+# core's M6 above.
+define_pdn_grid -name register_file -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 0.4
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}

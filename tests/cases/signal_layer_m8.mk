@@ -1,0 +1,2 @@
+# Signal routing up to M8
+export MAX_ROUTING_LAYER = M8
