@@ -30,7 +30,7 @@ FLOW_CHECKS = FLOW_CHECK_ODB=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_STAGE=$(3) \
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all tech synth floorplan global_place place checks check-cases ci-flow early bumps image clean FORCE
+.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-flow early bumps image clean FORCE
 all: place
 
 # Technology
@@ -133,6 +133,27 @@ image:
 	$(PYTHON_EXE) flow/scripts/image.py $(BUILD_DIR)/images/bpe_placed.def $(BUILD_DIR)/images/bpe_placed.png --lef $(IMAGE_LEFS)
 
 # CI: the flow from a clean build through global placement, then the checks
+# Continuous integration
+# Runs every step and fails at the end if any step failed.
+CI_STEPS = ci-function ci-reset ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# Four-state reset run
+ci-reset:
+	tests/reset_x/run_reset_x.sh
+
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) clean && \
