@@ -132,7 +132,6 @@ image:
 	openroad -no_init -no_splash -exit <(printf 'read_db %s\nwrite_def %s\n' $(PLACED) $(BUILD_DIR)/images/bpe_placed.def)
 	$(PYTHON_EXE) flow/scripts/image.py $(BUILD_DIR)/images/bpe_placed.def $(BUILD_DIR)/images/bpe_placed.png --lef $(IMAGE_LEFS)
 
-# CI: the flow from a clean build through global placement, then the checks
 # Continuous integration
 # Runs every step and fails at the end if any step failed.
 CI_STEPS = ci-function ci-reset ci-flow
@@ -154,6 +153,7 @@ ci-function:
 ci-reset:
 	tests/reset_x/run_reset_x.sh
 
+# CI: the flow from a clean build through global placement, then the checks
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) clean && \

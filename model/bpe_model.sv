@@ -19,6 +19,8 @@ package bpe_model_pkg;
   localparam int ReadEdges = 3;
   localparam int HistoryDepth = 256;
   localparam int ClearSettleEdges = 5;
+  localparam int RecordRequestEdges = 2;
+  localparam int RecordReleaseEdges = 4;
   localparam longint Never = 64'h3fff_ffff_ffff_ffff;
 
   // Port values sampled at one clk_core edge
@@ -172,6 +174,7 @@ package bpe_model_pkg;
     int          expect_event;
     int          reserved;
     bit [41:0]   queue_keys[$];
+    longint      queue_decided[$];
 
     // L2 port
     int          credits_usable;
@@ -183,6 +186,15 @@ package bpe_model_pkg;
     record_slot_t records[$];
     longint      fetch_stop_from;
     longint      request_edges[$];
+    longint      fetch_known_from;
+    longint      record_retired[$];
+    longint      popped_decided;
+
+    // Record request of a hint into an empty queue
+    bit          record_open;
+    longint      record_decided;
+    bit          record_due;
+    bit          record_deferred;
 
     // Staging and insertion
     staged_entry_t entries[$];
@@ -203,6 +215,8 @@ package bpe_model_pkg;
     int unsigned lone_sends;
     int unsigned record_wait_edges;
     int unsigned records_full_edges;
+    int unsigned record_latency_count;
+    int unsigned record_latency_deferred;
     int          reserve_most;
     bit          burst_armed;
     bit          burst_open;
@@ -227,6 +241,7 @@ package bpe_model_pkg;
       reset_first_low = -1;
       prev_valid = 0;
       fetch_stop_from = Never;
+      fetch_known_from = Never;
       filter_latency_max = -1;
       insert_latency_max = -1;
       insert_latency_count = 0;
@@ -237,6 +252,8 @@ package bpe_model_pkg;
       lone_sends = 0;
       record_wait_edges = 0;
       records_full_edges = 0;
+      record_latency_count = 0;
+      record_latency_deferred = 0;
       for (int i = 0; i < HistoryDepth; i++) history[i] = '{default: 0};
       reserve_most = 0;
       burst_armed = 0;
@@ -270,6 +287,7 @@ package bpe_model_pkg;
       expect_event = 0;
       reserved = 0;
       queue_keys.delete();
+      queue_decided.delete();
       credits_usable = 0;
       credits_new = 0;
       for (int t = 0; t < TagCount; t++) begin
@@ -279,6 +297,8 @@ package bpe_model_pkg;
         tag_mask[t] = 0;
       end
       records.delete();
+      record_retired.delete();
+      record_open = 0;
       request_edges.delete();
       entries.delete();
       head_index = 0;
@@ -340,6 +360,18 @@ package bpe_model_pkg;
       fetch_stop_from = Never;
     endfunction
 
+    // Track whether the core surely sees FETCH_EN 1
+    // The bench calls these when a CTRL write starts, when its response shows
+    // FETCH_EN set, and around a cfg reset. A request after edge `from` or later
+    // obeys FETCH_EN 1.
+    function void fetch_unknown();
+      fetch_known_from = Never;
+    endfunction
+
+    function void fetch_known_on(longint from);
+      fetch_known_from = from;
+    endfunction
+
     // Next expected site descriptor
     function bit next_site(output bit [41:0] addr, output bit [15:0] mask);
       bit [63:0] desc;
@@ -356,6 +388,7 @@ package bpe_model_pkg;
           records[0].next++;
         end
         void'(records.pop_front());
+        record_retired.push_back(edge_no);
       end
       return 0;
     endfunction
@@ -393,6 +426,7 @@ package bpe_model_pkg;
           if (s.req_addr != queue_keys[0])
             fail($sformatf("record request %h, expected %h", s.req_addr, queue_keys[0]));
           void'(queue_keys.pop_front());
+          popped_decided = queue_decided.pop_front();
         end
         records.push_back('{tag: s.req_tag, arrived: 0, line: '0, next: 0});
         if (records.size() > RecordBuffers)
@@ -409,6 +443,61 @@ package bpe_model_pkg;
           retire_records();
         end
       end
+    endfunction
+
+    // Record buffers the design may still hold after this edge
+    // The specification does not say when a buffer is released, so a record
+    // counts as held until RecordReleaseEdges after the model finished it.
+    function int record_buffers_taken();
+      while (record_retired.size() > 0 && record_retired[0] + RecordReleaseEdges < edge_no)
+        void'(record_retired.pop_front());
+      return records.size() + record_retired.size();
+    endfunction
+
+    // Check whether a record request is due at the next edge
+    // Called after the requests of the cycle after edge k-1 are counted, so the
+    // credits, tags and buffers are those held after edge k-1.
+    function bit record_request_due();
+      return credits_held() > 0 && tags_held() < TagCount && record_buffers_taken() < RecordBuffers
+             && fetch_known_from <= edge_no;
+    endfunction
+
+    // Judge the record request of a hint decided into an empty queue
+    function void check_record_latency(port_sample_t s);
+      longint after = edge_no - 1;
+      bit     site = s.req_valid && s.req_kind;
+
+      // Open at the decision edge when no earlier hint is held after it
+      if (!record_open) begin
+        if (popped_decided == after) begin
+          fail($sformatf("record request on the port after edge %0d, its own decision edge", after));
+        end else if (queue_decided.size() > 0 && queue_decided[0] == after) begin
+          record_open = 1;
+          record_decided = after;
+          record_deferred = 0;
+          record_due = 0;
+        end
+      end else if (after == record_decided + 1) begin
+        if (popped_decided == record_decided) begin
+          fail($sformatf("record request of the hint decided at edge %0d on the port after edge %0d, before it was at the head",
+                         record_decided, after));
+          record_open = 0;
+        end
+      end else if (!record_due) begin
+        record_open = 0;
+      end else if (popped_decided == record_decided) begin
+        record_latency_count++;
+        if (record_deferred) record_latency_deferred++;
+        record_open = 0;
+      end else if (site) begin
+        record_deferred = 1;
+      end else begin
+        fail($sformatf("record request of the hint decided at edge %0d not on the port after edge %0d, the port was free",
+                       record_decided, after));
+        record_open = 0;
+      end
+
+      if (record_open) record_due = record_request_due();
     endfunction
 
     function void check_events(port_sample_t s);
@@ -511,6 +600,7 @@ package bpe_model_pkg;
         cam_valid[cam_fill] = 1;
         cam_fill = (cam_fill + 1) % CamEntries;
         queue_keys.push_back(key);
+        queue_decided.push_back(edge_no);
       end
       decisions++;
       latency = int'(edge_no - issued.taken);
@@ -726,7 +816,9 @@ package bpe_model_pkg;
             fail("core output active after an edge that sampled rst_core_n low");
         end else begin
           check_events(s);
+          popped_decided = -Never;
           check_request(s);
+          check_record_latency(s);
           check_ready(s);
           check_output(s);
         end

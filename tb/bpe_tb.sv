@@ -634,9 +634,24 @@ module bpe_tb;
   end
 
   // Write channel
+  bit fetch_reset_seen;
+
+  initial fetch_reset_seen = 0;
+
   always @(posedge clk_cfg) begin
     bit aw_go;
     bit w_go;
+
+    // Follow FETCH_EN through a cfg reset
+    // CTRL holds its reset value from the edges that sample the reset low, so
+    // FETCH_EN is surely 1 a little after the reset ends.
+    if (!rst_cfg_n) begin
+      fetch_reset_seen = 1;
+      model.fetch_unknown();
+    end else if (fetch_reset_seen) begin
+      fetch_reset_seen = 0;
+      model.fetch_known_on(core_edge + 2);
+    end
 
     if (write_active) begin
       if (!rst_cfg_n) begin
@@ -650,6 +665,8 @@ module bpe_tb;
           write_wait = 0;
           if (write_op.addr[11:2] == RegCtrl[11:2] && write_op.strb[0] && !write_op.data[0] && axi_bresp == RespOkay)
             model.fetch_disable(core_edge - 1);
+          if (write_op.addr[11:2] == RegCtrl[11:2] && write_op.strb[0] && write_op.data[0] && axi_bresp == RespOkay)
+            model.fetch_known_on(core_edge - 1);
           if (write_op.addr[11:2] == RegClear[11:2] && write_op.strb[0] && write_op.data[0] && axi_bresp == RespOkay)
             model.counter_clear(core_edge - 2);
         end
@@ -667,6 +684,7 @@ module bpe_tb;
       write_w_done = 0;
       write_b_seen = 0;
       write_age = 0;
+      if (write_op.addr[11:2] == RegCtrl[11:2] && write_op.strb[0]) model.fetch_unknown();
       if (write_op.addr[11:2] == RegCtrl[11:2] && write_op.strb[0] && write_op.data[0]) model.fetch_enable();
     end
 
@@ -1895,6 +1913,8 @@ module bpe_tb;
              model.decisions, model.counts.entries, model.lone_sends, model.counts.record_req, model.counts.site_req);
     $display("bpe_tb: at least %0d compaction entries reserved at most, %0d L2 requests open at most",
              model.reserve_most, l2_most_open);
+    $display("bpe_tb: %0d record requests timed from an empty hint queue, %0d of them after a site request",
+             model.record_latency_count, model.record_latency_deferred);
     if (model.filter_latency_max < 0) tb_fail("no filter decision was measured");
     if (model.insert_latency_max < 0) tb_fail("no insertion latency was measured");
     if (model.filter_latency_max > 4) tb_fail($sformatf("filter latency %0d", model.filter_latency_max));
