@@ -30,7 +30,7 @@ FLOW_CHECKS = FLOW_CHECK_ODB=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_STAGE=$(3) \
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-flow early bumps image clean FORCE
+.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-flow early bumps image picture clean FORCE
 all: place
 
 # Technology
@@ -152,6 +152,14 @@ ci-function:
 # Four-state reset run
 ci-reset:
 	tests/reset_x/run_reset_x.sh
+
+# Picture of a database, cells coloured by unit
+PICTURE_ODB ?= $(PLACED)
+PICTURE_PNG ?= $(BUILD_DIR)/images/bpe_units.png
+
+picture:
+	mkdir -p $(dir $(PICTURE_PNG))
+	openroad -python -exit flow/scripts/picture.py $(PICTURE_ODB) $(PICTURE_PNG)
 
 # CI: the flow from a clean build through global placement, then the checks
 ci-flow:
