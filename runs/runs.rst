@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner with
+the flow's constraints unless the record says otherwise, and the commit is the
+one whose files made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - 9dff396
+     - synthesis, 16 and 8 slots
+     -
+     -
+     -
+     -
+     -
+     - 60,593 (16) and 62,544 (8) cells
+   * - `r02 <r02_first_placement.rst>`_
+     - 9abaf8a
+     - placement
+     - +46.6
+     - 0
+     - -10.8 (ideal clocks)
+     - 0 (trial global route)
+     - not run
+     - 59,319 cells, 9,150 um2 standard cells
