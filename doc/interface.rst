@@ -326,8 +326,10 @@ signal. The L2 samples the request at the edge that ends that cycle.
   edge k can be used by a request that appears after edge k+1 at the
   earliest.
 * Tags. The engine has 16 tags, shared by both kinds. A tag is held from its
-  request until the edge that samples its response, and is not used again
-  before then. Which free tag is chosen is free.
+  request until the edge that samples its response. A tag whose response is
+  sampled at edge r is free after edge r+1, so a request on the port after
+  edge r+2 is the first that can use it again. Which free tag is chosen is
+  free.
 * Kinds. Record and site requests share the port. Each kind leaves in its own
   order (record requests in hint queue order, site requests in descriptor
   order); how the two kinds interleave is free. Site requests of one record

@@ -51,8 +51,9 @@ checks the cycle that the edge ends before it applies the edge.
        not held, record addresses in hint queue order, site addresses in
        descriptor order of the records in request order, no more than three
        records waiting or unpacking, no more than 64 compaction entries
-       reserved, and no request after the ``clk_core`` edge that follows
-       the write that clears ``CTRL.FETCH_EN``
+       reserved, no request after the ``clk_core`` edge that follows
+       the write that clears ``CTRL.FETCH_EN``, and the edge of the record
+       request of a hint that finds the hint queue empty (see below)
    * - L2 responses
      - A held tag; a record line fills its record, a site line is predecoded
        with the mask of its descriptor
@@ -121,6 +122,35 @@ with the model's write edge. That edge is later than the design's for the
 last entry before a pause in the site lines, so the checks are weaker than
 the rules for that entry. The design meets the three rows above the latency
 with no edge to spare, and fails them when any limit is moved by one edge.
+
+The record request of a hint is timed when the hint is decided at edge d and
+no earlier hint is held after that edge. The run fails if the request is on
+the port after edge d or d+1, before the hint can be at the head. If a credit,
+a free tag and a free record buffer are held after edge d+1 and ``FETCH_EN``
+is 1, the run also fails unless the request is on the port after edge d+2.
+When a site request is on the port after that edge instead, the check moves
+on one edge at a time while site requests hold the port, as long as the
+credit, tag and buffer are still held the edge before. When they are not
+held after edge d+1, the check ends without a verdict.
+
+Two of these conditions are not visible at the ports, so the model reads them
+on the safe side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - How the model decides it
+   * - Free record buffer
+     - Fewer than three records are requested and not finished. A record
+       counts until four edges after its last site request, or after its
+       line arrives when it lists nothing to fetch. The design passes with
+       two edges here and fails with one, so four leave two to spare.
+   * - ``FETCH_EN`` is 1
+     - From the edge after a CTRL write that sets it takes effect, or from
+       two edges after a cfg reset ends. From the start of any CTRL
+       write that writes bit 0, the value counts as unknown.
 
 A counter read registered at ``clk_cfg`` edge R must lie between the count at
 edge R-2 and the count at edge R+1. After a clear, the count is taken from a
@@ -220,8 +250,10 @@ Bench figures
        the edge after which its ``evt_`` pulse is high. The model predicts
        each edge exactly, so the figure is also the design's.
 
-A run that measures neither latency fails, so every run starts a few hints
-and ends with a short drain of its own.
+A run fails if it measures no filter latency, no insertion latency or no
+record request from an empty hint queue, so every run starts a few hints and
+ends with a short drain of its own. Each run prints how many record requests
+it timed this way.
 
 Runs
 ----
@@ -258,11 +290,14 @@ draining all work, checking that no hint, record, site line or entry is left.
        Then lines of four kept branches with the BTB busy, until site
        fetches stall on the compaction reservation while all three record
        buffers stay filled for 200 edges, released in short free runs.
-       Last, records without valid descriptors answered in one or two edges,
+       Then records without valid descriptors answered in one or two edges,
        with 20% to 90% new hints and decode gaps, so that the hint queue is
-       read as fast as it can while new hints arrive.
-     - R1, R2, R14, credit and tag rules, record buffer limit and hint queue
-       order
+       read as fast as it can while new hints arrive. Last, pairs of single
+       hints 2 to 24 edges apart with one site a record, so that one record
+       request from an empty hint queue meets a site request at its edge and
+       must follow at the next edge.
+     - R1, R2, R14, credit and tag rules, record buffer limit, hint queue
+       order, record request latency
    * - ``l2_reorder``
      - Eight phases of 2500 edges with shuffled responses, latency 3 to 60, response gaps,
        withheld credits, invalid descriptors, empty masks, records without
@@ -322,6 +357,102 @@ R3 is covered by the 16-slot build only. The 8-slot build is not made, so the
 bench has no run for it. R10 and R16 are timing findings, covered by sign-off
 and not by the bench.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the bench must catch 26 and 14 of them. The latest run of
+``signoff run --only coverage,mutants`` gives these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Proved equivalent by sign-off
+     - Survived
+     - Required
+   * - All modules
+     - 30 of 30
+     - 1
+     - 0
+     - 26 of 30
+   * - Control logic
+     - 19 of 20
+     - 0
+     - 1
+     - 14 of 20
+
+Each mutant that survived an earlier run has its answer below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 104
+     - ``~read_valid`` stuck at 0 in the bypass of the hint queue
+       (``rtl/bpe_hint_queue.sv`` line 40), so a hint reaches the head two
+       edges late
+     - Caught by the record request timing. Every run fails, and sign-off
+       names ``reset_cfg``.
+   * - 103
+     - ``offer_last`` of the record unpacker stuck at 1
+       (``rtl/bpe_record_unpack.sv`` line 143), so a buffer counts as taken
+       while any of its sites is offered, not only its last
+     - Changes no port, shown by the proof below. It stays a survivor in the
+       sign-off report, whose own search does not settle it.
+
+An earlier site of a record is offered only from the buffer being unpacked,
+which is still filled, so that buffer is not free in either copy. The check in
+``tests/formal/record_unpack_offer_last`` proves this with SymbiYosys. You run
+it with::
+
+   tests/formal/record_unpack_offer_last/run_offer_last.sh
+
+The script writes the mutant from ``rtl/bpe_record_unpack.sv``, then proves
+by k-induction that the unit and the mutant drive the same outputs under the
+handshakes of the fetch tracker (``tracker_environment.sv``). Those handshakes
+reserve only a free buffer, fill only a reserved one, and take a site only
+while one is offered. The unit is read as it stands, clock gates included, so
+each clock phase is a step of the proof. The script then checks that a false
+claim fails under the same handshakes. That claim says that no earlier site
+is ever offered from the next buffer to allocate, which is where the mutated
+term is true. The script prints ``OFFER-LAST PASS`` only when the proof passes and the false
+claim fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - Proof, tracker handshakes
+     - PASS, by k-induction
+     - 17 s
+   * - False claim
+     - FAIL at step 7
+     - 1 s
+   * - Proof with ``--any-fill``, where a fill may name any buffer
+     - UNKNOWN, the induction fails, so the script fails
+     - 55 s
+
+Tag reuse
+---------
+
+The tag reuse case was first a miss. With all 16 tags held and the only free
+tag coming from a response sampled at edge d+1, the record request of a hint
+decided at edge d was due after edge d+2 under the first wording, and the
+design sends it one edge later::
+
+   MISMATCH edge 4087: record request of the hint decided at edge 4084 not on the port after edge 4086, the port was free
+
+The specification now states that a tag whose response is sampled at edge r
+is free after edge r+1, as the design has it, and the model counts tags that
+way. The case runs as the second phase of ``+test=l2_reorder`` and passes.
+
 Choices in the specification
 ----------------------------
 
@@ -349,6 +480,13 @@ Where the specification leaves room, the bench takes the reading below.
      - No entry is written before the edge r+4 of its line, and four entries
        move at every edge while they are available and the staging buffer
        has room.
+   * - Free tag in the record request timing
+     - A tag is free after the edge that samples its response, as the tag
+       rule says, so a response sampled at edge d+1 gives the free tag that
+       makes the request due after edge d+2.
+   * - Release of a record buffer
+     - Not given. The model counts a buffer as held for four edges after
+       its record is finished, as in the table above.
 
 Not covered
 -----------
@@ -358,6 +496,7 @@ Not covered
 * The 8-slot build, the scan chains and ``scan_en``.
 * Exact compaction timing for a lone entry while other rows are staged,
   which the specification does not fix.
-* The edge of a record request after its hint's decision, and the rate at
-  which the hint queue feeds record requests. The specification leaves both
-  free, so a hint queue that is slower but keeps the order passes.
+* The rate at which the hint queue feeds record requests while earlier hints
+  are held. The specification fixes only the request of a hint that finds
+  the queue empty, so a hint queue that is slower behind a held hint but
+  keeps the order passes.

@@ -19,7 +19,6 @@ package bpe_model_pkg;
   localparam int ReadEdges = 3;
   localparam int HistoryDepth = 256;
   localparam int ClearSettleEdges = 5;
-  localparam int RecordRequestEdges = 2;
   localparam int RecordReleaseEdges = 4;
   localparam longint Never = 64'h3fff_ffff_ffff_ffff;
 
@@ -180,6 +179,7 @@ package bpe_model_pkg;
     int          credits_usable;
     int          credits_new;
     bit          tag_held [TagCount];
+    longint      tag_response_edge [TagCount];
     bit          tag_kind [TagCount];
     bit [41:0]   tag_addr [TagCount];
     bit [15:0]   tag_mask [TagCount];
@@ -292,6 +292,7 @@ package bpe_model_pkg;
       credits_new = 0;
       for (int t = 0; t < TagCount; t++) begin
         tag_held[t] = 0;
+        tag_response_edge[t] = -16;
         tag_kind[t] = 0;
         tag_addr[t] = 0;
         tag_mask[t] = 0;
@@ -362,8 +363,8 @@ package bpe_model_pkg;
 
     // Track whether the core surely sees FETCH_EN 1
     // The bench calls these when a CTRL write starts, when its response shows
-    // FETCH_EN set, and around a cfg reset. A request after edge `from` or later
-    // obeys FETCH_EN 1.
+    // FETCH_EN set, and around a cfg reset. A request on the port after edge
+    // from, or after any later edge, sees FETCH_EN 1.
     function void fetch_unknown();
       fetch_known_from = Never;
     endfunction
@@ -445,7 +446,7 @@ package bpe_model_pkg;
       end
     endfunction
 
-    // Record buffers the design may still hold after this edge
+    // Count the record buffers that the design may still hold
     // The specification does not say when a buffer is released, so a record
     // counts as held until RecordReleaseEdges after the model finished it.
     function int record_buffers_taken();
@@ -454,11 +455,19 @@ package bpe_model_pkg;
       return records.size() + record_retired.size();
     endfunction
 
+    // Count tags free after edge k-1
+    // A tag whose response is sampled at edge r is free after edge r+1.
+    function int tags_usable();
+      int n = 0;
+      for (int t = 0; t < TagCount; t++) n += !tag_held[t] && tag_response_edge[t] < edge_no - 1;
+      return n;
+    endfunction
+
     // Check whether a record request is due at the next edge
     // Called after the requests of the cycle after edge k-1 are counted, so the
     // credits, tags and buffers are those held after edge k-1.
     function bit record_request_due();
-      return credits_held() > 0 && tags_held() < TagCount && record_buffers_taken() < RecordBuffers
+      return credits_held() > 0 && tags_usable() > 0 && record_buffers_taken() < RecordBuffers
              && fetch_known_from <= edge_no;
     endfunction
 
@@ -675,6 +684,7 @@ package bpe_model_pkg;
         return;
       end
       tag_held[s.rsp_tag] = 0;
+      tag_response_edge[s.rsp_tag] = edge_no;
       if (tag_kind[s.rsp_tag] == 0) begin
         index = -1;
         foreach (records[i])

@@ -1366,6 +1366,55 @@ module bpe_tb;
     l2_latency_max = 10;
   endtask
 
+  task automatic run_record_latency();
+    int unsigned timed;
+    int unsigned deferred;
+
+    // Time the second hint of each pair so that one pair meets the first site request of the first hint's record
+    $display("[%0d] record latency: single hints in pairs 2 to 24 edges apart, one site a record, L2 latency 6", core_edge);
+    set_profile(1, 1, 1, 0, 0, 0);
+    l2_latency_min = 6;
+    l2_latency_max = 6;
+    timed = model.record_latency_count;
+    deferred = model.record_latency_deferred;
+    for (int spacing = 2; spacing <= 24; spacing++) begin
+      beats.push_back(beat_of(2'b01, fresh_key(), 0));
+      wait_core(spacing);
+      beats.push_back(beat_of(2'b01, fresh_key(), 0));
+      drain();
+    end
+    $display("[%0d] record latency: %0d record requests timed, %0d after a site request", core_edge,
+             model.record_latency_count - timed, model.record_latency_deferred - deferred);
+    if (model.record_latency_deferred == deferred) tb_fail("no record request from an empty hint queue followed a site request");
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+  endtask
+
+  // Free the last tag at the edge after a hint reaches the head
+  // The specification frees a tag at the edge that samples its response, so the
+  // record request is due one edge after that edge.
+  task automatic run_tag_reuse();
+    bit [41:0] keys[$];
+
+    $display("[%0d] tag reuse: 16 site fetches of 40 edges, then a hint 20 to 69 edges later", core_edge);
+    set_profile(8, 1, 1, 0, 0, 0);
+    l2_latency_min = 40;
+    l2_latency_max = 40;
+    l2_record_latency = 4;
+    l2_credit_initial = 40;
+    bring_up();
+    for (int spacing = 20; spacing < 70; spacing++) begin
+      keys = '{fresh_key(), fresh_key()};
+      push_keys(keys);
+      wait_core(spacing);
+      beats.push_back(beat_of(2'b01, fresh_key(), 0));
+      drain();
+    end
+    l2_record_latency = -1;
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+  endtask
+
   task automatic run_reorder();
     $display("[%0d] reorder: random latency 3 to 60, out of order, BTB random", core_edge);
     set_profile(8, 0, 5, 3, 15, 10);
@@ -1890,8 +1939,12 @@ module bpe_tb;
         run_tags();
         run_records_ahead();
         run_queue_rate();
+        run_record_latency();
       end
-      "l2_reorder":     run_reorder();
+      "l2_reorder": begin
+        run_reorder();
+        run_tag_reuse();
+      end
       "btb_stress":     run_btb();
       "sparse_lines":   run_sparse();
       "dense_lines":    run_compact();
@@ -1899,6 +1952,7 @@ module bpe_tb;
       "reset_cfg":      run_reset_cfg();
       "axi_regs":       run_axi();
       "random":         run_random();
+      "tag_reuse":      run_tag_reuse();
       default: begin
         tb_fail($sformatf("unknown test %s", test_name));
         known = 0;
@@ -1917,6 +1971,7 @@ module bpe_tb;
              model.record_latency_count, model.record_latency_deferred);
     if (model.filter_latency_max < 0) tb_fail("no filter decision was measured");
     if (model.insert_latency_max < 0) tb_fail("no insertion latency was measured");
+    if (model.record_latency_count == 0) tb_fail("no record request was timed from an empty hint queue");
     if (model.filter_latency_max > 4) tb_fail($sformatf("filter latency %0d", model.filter_latency_max));
     $display("FIGURE filter_latency %0d", model.filter_latency_max);
     $display("FIGURE insert_latency %0d", model.insert_latency_max);
