@@ -30,7 +30,7 @@ FLOW_CHECKS = FLOW_CHECK_ODB=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_STAGE=$(3) \
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-flow early bumps image picture clean FORCE
+.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-formal ci-flow early bumps image picture clean FORCE
 all: place
 
 # Technology
@@ -134,7 +134,7 @@ image:
 
 # Continuous integration
 # Runs every step and fails at the end if any step failed.
-CI_STEPS = ci-function ci-reset ci-flow
+CI_STEPS = ci-function ci-reset ci-formal ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -148,6 +148,10 @@ ci:
 # Bench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# Proof that the surviving record unpacker mutant changes no output
+ci-formal:
+	tests/formal/record_unpack_offer_last/run_offer_last.sh
 
 # Four-state reset run
 ci-reset:
