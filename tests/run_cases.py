@@ -137,6 +137,10 @@ def main():
     expect_failure("unconnected supply", flow_checks(folder, database, args.results / "3_place.sdc"),
                    "supply pins are not on their supply net")
 
+    # Vt mix: a netlist with half of its cells SLVT
+    expect_failure("Vt mix", [sys.executable, str(ROOT / "flow" / "scripts" / "check_vt_mix.py"),
+                              str(CASES / "vt_mix_slvt_heavy.v")], "is above 32% of cells")
+
     if failures:
         raise SystemExit(f"check cases: {failures} bad inputs were not caught")
     print("check cases: every bad input was caught")
