@@ -331,9 +331,16 @@ Total                                                   9,076 um2
 
 At 53% the area outside the keep-out is 9,076 / 0.53 = 17,125 um2. That area
 is W x 1.3 W less 0.2 W x 0.26 W, which is 1.248 W^2. So W = sqrt(17,125 /
-1.248) = 117 um and H = 152 um, with a keep-out of 23.4 x 30.5 um. These
-figures are an estimate. The trial synthesis count replaces them, and the
-outline is fixed at RTL freeze.
+1.248) = 117 um and H = 152 um, with a keep-out of 23.4 x 30.5 um.
+
+The trial synthesis replaced that estimate (runs r01 and r02 in ``runs/``).
+After the scan swap the 12,697 flops and the other cells take 9,205 um2, so
+with the macros the block needs 11,172 um2, and 11,172 / 0.53 = 21,079 um2
+outside the keep-out. That gives W = 130.0 um, rounded to the placement grid
+as a core of 129.60 x 168.48 um. A margin of 2.16 um on every side makes the
+die 133.92 x 174.15 um, and the keep-out is the 26.78 x 34.83 um corner of
+the die. The core outside the keep-out is 21,064 um2, so the starting
+utilization is 53.04%.
 
 The keep-out has a hard placement blockage and routing blockages on M1 to M4.
 It holds no cell, macro or pin. Supply and signal wires on M5 and above may
@@ -359,10 +366,10 @@ South band         AXI4-Lite pins, configuration registers, clock and reset entr
 ==============================================  =====  ====  ==============================
 Ports                                           Edge   Pins  Span
 ==============================================  =====  ====  ==============================
-``dec_``                                        North  131   West of the keep-out (93.7 um)
-``l2_``                                         West   566   Full height (152 um)
-``btb_``                                        East   132   Below the keep-out (121.8 um)
-``axi_``, ``evt_``, clocks, resets, ``scan_``   South  145   Full width (117 um)
+``dec_``                                        North  131   West of the keep-out (107.1 um)
+``l2_``                                         West   566   Full height (174.2 um)
+``btb_``                                        East   132   Below the keep-out (139.3 um)
+``axi_``, ``evt_``, clocks, resets, ``scan_``   South  145   Full width (133.9 um)
 ==============================================  =====  ====  ==============================
 
 The macros are placed by a script that finds them by instance name. Each is on
