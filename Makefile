@@ -178,3 +178,114 @@ clean:
 	rm -rf $(WORK) $(PLATFORM_COPY) $(BUILD_DIR)/checks
 
 FORCE:
+
+# Back end
+# Each stage below restarts from the database of the stage before it.
+.PHONY: cts grt route finish handoff eco signoff
+
+# Clock trees and their timing repair
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/place.inputs flow/settings/cts.mk \
+		flow/scripts/cts_setup.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl \
+		flow/constraints/bpe_flow.sdc flow/constraints/bpe_flow_tree.sdc
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	rm -f $(RESULTS)/4_* $(LOGS)/4_*
+	@start=$$(date +%s); $(ORFS) do-4_1_cts do-4_cts && \
+		echo "cts: $$(( $$(date +%s) - start )) s"
+	$(CHECK_LOGS) $(LOGS)/4_*.log
+	$(call FLOW_CHECKS,4_cts.odb,4_cts.sdc,legal,4_2_flow_checks)
+	touch $@
+
+# Global route, its timing repair and antennas
+grt: $(STAMPS)/grt.done
+
+$(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/cts.inputs flow/settings/route.mk flow/scripts/grt_report.tcl
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	rm -f $(RESULTS)/5_* $(LOGS)/5_*
+	@start=$$(date +%s); $(ORFS) do-5_1_grt && \
+		echo "grt: $$(( $$(date +%s) - start )) s"
+	$(CHECK_LOGS) $(LOGS)/5_1_*.log
+	touch $@
+
+# Detailed route and fill cells
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/grt.inputs flow/scripts/route_report.tcl
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
+	@start=$$(date +%s); $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		echo "route: $$(( $$(date +%s) - start )) s"
+	touch $@
+
+# Final report and GDS
+finish: $(STAMPS)/finish.done
+
+$(STAMPS)/finish.inputs: $(STAMPS)/route.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/route.inputs flow/settings/finish.mk \
+		flow/scripts/final_setup.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs
+	rm -f $(RESULTS)/6_* $(LOGS)/6_*
+	@start=$$(date +%s); $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+		echo "finish: $$(( $$(date +%s) - start )) s"
+	$(call FLOW_CHECKS,6_final.odb,6_final.sdc,legal,6_flow_checks)
+	touch $@
+
+# Hand-off views
+# GDS, abstract, netlist, Liberty and SPEF for each corner, constraints for
+# each mode. Each corner's timing view comes from a session of its own.
+HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
+
+handoff: $(STAMPS)/finish.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/bpe.gds
+	for corner in slow typical fast; do \
+		HANDOFF_CORNER=$$corner HANDOFF_SDC=$(CURDIR)/flow/constraints/bpe_func.sdc \
+			$(call HANDOFF_RUN,handoff_timing.tcl,7_handoff_$$corner) CORNERS=$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+		HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/flow/constraints/bpe_$$mode.sdc \
+			$(call HANDOFF_RUN,handoff_design.tcl,7_handoff_$$mode) || exit 1; \
+	done
+	ls -l $(HANDOFF)
+
+# Timing ECO on the routed block
+# Repair on the extracted wires, route the changes, then the final report
+# and GDS of the variant.
+ECO_RESULTS := $(WORK)/results/asap7/bpe/eco
+
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.inputs: $(STAMPS)/finish.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/finish.inputs flow/scripts/eco.tcl
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/bpe/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	@start=$$(date +%s); ECO_SOURCE=$(RESULTS) $(ORFS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
+		$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+		echo "eco: $$(( $$(date +%s) - start )) s"
+	touch $@
+
+# Sign-off from a clean checkout
+# Every step runs, and the target fails at the end if any of them failed.
+signoff:
+	$(MAKE) clean
+	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/bpe.toml || status=1; \
+	tests/reset_x/run_reset_x.sh || status=1; \
+	tests/scan_shift/run_scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
+	$(MAKE) checks PLACED=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status

@@ -43,3 +43,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 include $(FLOW_DIR)/settings/synth.mk
 include $(FLOW_DIR)/settings/floorplan.mk
 include $(FLOW_DIR)/settings/place.mk
+include $(FLOW_DIR)/settings/cts.mk
+include $(FLOW_DIR)/settings/route.mk
+include $(FLOW_DIR)/settings/finish.mk

@@ -3,6 +3,10 @@
 include = ["signoff/bpe.limits.toml", "signoff/bpe.bumps.toml"]
 design = "design.json"
 
+# The flat block has 75,000 cells after the tree and its repair, so every
+# tool gets three times its usual time.
+patience = 3
+
 # clk_cfg is divided from clk_core outside the block and enters in phase
 related_clocks = [["clk_core", "clk_cfg"]]
 

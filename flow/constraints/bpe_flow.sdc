@@ -44,8 +44,12 @@ if {[info exists scan_enable]} {
 # Port drivers and loads
 # Neighbouring units of the core drive every input from a BUFx4f (drive 4)
 # and load every output with 8 fF: a 1 fF receiver and up to 35 um of M4 at
-# 0.19 fF/um.
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+# 0.19 fF/um. The block's Liberty views are written without the drivers
+# (port_drivers 0), because each view arc would count the clock port's
+# driver once more at the top level.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 8 [all_outputs]
 
 # clk_core: decode

@@ -292,18 +292,13 @@ def net_of(inst, pin):
     return iterm.getNet() if iterm is not None else None
 
 
-def through_buffer(net, direction):
-    """The port net beyond the one buffer that stands between a chain end and its pin"""
-    if net is None:
-        return None
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        if not inst.getMaster().getName().startswith("BUF"):
-            continue
-        if direction == "in" and iterm.isOutputSignal():
-            return net_of(inst, "A")
-        if direction == "out" and not iterm.isOutputSignal():
-            return net_of(inst, "Y")
+def behind_buffers(net):
+    """The net that drives a net through any buffers, such as hold buffers on a shift path"""
+    while net is not None:
+        driver = next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not driver.getMaster().getName().startswith(("BUF", "HB")):
+            return net
+        net = net_of(driver, "A")
     return None
 
 
@@ -345,18 +340,17 @@ def check_chains(block, dbu, chain_file, failures):
                 failures.append(f"chain {number}: {name} is clocked by {clock}, not {expected_clock}")
             scan_in = net_of(inst, "SI")
             if position == 0:
-                port_net = through_buffer(scan_in, "in")
+                port_net = behind_buffers(scan_in)
                 ports = [b.getName() for b in port_net.getBTerms()] if port_net else []
                 if f"scan_in[{number}]" not in ports:
                     failures.append(f"chain {number} does not start at scan_in[{number}]")
-            elif scan_in is None or scan_in != previous:
+            elif scan_in is None or behind_buffers(scan_in) != previous:
                 failures.append(f"chain {number}: {name} does not follow {flops[position - 1]}")
             previous = net_of(inst, "QN")
             if net_of(inst, "SE") is None:
                 failures.append(f"chain {number}: {name} has no scan enable")
-        port_net = through_buffer(previous, "out")
-        ports = [b.getName() for b in port_net.getBTerms()] if port_net else []
-        if f"scan_out[{number}]" not in ports:
+        scan_out = block.findBTerm(f"scan_out[{number}]")
+        if scan_out is None or behind_buffers(scan_out.getNet()) != previous:
             failures.append(f"chain {number} does not end at scan_out[{number}]")
         if re.search(r"(^|[._])(rst|reset)", flops[-1], re.IGNORECASE):
             failures.append(f"chain {number} ends on the reset register {flops[-1]}")

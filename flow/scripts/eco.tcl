@@ -1,0 +1,59 @@
+# Timing ECO on the routed block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] stage_report.tcl]
+
+# Load the routed block
+# The database and constraints come from the base run, and the result goes
+# to this run's results as its routed stage.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+read_sdc $::env(ECO_SOURCE)/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires for both corners
+# The kit has one set of extraction rules, so both corners read one file.
+define_process_corner -ext_model_index 0 routed
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_start.spef
+foreach corner [get_scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
+}
+report_stage_timing "before the ECO"
+
+# Free the sites that repair may use
+remove_fillers
+global_route -start_incremental
+
+# Repair drive limits, setup at the slow corner and hold at both corners
+# The repair estimates the changed nets from their global routes, and the
+# untouched ones keep their extracted parasitics.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize and route the changes
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Save the routed stage
+# Extraction drops the router's patches, so the database is written first.
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# Report on the new extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_end.spef
+foreach corner [get_scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_end.spef
+}
+report_stage_timing "after the ECO"

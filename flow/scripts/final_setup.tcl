@@ -1,0 +1,7 @@
+# Final report set-up
+
+# Give M8 and M9 the extraction rules' resistance
+# The platform leaves them without one, and the drop analysis of the final
+# report stops on that.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
