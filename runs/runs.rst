@@ -27,7 +27,7 @@ one whose files made the run.
      -
      - 60,593 (16) and 62,544 (8) cells
    * - `r02 <r02_first_placement.rst>`_
-     - 9abaf8a
+     - 3cefaaa
      - placement
      - +46.6
      - 0
@@ -35,3 +35,12 @@ one whose files made the run.
      - 0 (trial global route)
      - not run
      - 59,319 cells, 9,150 um2 standard cells
+   * - `r03 <r03_clock_tree_and_route.rst>`_
+     - 5e3430a
+     - detailed route, first pass (stopped)
+     - +0.6 (global route)
+     - 0
+     - +9.2 (fast corner, global route)
+     - 0
+     - 44,303 after the first pass
+     - 12,750 um2 standard cells, 58%

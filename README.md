@@ -10,29 +10,32 @@ block is implemented flat on the ASAP7 PDK at 850 MHz with seven
 
 <img src="runs/images/r02_placed.png" width="300" alt="Placed block, cells coloured by unit">
 
-The block is **not signed off**. It is placed with timing met at the slow
-corner; clock trees, routing and the whole sign-off run are open.
+The block is **not signed off**. It is placed and clocked with timing met at
+the slow corner and hold met at the fast corner after global route. Detailed
+routing, the GDS and the whole sign-off run are open.
 
 ## Targets and results
 
-Figures come from the runs named, made from commit 3cefaaa (placement) and
-9abaf8a (bench), and are recorded in [runs/](runs/runs.rst).
+Figures come from the runs named, made from commits 3cefaaa (placement),
+5e3430a (clock trees and global route) and 9abaf8a (bench), and are recorded
+in [runs/](runs/runs.rst).
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 1176 ps, slack >= 0 | +60.8 ps functional, +46.6 ps with `scan_en` free, placed, ideal clocks | r02 |
-| clk_core hold at SS and FF | slack >= 0 | -10.8 ps before the clock tree (open) | r02 |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 1176 ps, slack >= 0 | +0.6 ps after global route with the tree built (+60.8 ps placed, ideal clocks); routed sign-off open | r03, r02 |
+| clk_core hold at SS and FF | slack >= 0 | +9.2 ps at FF after global route; routed sign-off open | r03 |
+| Clock trees | from the south edge, balanced | clk_core mean 340.6 ps, skew 58.9 ps; clk_cfg mean 346.9 ps, skew 5.9 ps (slow corner, late) | r03 |
 | clk_cfg | 2352 ps, synchronous | +534 ps placed | r02 |
 | Uncertainty | 35 ps setup, 8 ps hold | in the SDC, plus 20 ps between the clocks | constraints |
 | Port budgets | decode 470, L2 620 in / 530 out, BTB 590 in / 470 out, AXI 820 ps | in the SDC; `signoff --early` sdc and constrained pass | ci |
 | Modes | func, shift at 200 MHz | both SDCs written; shift timing not yet run | |
 | Full scan | every flop on a chain | 16 chains (15 x 842 clk_core, 67 clk_cfg), shift run passes | r02 |
 | Clock gating | | 153 ICG cells behind `bpe_clock_gate` | r01 |
-| Vt mix | SLVT at most 32% of cells | 8.8% | r02 |
+| Vt mix | SLVT at most 32% of cells | 13.1% synthesized, 8.8% placed | r01, r02 |
 | Static IR drop | 3% per rail | not yet run (open) | |
 | Outline | 1.3 times taller than wide, 53% outside the keep-out | 133.92 x 174.15 um, 53.04% | r02 |
 | Keep-out | north-east 0.2 W x 0.2 H, no cells, macros, pins or routing below M5 | placement blockage and routing blockages M1 to M4, checked | r02 |
-| Routing layers | signals M1 to M7, M8 and M9 power | set in the flow, not yet routed | |
+| Routing layers | signals M1 to M7, M8 and M9 power | global route on M2 to M7 without overflow; first detailed route left 44,303 violations (trunk rule), second attempt open | r03 |
 | Withdrawn `fakeram_256x128` | in no list, netlist or layout | absent from the platform copy and the placed build | r02 |
 | Entries to the BTB | at least 2000 per 1000 cycles | 2000 | bench workload |
 | Hints through the filter | at least 1000 per 1000 cycles | 1000 | bench workload |
@@ -42,12 +45,16 @@ Figures come from the runs named, made from commit 3cefaaa (placement) and
 | Size | about 47,000 cells (estimate) | 60,593 synthesized (16 slots), 62,544 with 8 slots | r01 |
 
 Closed: the specification and review tables, the reference model and bench
-(12 runs pass, coverage 99.6% of lines and branches, mutants 30 of 30 and 18
-of 20 in control logic), the four-state reset run, placement on the designed
-floorplan with timing met at the slow corner, and the CI flow.
+(12 runs pass, coverage 99.6% of lines and branches, mutants 30 of 30 and 19
+of 20 in control logic, the last survivor proved to change no output), the
+four-state reset run, the scan shift run, placement on the designed floorplan
+with timing met at the slow corner, and the CI flow. On the placed database,
+sign-off's size, structure, crossings, gate simulation, equivalence and RTL
+checks pass.
 
-Open: clock trees, routing, GDS and the hand-off views, hold at both corners,
-the shift mode, IR drop, DRC and LVS, and the whole `signoff run`. The cell
+Open: detailed routing, GDS and the hand-off views, routed timing in both
+modes at both corners, IR drop, DRC and LVS, the whole `signoff run`, and RTL
+freeze. The cell
 count is 29% above the plan's estimate (see r01). Flat timing across a
 hierarchy does not apply, because the block has one level.
 
