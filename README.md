@@ -86,6 +86,13 @@ checks. It takes about 20 minutes on 8 cores.
 | `make checks` | floorplan, pin, macro, chain and layer checks on the placed database |
 | `make check-cases` | each project check on its bad input in `tests/cases/` |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts` | clock trees, macro clock pins on the register tree, setup and hold repair |
+| `make grt` | global route on M2 to M7 with repair and antenna check |
+| `make route` | detailed route and fill cells |
+| `make finish` | final report and GDS |
+| `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF by corner, SDC by mode, in `build/handoff` |
+| `make eco` | timing repair on the routed database as a flow variant |
+| `make signoff` | everything from a clean build, then `signoff run` and the project's own scripts |
 | `make picture` | PNG of a database with cells coloured by unit |
 
 Every stage saves its database under `build/flow` and reruns only when the
