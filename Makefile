@@ -288,4 +288,7 @@ signoff:
 	tests/reset_x/run_reset_x.sh || status=1; \
 	tests/scan_shift/run_scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) checks PLACED=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) check-cases || status=1; \
+	$(PYTHON) flow/scripts/check_vt_mix.py $(RESULTS)/6_final.v || status=1; \
+	tests/formal/record_unpack_offer_last/run_offer_last.sh || status=1; \
 	exit $$status
