@@ -127,3 +127,21 @@ table (``WIDTHTABLE 0.024 0.12 0.216 ...`` on M4), and M2 to M7 take
 rectangles only, so a trunk drawn at 0.048 um can never be legal. The run was stopped in the second pass. The
 trunk rule is now double spacing at the default width, and the tree was built
 again.
+
+Detailed route, second attempt
+------------------------------
+
+With the trunk rule at default width and double spacing, the first pass took
+48 minutes and ended with about half the violations, none of them of the
+rectangle class::
+
+   [INFO DRT-0199]   Number of violations = 24130.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5 ...
+   Metal Spacing       67    512      0   1741      0    563      0    464 ...
+   Short                0   1799     69    842     26    278     56    187 ...
+   eolKeepOut           0   6000      0    845      0    662      0     90 ...
+
+The router's later passes were still running when this record was written,
+so the routed database, the GDS and the sign-off run are not yet made.
+Signal wire length after the first pass is 428,252 um, most of it on M3
+(192,481 um) and M2 (94,377 um).

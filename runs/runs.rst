@@ -37,10 +37,10 @@ one whose files made the run.
      - 59,319 cells, 9,150 um2 standard cells
    * - `r03 <r03_clock_tree_and_route.rst>`_
      - 5e3430a
-     - detailed route, first pass (stopped)
+     - detailed route, first pass of two attempts
      - +0.6 (global route)
      - 0
      - +9.2 (fast corner, global route)
      - 0
-     - 44,303 after the first pass
+     - 44,303, then 24,130 after the first pass
      - 12,750 um2 standard cells, 58%
