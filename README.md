@@ -35,7 +35,7 @@ in [runs/](runs/runs.rst).
 | Static IR drop | 3% per rail | not yet run (open) | |
 | Outline | 1.3 times taller than wide, 53% outside the keep-out | 133.92 x 174.15 um, 53.04% | r02 |
 | Keep-out | north-east 0.2 W x 0.2 H, no cells, macros, pins or routing below M5 | placement blockage and routing blockages M1 to M4, checked | r02 |
-| Routing layers | signals M1 to M7, M8 and M9 power | global route on M2 to M7 without overflow; first detailed route left 44,303 violations (trunk rule), second attempt open | r03 |
+| Routing layers | signals M1 to M7, M8 and M9 power | global route on M2 to M7 without overflow; detailed route not finished (24,130 violations after the first pass of the second attempt) | r03 |
 | Withdrawn `fakeram_256x128` | in no list, netlist or layout | absent from the platform copy and the placed build | r02 |
 | Entries to the BTB | at least 2000 per 1000 cycles | 2000 | bench workload |
 | Hints through the filter | at least 1000 per 1000 cycles | 1000 | bench workload |
