@@ -188,7 +188,7 @@ cts: $(STAMPS)/cts.done
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/place.inputs flow/settings/cts.mk \
-		flow/scripts/cts_setup.tcl flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl \
+		flow/scripts/cts_setup.tcl flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/stage_report.tcl \
 		flow/constraints/bpe_flow.sdc flow/constraints/bpe_flow_tree.sdc
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
@@ -203,7 +203,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 grt: $(STAMPS)/grt.done
 
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
-	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/cts.inputs flow/settings/route.mk flow/scripts/grt_report.tcl
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/cts.inputs flow/settings/route.mk flow/scripts/grt_setup.tcl flow/scripts/grt_report.tcl
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	rm -f $(RESULTS)/5_* $(LOGS)/5_*

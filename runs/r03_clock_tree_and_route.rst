@@ -141,7 +141,56 @@ rectangle class::
    Short                0   1799     69    842     26    278     56    187 ...
    eolKeepOut           0   6000      0    845      0    662      0     90 ...
 
-The router's later passes were still running when this record was written,
-so the routed database, the GDS and the sign-off run are not yet made.
-Signal wire length after the first pass is 428,252 um, most of it on M3
-(192,481 um) and M2 (94,377 um).
+Signal wire length after the first pass was 428,252 um, most of it on M3
+(192,481 um) and M2 (94,377 um). The second pass had reached 40% after
+32 minutes with 18,018 violations, which put the whole route at four hours
+or more, and the run was stopped there.
+
+Diagnosis. Two causes stood out in the reports.
+
+* Most markers were on M2 (end-of-line keep-out 6,000, shorts 1,799, and
+  4,154 to recheck), where global route had left 40% of the derated
+  capacity used, and M3 46%, against 22% on M4 and 18% on M5.
+* The tree had cost 11,913 hold buffers, 9,104 of them on SI pins. Chains
+  are stitched by location before the tree exists, and 10,176 of the 12,681
+  neighbours in a chain were on different clock leaf nets.
+
+Fixes, both in the third attempt:
+
+* ``flow/scripts/grt_setup.tcl`` lowers the global route capacity of M2 to
+  0.5 and of M3 to 0.4 (M4 to M7 stay at the platform's 0.25).
+* ``flow/scripts/scan_reorder.tcl``, run in the tree hook before repair,
+  regroups each chain's flops by leaf net, keeping the chain's flops, ends
+  and the rule that no reset register ends a chain, and writes the chain
+  table again. Leaf changes along the chains fell from 10,176 to 2,442.
+
+Third attempt
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Second attempt
+     - Third attempt
+   * - Endpoints failing hold before repair
+     - 8,254
+     - 2,125
+   * - Hold buffers from the tree hook
+     - 11,913
+     - 4,451
+   * - Hold after the tree hook
+     - -3.1 ps (fast)
+     - +9.8 ps
+   * - Area after the tree hook
+     - 12,750 um2, 58%
+     - 12,206 um2, 56%
+   * - Tree stage time
+     - 661 s
+     - 397 s
+   * - Global route demand on M2 / M3 / M4 / M5
+     - 196,552 / 321,709 / 119,512 / 101,566
+     - 154,838 / 308,969 / 155,091 / 155,483
+   * - Setup / hold after global route repair
+     - -15.9 ps / +9.5 ps
+     - -6.1 ps / +8.0 ps

@@ -152,6 +152,31 @@ def check_keepout(block, dbu, failures):
             for box in bpin.getBoxes() if overlaps(box_tuple(box), keepout)]
     if pins:
         failures.append(f"{len(pins)} pins in the keep-out, such as {pins[0]}")
+    wired = keepout_wires(block, keepout)
+    if wired:
+        failures.append(f"{len(wired)} nets are routed below M5 in the keep-out, such as {wired[0]}")
+
+
+def keepout_wires(block, keepout):
+    """Nets with routed shapes on the blocked layers inside the keep-out"""
+    nets = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or not overlaps(box_tuple(wire.getBBox()), keepout):
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        found = False
+        while not found and paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                layer = shape.shape.getTechLayer()
+                if layer is not None and layer.getName() in KEEPOUT_LAYERS and overlaps(box_tuple(shape.shape.getBox()), keepout):
+                    found = True
+        if found:
+            nets.append(net.getName())
+    return nets
 
 
 def signal_terminals(block):

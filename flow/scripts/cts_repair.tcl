@@ -149,6 +149,9 @@ while {$gap > $step / 2 && $delays < 30} {
 }
 puts [format "clk_cfg delayed by %d buffers, %.1f ps ahead of clk_core" $delays $gap]
 
+# Regroup the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Legalize the new clock buffers
 detailed_placement
 estimate_parasitics -placement

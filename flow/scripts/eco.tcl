@@ -24,6 +24,11 @@ report_stage_timing "before the ECO"
 
 # Free the sites that repair may use
 remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 global_route -start_incremental
 
 # Repair drive limits, setup at the slow corner and hold at both corners
@@ -34,9 +39,32 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Legalize and route the changes
+# Legalize the changes
 detailed_placement
 check_placement -verbose
+
+# Unroute every net of a new, resized or moved cell
+# The router would otherwise keep wires that end where a pin used to be.
+set changed {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $changed] nets to route again"
+
+# Route the changes
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 

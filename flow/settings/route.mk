@@ -1,5 +1,6 @@
 # Routing settings
 
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_report.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_report.tcl
 

@@ -1,0 +1,12 @@
+# Global route set-up
+
+# Leave room on M2 and M3 for pin access
+# At the platform's 0.25, M2 and M3 were 40% and 46% used at global route
+# and M4 and M5 only 22% and 18%. The detailed router then spent most of its
+# markers on M2 (end-of-line keep-out, shorts) and 48 minutes on each of its
+# first passes. Lower capacities on M2 and M3 send the longer connections up
+# to M4 and M5.
+puts "global route layer adjustments: M2 0.5, M3 0.4, M4 to M7 0.25"
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.25
