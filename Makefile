@@ -103,6 +103,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	touch $@
 
 # Project checks of the floorplan and scan targets
+# From the clock tree on, the chain table follows the chains' order by clock
+# leaf, so give PLACED a database of the tree stage or later there.
 PLACED ?= $(RESULTS)/3_place.odb
 CHECK_ARGUMENTS = --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED) --chains $(RESULTS)/scan_chains.txt \
 	--limits signoff/bpe.limits.toml --settings flow/config.mk $(wildcard flow/settings/*.mk)
@@ -288,7 +290,7 @@ signoff:
 	tests/reset_x/run_reset_x.sh || status=1; \
 	tests/scan_shift/run_scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) checks PLACED=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) check-cases || status=1; \
+	$(MAKE) check-cases PLACED=$(RESULTS)/6_final.odb || status=1; \
 	$(PYTHON) flow/scripts/check_vt_mix.py $(RESULTS)/6_final.v || status=1; \
 	tests/formal/record_unpack_offer_last/run_offer_last.sh || status=1; \
 	exit $$status

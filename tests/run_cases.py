@@ -85,6 +85,11 @@ def main():
     edit_database("keepout_open_m3.tcl", args.placed, database)
     expect_failure("keep-out", targets("keepout", placed_db=database), "no routing blockage on M3")
 
+    # Keep-out: a signal wire on M2 inside it
+    database = args.work / "keepout_wire_m2.odb"
+    edit_database("keepout_wire_m2.tcl", args.placed, database)
+    expect_failure("keep-out wiring", targets("keepout", placed_db=database), "routed below M5 in the keep-out")
+
     # Pins: btb_ready on the west edge
     database = args.work / "btb_ready_west.odb"
     edit_database("btb_ready_west.tcl", args.placed, database)

@@ -160,19 +160,20 @@ def check_keepout(block, dbu, failures):
 def keepout_wires(block, keepout):
     """Nets with routed shapes on the blocked layers inside the keep-out"""
     nets = []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
     for net in block.getNets():
         wire = net.getWire()
-        if wire is None or not overlaps(box_tuple(wire.getBBox()), keepout):
+        if wire is None:
             continue
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
         found = False
+        paths.begin(wire)
         while not found and paths.getNextPath(path):
             while paths.getNextShape(shape):
                 layer = shape.shape.getTechLayer()
-                if layer is not None and layer.getName() in KEEPOUT_LAYERS and overlaps(box_tuple(shape.shape.getBox()), keepout):
+                if layer is not None and layer.getName() in KEEPOUT_LAYERS \
+                        and overlaps(box_tuple(shape.shape.getBox()), keepout):
                     found = True
         if found:
             nets.append(net.getName())
