@@ -478,5 +478,25 @@ figure.
 RTL freeze
 ----------
 
-RTL freeze is not yet declared. At freeze the outline is fixed from the trial
-synthesis count and joins the sign-off limits.
+RTL freeze is declared at commit 9dff396, the last commit that changed
+``rtl/``, after the first full pass (run r04: routed GDS, one whole
+``signoff run`` in both modes at every corner, the project's own scripts
+run, coverage 99.6%). The full pass called for no RTL change: structure,
+equivalence, RTL match and gate simulation pass on the routed netlist, and
+its three misses (setup by 11.9 ps on 8 endpoints, scan-enable slew, IR drop
+0.14 points over) are left to the back end.
+
+==================================  ==========================================
+Item                                Frozen value
+==================================  ==========================================
+RTL commit                          9dff396
+``PREDECODE_SLOTS``                 16
+Synthesized cells                   60,586 (sign-off's count in run r04;
+                                    60,593 in the trial synthesis of r01)
+Die (width x height)                133.92 x 174.15 um
+Core (width x height)               129.60 x 168.48 um
+Utilization outside the keep-out    53.04% at the floorplan
+==================================  ==========================================
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.

@@ -44,3 +44,12 @@ one whose files made the run.
      - 0
      - 44,303, then 24,130 after the first pass
      - 12,750 um2 standard cells, 58%
+   * - `r04 <r04_routed_and_signoff.rst>`_
+     - af3a2c6 (flow), a3c116c (sign-off)
+     - GDS, whole sign-off run
+     - -11.9 (sign-off, func SS)
+     - -43.5
+     - +2.9 (sign-off, func FF)
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 10,158 um2 cells (sign-off), 67,157 cells with buffers
