@@ -14,9 +14,15 @@ FINAL         := $(WORK)/results/asap7/bpe/eco
 
 # Flow runs
 # The platform's config.mk overwrites DONT_USE_CELLS, so it is given on the
-# command line. DFFHQx4 has no scan twin.
+# command line. DFFHQx4 has no scan twin. The RVT XOR, XNOR and half-adder
+# masters have a default non-unate arc in the fast Liberty that the slow and
+# typical ones lack (STA-1111 when the corners are linked), so their timing
+# differs by corner in arc set; they are kept out of synthesis and every
+# repair (run r06 record). Their xp5 sizes are barred by *xp* already.
 FLOW_CPUS ?= 0-7
-DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+RVT_ARC_MISMATCH := XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R \
+	XOR2xp5_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R HAxp5_ASAP7_75t_R
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* $(RVT_ARC_MISMATCH)
 ORFS_ON = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(2) \
 	DONT_USE_CELLS='$(DONT_USE)'

@@ -1,5 +1,9 @@
 # Block outline
 
+# The stock floorplan step repairs timing (sizing and Vt swaps) without
+# marking DONT_USE_CELLS; mark them here, before that repair.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
