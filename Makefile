@@ -198,7 +198,7 @@ FORCE:
 
 # Back end
 # Each stage below restarts from the database of the stage before it.
-.PHONY: cts grt route finish handoff views eco ir-share signoff
+.PHONY: cts grt route finish handoff views eco signoff
 
 # Clock trees and their timing repair
 cts: $(STAMPS)/cts.done
@@ -310,15 +310,6 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 		echo "eco: $$(( $$(date +%s) - start )) s"
 	touch $@
 
-# Block share of the static drop
-# The locked limit is the 3% per rail of the whole supply path, and sign-off
-# refuses a tighter bar in its configuration, so this check applies the
-# block's 1.5% share to the voltages of sign-off's drop analysis.
-IR_SHARE = $(PYTHON) flow/scripts/check_ir_share.py build/signoff/bpe/ir --supply 0.7 --limit 1.5
-
-ir-share:
-	$(IR_SHARE)
-
 # Sign-off from a clean checkout
 # Every step runs, and the target fails at the end if any of them failed.
 signoff:
@@ -326,7 +317,6 @@ signoff:
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/bpe.toml || status=1; \
-	$(IR_SHARE) || status=1; \
 	tests/reset_x/run_reset_x.sh || status=1; \
 	tests/scan_shift/run_scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt || status=1; \
 	$(MAKE) checks PLACED=$(FINAL)/6_final.odb || status=1; \

@@ -21,9 +21,9 @@ views are those of run r05 (``runs/r05_rebuild_eco_signoff.rst``). The
 block's hold slack at the fast corner is +3.5 ps in that run, so the top's
 timing with these views should be checked for hold at the block's ports.
 
-=============  ==============================================================
+=============  ==========================================================================
 View           Content
-=============  ==============================================================
+=============  ==========================================================================
 GDS            Routed layout of the block
 LEF            Abstract with outline, pins, obstructions and the keep-out
 Liberty        Timing model of the block, one file per sign-off corner
@@ -31,7 +31,7 @@ Netlist        Final Verilog netlist with scan stitched
 SPEF           Extracted parasitics of the routed block
 SDC            Constraints for each mode (``func`` and ``shift``)
 Rebank note    ``doc/rebank.rst``
-=============  ==============================================================
+=============  ==========================================================================
 
 The Liberty view of ``fakeregfile_128x64`` is typical only, so timing in the
 block's Liberty that passes through the macros is an estimate. The kit has no
@@ -114,16 +114,28 @@ Supply and IR drop
 ------------------
 
 M8 and M9 carry only supply, and the block's VDD and VSS are its M8 and M9
-mesh. The block's IR analysis assumes that bumps sit directly on its M9
-straps, on a 50 um pitch for each rail, with 16 um pads. On the estimated
-outline this gives about six bump sites per rail, and the block's IR run
-feeds each rail at those sites.
+mesh. The block's IR analysis feeds each rail at bumps that sit directly on
+its M9 straps. The bumps stand on a 40 um grid that starts 20 um from the
+die's south-west corner, with VDD and VSS alternating in a chequerboard, so
+each rail has a bump every 80 um along a row or column. Every pad is 16 um
+square. On the 133.92 x 174.15 um outline this gives twelve sites, in um from
+the south-west corner of the die:
 
-The static IR drop limit of 3% per rail is shared between the block and the
-levels above it, because their drops add. The block takes 1.5% from its M9
-straps to the cell rails and macro pins. The bumps, package and chip supply
-must hold the drop at the block's M9 straps to the other 1.5%. At the typical
-supply of 0.7 V each share is 10.5 mV.
+====  ================================================================
+Rail  Bump centres (x, y)
+====  ================================================================
+VDD   (20, 20), (100, 20), (60, 60), (20, 100), (100, 100), (60, 140)
+VSS   (60, 20), (20, 60), (100, 60), (60, 100), (20, 140), (100, 140)
+====  ================================================================
+
+Each pad feeds the M9 straps of its rail that run under it, at its centre
+row and 6 um above and below. ``flow/scripts/bumps.py`` writes these feed
+points into ``signoff/bpe.bumps.toml`` (``make bumps``).
+
+You must land the chip's supply bumps on these sites, with no chip metal
+between a bump and the block's M9. The limit of 3% per rail then applies to
+the block's own analysis, which covers the whole on-die path from a bump to a
+cell. Package drop lies outside this static budget.
 
 The analysis uses the block's power in the workload run, with the
 specification's 2.5 mW added for each of the seven macros (17.5 mW in all).

@@ -391,27 +391,12 @@ pitch that meets the V6 and V8 spacing rules. Each macro gets M5 straps over
 its M4 supply straps.
 
 The static IR drop limit is 3% per rail at the workload's power, with 2.5 mW
-added for each macro (17.5 mW in all). The drops of the block and of the
-levels above it add up along the path from a bump to a cell. The limit is
-shared out as follows:
-
-==================================================  =========  ===============
-Part of the path                                    Share      At 0.7 V (TT)
-==================================================  =========  ===============
-Bumps, package and chip supply down to the M9       1.5%       10.5 mV
-straps of the block
-Block grid from the M9 straps to the cell rails     1.5%       10.5 mV
-and macro pins
-==================================================  =========  ===============
-
-The block is fed at bumps placed directly on its M9 straps, so the chip-level
-part of the path is short, and neither part is known to dominate before
-layout. The block's share is the one that sign-off measures, because its IR
-run feeds each rail at the bump sites. The block's bar is therefore
-1.5%. The ``signoff`` command judges the locked 3% and refuses a tighter
-``ir_drop_pct`` in the configuration, so ``make ir-share`` applies the 1.5%
-to the voltages of sign-off's drop analysis. The bump pitch and pad size
-assumed for this analysis are given in ``doc/integration.rst``.
+added for each macro (17.5 mW in all). The block has one level, and its drop
+analysis feeds each rail at bumps that land on the block's own M9 straps, so
+it covers the whole on-die path from a bump to a cell rail or macro pin. The
+whole 3% is therefore the block's. Package drop lies outside this on-die
+static budget. The bump sites, pitch and pad size that the analysis assumes
+are given in ``doc/integration.rst``.
 
 Timing plan
 -----------

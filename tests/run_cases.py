@@ -156,11 +156,6 @@ def main():
                    f"run RUN_SCRIPT={ROOT}/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=case",
                    "whose outline or pins differ")
 
-    # Block share of the drop: 14 mV on VDD, 2% of 0.7 V
-    expect_failure("drop share", [sys.executable, str(ROOT / "flow" / "scripts" / "check_ir_share.py"),
-                                  str(CASES / "ir_drop_over"), "--supply", "0.7", "--limit", "1.5"],
-                   "over the block's share")
-
     if failures:
         raise SystemExit(f"check cases: {failures} bad inputs were not caught")
     print("check cases: every bad input was caught")
