@@ -29,10 +29,10 @@ ORFS_ON = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 ORFS = $(call ORFS_ON,$(FLOW_CPUS),8)
 
 # Detailed routing takes up to 25 GB, so only one runs at a time, and it gets
-# 14 of the 15 cores. Its result depends on the thread count, which is
-# therefore part of the stage's inputs.
-ROUTE_CPUS  ?= 0-13
-ROUTE_CORES := 14
+# 12 of the 15 cores, leaving three for other work. Its result depends on the
+# thread count, which is therefore part of the stage's inputs.
+ROUTE_CPUS  ?= 0-11
+ROUTE_CORES := 12
 ORFS_ROUTE = $(call ORFS_ON,$(ROUTE_CPUS),$(ROUTE_CORES))
 
 # Fail a stage whose SDC names something that the design lacks
