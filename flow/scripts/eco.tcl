@@ -1,75 +1,134 @@
-# Timing ECO on the routed block: threshold-voltage swaps only
+# Timing ECO on the routed block
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] stage_report.tcl]
-source [file join [file dirname [info script]] eco_common.tcl]
 
-# Why only Vt swaps
-# The ECO keeps every wire. In run r05, an ECO that rerouted the 14 nets of
-# four pin swaps made the detailed router route every net again on top of
-# the existing wires (1.38 million markers at 60% of its first pass), and it
-# was stopped. A Vt swap keeps the cell's outline and pins, so the wires
-# stay valid. This session only chooses the swaps on extracted wires; the
-# second session (eco_apply.tcl) applies them to the routed database as
-# written by the router, because extraction drops the router's patches.
-
-# Load the routed block
+# Load the routed block and its extracted parasitics
+# The kit has one set of extraction rules, so both corners read one file.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 read_sdc $::env(ECO_SOURCE)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-
-# Extract the routed wires for both corners
-# The kit has one set of extraction rules, so both corners read one file.
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco.spef
 foreach corner [get_scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
 }
 report_stage_timing "before the ECO"
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+# State of a cell: master, place and the net on each pin
+# A pin swap changes neither master nor place, so the nets count too.
+proc inst_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
 }
 
-# Repair setup with Vt swaps alone, 5 ps above zero slack
-# The global router must follow the changes (without it the repair stops in
-# its callback), though nothing is routed again.
+# Wire of a net as every entry of its encoding
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set entries {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend entries [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [join $entries ,]
+}
+
+# Record cells and wires before the repair
+set block [ord::get_db_block]
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [inst_state $inst]
+}
+set wires_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set wires_before [$net getName] [wire_signature $net]
+  }
+}
+puts "ECO: [dict size $wires_before] signal nets before the repair"
+
+# Repair setup and hold
+# Setup is repaired to 5 ps and hold to 8 ps above zero at every corner,
+# since the changed nets are estimated from their global routes until the
+# block is extracted again. The global router follows every change.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 8 -verbose
 
-# List the swaps, and stop on any change that the wires would not survive
-set swaps {}
-set db [ord::get_db]
+# Legalize the new and changed cells only
+# Every other cell is locked, so that no routed cell moves.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    error "ECO: the repair added $name; only Vt swaps keep the wires"
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  set old [$db findMaster [dict get $before $name]]
-  set new [$inst getMaster]
-  if {[$old getName] eq [$new getName]} {
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute every net of a new, resized, moved or pin-swapped cell
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [inst_state $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+puts "ECO: $added cells added, [dict size $changed] nets to route again"
+
+# Route the changed nets alone
+# The routed database keeps a guide for every net, and the detailed router
+# routes every net that has one, over its existing wires (run r05: 1.38
+# million markers). Only the changed nets keep their guides.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+foreach net [$block getNets] {
+  if {![dict exists $changed [$net getName]]} {
+    $net clearGuides
+  }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Count the nets outside the change whose wires differ
+set rewired {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $changed $name]} {
     continue
   }
-  eco_check_swap $name $old $new
-  lappend swaps [list $name [$new getName]]
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
+    lappend rewired $name
+  }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
-  error "ECO: the repair removed cells; only Vt swaps keep the wires"
-}
-set handle [open $::env(RESULTS_DIR)/5_eco_swaps.txt w]
-puts $handle "# Vt swaps of the ECO, written by flow/scripts/eco.tcl: instance and new master"
-foreach swap $swaps {
-  puts $handle [join $swap " "]
-}
-close $handle
-puts "ECO: [llength $swaps] Vt swaps, written to $::env(RESULTS_DIR)/5_eco_swaps.txt"
+puts "ECO: [llength $rewired] nets outside the change have new wires [lrange $rewired 0 9]"
 
-# The wires are unchanged, so the extracted parasitics still hold
-report_stage_timing "after the ECO"
+# Fill the rows again and save the routed stage of the variant
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
