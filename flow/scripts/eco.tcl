@@ -101,17 +101,21 @@ dict for {name net} $changed {
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 puts "ECO: $added cells added, [dict size $changed] nets to route again"
 
-# Route the changed nets alone
-# The routed database keeps a guide for every net, and the detailed router
-# routes every net that has one, over its existing wires (run r05: 1.38
-# million markers). Only the changed nets keep their guides.
+# Route the changed nets
+# Every other net keeps its wire and its guides. The router skips nets with
+# wires in its first three passes, and needs their guides later to repair
+# markers beside the new wires.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 foreach net [$block getNets] {
-  if {![dict exists $changed [$net getName]]} {
-    $net clearGuides
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "ECO: net [$net getName] has neither a wire nor guides"
   }
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "ECO: the detailed router left nets unrouted"
+}
 
 # Count the nets outside the change whose wires differ
 set rewired {}
