@@ -198,7 +198,7 @@ FORCE:
 
 # Back end
 # Each stage below restarts from the database of the stage before it.
-.PHONY: cts grt route finish handoff views eco signoff
+.PHONY: cts grt route finish handoff views eco signoff signoff-checks
 
 # Clock trees and their timing repair
 cts: $(STAMPS)/cts.done
@@ -314,11 +314,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 
 # Sign-off from a clean checkout
 # Every step runs, and the target fails at the end if any of them failed.
+# signoff-checks does the same on the build as it stands; SIGNOFF_ARGS can
+# add --record or --release to the sign-off run.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) clean
+	$(MAKE) signoff-checks
+
+signoff-checks:
 	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/bpe.toml || status=1; \
+	signoff run signoff/bpe.toml $(SIGNOFF_ARGS) || status=1; \
 	tests/reset_x/run_reset_x.sh || status=1; \
 	tests/scan_shift/run_scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt || status=1; \
 	$(MAKE) checks PLACED=$(FINAL)/6_final.odb || status=1; \
