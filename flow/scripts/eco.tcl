@@ -15,15 +15,20 @@ foreach corner [get_scenes] {
 }
 report_stage_timing "before the ECO"
 
-# State of a cell: master, place and the net on each pin
-# A pin swap changes neither master nor place, so the nets count too.
-proc inst_state {inst} {
+# Connections of a net: each pin with its cell's master, place and orientation
+# A net changes when a pin joins or leaves it, or when a cell on it is
+# resized or moved; a pin swap changes the nets of both pins.
+proc net_pins {net} {
   set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
   }
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
 }
 
 # Wire of a net as every entry of its encoding
@@ -44,11 +49,13 @@ set block [ord::get_db_block]
 remove_fillers
 set cells_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [inst_state $inst]
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
+set pins_before {}
 set wires_before {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
     dict set wires_before [$net getName] [wire_signature $net]
   }
 }
@@ -68,7 +75,7 @@ repair_timing -hold -hold_margin 8 -verbose
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst] &&
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -80,17 +87,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Unroute every net of a new, resized, moved or pin-swapped cell
+# Unroute every net whose connections changed
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [inst_state $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
   }
 }
 dict for {name net} $changed {
@@ -99,7 +104,7 @@ dict for {name net} $changed {
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "ECO: $added cells added, [dict size $changed] nets to route again"
+puts "ECO: $added cells added, [dict size $changed] nets to route again: [dict keys $changed]"
 
 # Route the changed nets
 # Every other net keeps its wire and its guides. The router skips nets with
