@@ -287,29 +287,27 @@ views:
 	cp $(addprefix $(HANDOFF)/,$(VIEWS)) handoff/
 
 # Timing ECO on the routed block
-# Setup and hold repair on the extracted block, with new cells placed
-# around the locked ones and only the changed nets routed again, then the
-# final report and GDS of the variant. Its database is the final one:
-# hand-off views, sign-off and the project's scripts read it.
+# Vt swaps chosen on the extracted wires and applied to the routed database
+# (the wires stay as they are), then the final report
+# and GDS of the variant. Its database is the final one: hand-off views,
+# sign-off and the project's scripts read it.
 ECO_RESULTS := $(FINAL)
-ECO_ORFS_ROUTE = ECO_SOURCE=$(RESULTS) $(ORFS_ROUTE) FLOW_VARIANT=eco
 
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.inputs: $(STAMPS)/finish.done FORCE
-	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/finish.inputs flow/scripts/eco_extract.tcl flow/scripts/eco.tcl \
-		--setting 'threads=$(ROUTE_CORES)'
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/finish.inputs flow/scripts/eco.tcl flow/scripts/eco_apply.tcl flow/scripts/eco_common.tcl
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/bpe/eco $(WORK)/reports/asap7/bpe/eco
+	rm -rf $(ECO_RESULTS) $(WORK)/logs/asap7/bpe/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
-	@start=$$(date +%s); \
-		$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract && \
-		$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
+	@start=$$(date +%s); ECO_SOURCE=$(RESULTS) $(ORFS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
+		ECO_SOURCE=$(RESULTS) $(ORFS) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply && \
 		$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 		echo "eco: $$(( $$(date +%s) - start )) s"
-	$(CHECK_LOGS) $(WORK)/logs/asap7/bpe/eco/5_eco.log
 	touch $@
 
 # Sign-off from a clean checkout

@@ -146,6 +146,16 @@ def main():
     expect_failure("Vt mix", [sys.executable, str(ROOT / "flow" / "scripts" / "check_vt_mix.py"),
                               str(CASES / "vt_mix_slvt_heavy.v")], "is above 32% of cells")
 
+    # ECO swap check: a swap to a master with other pins
+    folder = args.work / "eco_swap"
+    folder.mkdir()
+    shutil.copy(args.placed, folder / "6_final.odb")
+    expect_failure("ECO swap check",
+                   f"ECO_SOURCE={folder} ECO_SWAPS={CASES / 'eco_swap_resized.txt'} {args.orfs} "
+                   f"RESULTS_DIR={folder} LOG_DIR={folder} "
+                   f"run RUN_SCRIPT={ROOT}/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=case",
+                   "whose outline or pins differ")
+
     if failures:
         raise SystemExit(f"check cases: {failures} bad inputs were not caught")
     print("check cases: every bad input was caught")

@@ -117,7 +117,7 @@ checks. It takes about 20 minutes on 8 cores.
 | `make grt` | global route on M2 to M7 with repair and antenna check |
 | `make route` | detailed route and fill cells |
 | `make finish` | final report and GDS |
-| `make eco` | setup and hold repair on the extracted routed block, with new and resized cells and only the changed nets routed again, as the flow variant `eco`: the final database |
+| `make eco` | setup repair by Vt swaps on the routed database, as the flow variant `eco`: the final database |
 | `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF by corner, SDC by mode, from the final database, in `build/handoff` |
 | `make views` | copy of the committed hand-off views into `handoff/` |
 | `make signoff` | everything from a clean build, then `make signoff-checks` |
