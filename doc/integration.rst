@@ -139,5 +139,14 @@ cell. Package drop lies outside this static budget.
 
 The analysis uses the block's power in the workload run, with the
 specification's 2.5 mW added for each of the seven macros (17.5 mW in all).
-The block's power is recorded in ``runs/`` once it has been measured. Until
-then no IR figure is claimed.
+In run r06 the block drew 76.7 mW, and the drops at 0.7 V were:
+
+====  ================  =======================================  ================
+Rail  Worst drop        Where                                    Margin to 3%
+====  ================  =======================================  ================
+VDD   2.144% (15.0 mV)  ``u_dup_filter.u_filter_bank1.u_macro``  0.856% (6.0 mV)
+VSS   1.799% (12.6 mV)  ``u_queue.u_hint_queue.u_macro``         1.201% (8.4 mV)
+====  ================  =======================================  ================
+
+The macros' power is only what their Liberty views and the specification
+state, so both figures are estimates.

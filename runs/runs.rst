@@ -62,3 +62,12 @@ one whose files made the run.
      - 0
      - 0 router markers; sign-off drc passes
      - 10,158 um2 cells (sign-off), 67,160 cells
+   * - `r06 <r06_clean_build_signoff.rst>`_
+     - 6bf703e (flow, ECO, sign-off), 8aa5ff3 (views)
+     - GDS from a clean build, Vt-swap ECO (no swap), whole sign-off run: SIGNOFF PASS
+     - +6.3 (sign-off, func SS)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0 router markers; sign-off drc and routing pass
+     - 10,152 um2 cells (sign-off), 60,605 synthesized

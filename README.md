@@ -8,48 +8,49 @@ branches it finds to the BTB two a cycle. One engine sits in each core. The
 block is implemented flat on the ASAP7 PDK at 850 MHz with seven
 `fakeregfile_128x64` macros and about 60,600 synthesized cells.
 
-<img src="runs/images/r05_routed.png" width="300" alt="Routed block">
+<img src="runs/images/r06_routed.png" width="300" alt="Routed block">
 
-`signoff run signoff/bpe.toml` on the routed, filled GDS of run r05 (after
-the ECO stage) ends in **SIGNOFF PASS** (30 checks passing, 4 not
-applicable, also with `--release`), with nothing pending. The static drop is
-judged against the whole 3% per rail, which is the block's own because its
-analysis covers the on-die path from the bumps on its M9 straps to the cells
-(doc/integration.rst). RTL freeze is declared (see below).
+`signoff run signoff/bpe.toml` on the routed, filled GDS of run r06, built
+from a clean build folder, ends in **SIGNOFF PASS** (29 checks passing, 5
+not applicable) with nothing pending. The static drop is judged against the
+whole 3% per rail, which is the block's own because its analysis covers the
+on-die path from the bumps on its M9 straps to the cells
+(doc/integration.rst). RTL freeze is declared (see below). One item of the
+last round stays open: an ECO that adds cells does not yet route on this
+block (see below).
 
 ## Targets and results
 
-Figures come from run r05: flow files of commit 7e1956f, ECO stage,
-sign-off configuration and hand-off views of commit 0d81cf9 (the ECO's
-check was moved in cb27f85 without changing its result), RTL of 9dff396. They
-are recorded in [runs/](runs/runs.rst) and `runs/signoff.csv`; a row that
-names another run comes from that run.
+Figures come from run r06: flow, ECO stage and sign-off configuration of
+commit 6bf703e, hand-off views of commit 8aa5ff3, RTL of 9dff396. They are
+recorded in [runs/](runs/runs.rst) and `runs/signoff.csv`; a row that names
+another run comes from that run.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| clk_core setup at SS, 5% OCV | 1176 ps, slack >= 0 | +8.9 ps, func mode (-5.8 ps on 1 endpoint before the ECO's two Vt swaps) | r05 |
-| Hold at SS, TT and FF | slack >= 0 | +3.5 ps (FF), +12.2 ps (TT), +21.3 ps (SS), both modes | r05 |
-| Shift mode at 200 MHz | slack >= 0 | setup +2026 ps, hold +3.5 ps | r05 |
-| Clock trees | from the south edge, balanced; port registers near the mean | clk_core mean 325.4 ps, skew 62.3 ps, port registers within 32.7 ps of their mean (flow report, slow, late); sign-off: skew 57.8 ps, port skew 26.4 ps, clock slew 39.6 ps; clocks check passes | r05 |
-| Uncertainty | 35 ps setup, 8 ps hold | in the SDC, plus 20 ps between the clocks; sign-off's sdc check passes | r05 |
-| Port budgets | decode 470, L2 620 in / 530 out, BTB 590 in / 470 out, AXI 820 ps | in the SDC; sdc and constrained pass | r05 |
-| Slew | Liberty's limits | within them; electrical passes (13 of 13) after the 10% slew margin at global route | r05 |
-| Full scan | every flop on a chain | 16 chains (15 x 842 clk_core, 67 clk_cfg), regrouped by clock leaf; shift run passes on the final database | r03, r05 |
+| clk_core setup at SS, 5% OCV | 1176 ps, slack >= 0 | +6.3 ps, func mode, as routed (the ECO found no Vt swap to make) | r06 |
+| Hold at SS, TT and FF | slack >= 0 | +5.5 ps (FF), +14.5 ps (TT), +18.3 ps (SS), both modes | r06 |
+| Shift mode at 200 MHz | slack >= 0 | setup +2018 ps, hold +5.5 ps | r06 |
+| Clock trees | from the south edge, balanced; port registers near the mean | sign-off: clk_core port skew 27.7 ps (SS), clock slew 35.5 ps (TT); clocks check passes (16 of 16) | r06 |
+| Uncertainty | 35 ps setup, 8 ps hold | in the SDC, plus 20 ps between the clocks; sign-off's sdc check passes | r06 |
+| Port budgets | decode 470, L2 620 in / 530 out, BTB 590 in / 470 out, AXI 820 ps | in the SDC; sdc and constrained pass | r06 |
+| Slew | Liberty's limits | within them; electrical passes (13 of 13) after the 10% slew margin at global route | r06 |
+| Full scan | every flop on a chain | 16 chains (15 x 842 clk_core, 67 clk_cfg), regrouped by clock leaf; shift run on the final database: see Closed and open | r03, r06 |
 | Clock gating | | 153 ICG cells behind `bpe_clock_gate` | r01 |
-| Vt mix | SLVT at most 32% of cells | 8.1% (5,443 of 67,160 cells) in the final netlist | r05 |
-| Static IR drop | 3% per rail, bumps on the block's M9 (doc/integration.rst) | VDD 2.141% (15.0 mV), VSS 1.796% (12.6 mV); sign-off's ir passes. With the 1.8 um M8/M9 mesh every 6 um (VDD 3.144% in r04) | r05 |
-| Power | | 76.6 mW on the bench workload (sign-off's power check) | r05 |
-| Outline | 1.3 times taller than wide, 53% outside the keep-out; die area at most 23,323 um2 (goal) | 133.92 x 174.15 um (23,322 um2), 53.04% | r02 |
-| Keep-out | north-east 0.2 W x 0.2 H, no cells, macros, pins or routing below M5 | empty of cells, macros, pins and M1 to M4 wires on the final database (project check) | r05 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7; detailed route ended with 0 markers; sign-off's routing and drc pass | r05 |
-| Withdrawn `fakeram_256x128` | in no list, netlist or layout | absent from the platform copy and every result file | r05 |
-| Hand-off views | LEF, netlist, Liberty by corner, SDC by mode | in `handoff/`, equal to a new build (sign-off's rebuilt check, 7 of 7) | r05 |
-| Entries to the BTB | at least 2000 per 1000 cycles | 2000 | r05 (bench) |
-| Hints through the filter | at least 1000 per 1000 cycles | 1000 | r05 (bench) |
-| Lines into predecode, times 16/slots | at least 1000 per 1000 cycles | 1000 (889 with records counted) | r05 (bench) |
-| Insertion latency | at most 5 cycles | 2 | r05 (bench) |
-| Filter decision latency | at most 4 cycles | 4 | r05 (bench) |
-| Size | about 47,000 cells (estimate) | 60,586 synthesized (16 slots) | r05, r01 |
+| Vt mix | SLVT at most 32% of cells | 8.0% (5,341 of 67,089 cells) in the final netlist | r06 |
+| Static IR drop | 3% per rail, bumps on the block's M9 (doc/integration.rst) | VDD 2.144% (15.0 mV), VSS 1.799% (12.6 mV); sign-off's ir passes | r06 |
+| Power | | 76.7 mW on the bench workload (sign-off's power check) | r06 |
+| Outline | 1.3 times taller than wide, 53% outside the keep-out; die area at most 23,323 um2 (goal) | 133.92 x 174.15 um (23,322 um2, sign-off's goals pass), 53.04% | r02, r06 |
+| Keep-out | north-east 0.2 W x 0.2 H, no cells, macros, pins or routing below M5 | empty of cells, macros, pins and M1 to M4 wires on the final database (project check) | r06 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7; detailed route ended with 0 markers; sign-off's routing (0 violations) and drc pass | r06 |
+| Withdrawn `fakeram_256x128` | in no list, netlist or layout | absent from the platform copy and every result file | r06 |
+| Hand-off views | LEF, netlist, Liberty by corner, SDC by mode | in `handoff/`, equal to a new build (sign-off's rebuilt check, 7 of 7) | r06 |
+| Entries to the BTB | at least 2000 per 1000 cycles | 2000 | r06 (bench) |
+| Hints through the filter | at least 1000 per 1000 cycles | 1000 | r06 (bench) |
+| Lines into predecode, times 16/slots | at least 1000 per 1000 cycles | 1000 (889 with records counted) | r06 (bench) |
+| Insertion latency | at most 5 cycles | 2 | r06 (bench) |
+| Filter decision latency | at most 4 cycles | 4 | r06 (bench) |
+| Size | about 47,000 cells (estimate) | 60,605 synthesized (16 slots) | r06, r01 |
 
 ## RTL freeze
 
@@ -63,27 +64,36 @@ report, a review or a failing test, written in its commit.
 Closed: the specification and review tables, the reference model and bench
 (12 runs, coverage 99.6% of lines and branches, mutants 30 of 30 and 19 of
 20 in control logic, the one survivor proved to change no output), the
-routed and filled GDS from `make`, the ECO stage, and the whole sign-off
-run in both modes at every corner: SIGNOFF PASS on run r05 against the
-locked limits, with drc, lvs,
-routing, equivalence, RTL match, gate simulation, crossings, clocks, slack,
-electrical, ir and power among the passing checks. The project's own
-scripts pass on the final database: scan shift through all 16 chains, the
-four-state reset run, the project checks (utilization outside the keep-out,
-keep-out contents and routing, pin sides, macro orientation, chains,
-routing layers, withdrawn macro) with all 14 bad inputs caught (among
-them a swap list that the ECO must refuse), and the Vt mix. The hand-off views are committed under `handoff/`.
+routed and filled GDS from `make`, and the whole sign-off run in both modes
+at every corner: SIGNOFF PASS on run r06 against the locked limits, with
+nothing pending, and drc, lvs, routing, equivalence, RTL match, gate
+simulation, crossings, clocks, slack, electrical, ir, power and goals among
+the passing checks. The project's own scripts on the final database of r06
+are listed in the run record (scan shift through all 16 chains, the
+four-state reset run, the project checks with their bad inputs, the Vt
+mix). The hand-off views are committed under `handoff/`. The RVT XOR, XNOR
+and half-adder masters, whose fast Liberty has an arc that the slow and
+typical ones lack, are kept out of synthesis and every repair (no instance
+in r06).
 
-Noted: the margins are thin (setup +8.9 ps, hold +3.5 ps at the
-fast corner), so the top's own timing with the hand-off views must be
-checked for hold at the block's ports; no timing at the top was run here. The ECO repairs by Vt swaps only,
-because an ECO that rerouted 14 nets made the detailed router route every
-net again over the existing wires (see r05); an ECO that needs new cells or
-new wires has no working stage yet. Detailed routing takes 2.1 hours on 14
-threads. The cell count is 29% above the plan's estimate (see r01). Flat
-timing across a hierarchy does not apply, because the block has one level.
-The register-file macros are black boxes in drc and lvs, and paths through
-them use typical-only timing views (sign-off's notes).
+Open: an ECO stage that adds cells. The ECO repairs by Vt swaps only. An
+ECO that adds cells and routes only the changed nets was built and tried on
+the r06 routed block: it added 7 hold buffers and unrouted 14 nets, but the
+router, reading the routed database in a new session, found 2,123 markers
+that the routing session had not, cleared only 31 in two passes, and
+stopped with DRT-1231 on pins of untouched flops (runs/r06). Until the
+cause of those markers is found, a functional or metal-only change after
+release has no working stage.
+
+Noted: the margins are thin (setup +6.3 ps, hold +5.5 ps at the fast
+corner), so the top's own timing with the hand-off views must be checked
+for hold at the block's ports; the fast view, written without port
+drivers, shows +0.9 ps there. No timing at the top was run here. Detailed
+routing takes 2.1 hours on 12 threads. The cell count is 29% above the
+plan's estimate (see r01). Flat timing across a hierarchy does not apply,
+because the block has one level. The register-file macros are black boxes
+in drc and lvs, and paths through them use typical-only timing views
+(sign-off's notes).
 
 ## Tools
 
