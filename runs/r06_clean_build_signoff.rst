@@ -222,6 +222,19 @@ reads them. The worst setup and hold paths of each mode and corner are in
 ``r06/worst_paths.txt``. The routed layout is ``images/r06_routed.png`` and
 the cells coloured by unit ``images/r06_units.png``.
 
+The project's own scripts
+-------------------------
+
+Run on the final database after the sign-off run, each with its own
+last line::
+
+   tests/scan_shift/run_scan_shift.sh    SCAN-SHIFT PASS: every chain shifts at its recorded length
+   tests/reset_x/run_reset_x.sh          RESET-X PASS: no control output unknown in 198 cycles after reset
+   make checks                           project checks: all passed; withdrawn macro: absent from 225 files
+   make check-cases                      check cases: every bad input was caught (14 of 14)
+   check_vt_mix.py eco/6_final.v         vt_mix: 67089 cells, LVT 22958, SLVT 5341 (8.0%), RVT 38790
+   run_offer_last.sh                     OFFER-LAST PASS
+
 Figures against r05
 -------------------
 

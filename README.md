@@ -35,7 +35,7 @@ another run comes from that run.
 | Uncertainty | 35 ps setup, 8 ps hold | in the SDC, plus 20 ps between the clocks; sign-off's sdc check passes | r06 |
 | Port budgets | decode 470, L2 620 in / 530 out, BTB 590 in / 470 out, AXI 820 ps | in the SDC; sdc and constrained pass | r06 |
 | Slew | Liberty's limits | within them; electrical passes (13 of 13) after the 10% slew margin at global route | r06 |
-| Full scan | every flop on a chain | 16 chains (15 x 842 clk_core, 67 clk_cfg), regrouped by clock leaf; shift run on the final database: see Closed and open | r03, r06 |
+| Full scan | every flop on a chain | 16 chains (15 x 842 clk_core, 67 clk_cfg), regrouped by clock leaf; shift run passes on the final database | r03, r06 |
 | Clock gating | | 153 ICG cells behind `bpe_clock_gate` | r01 |
 | Vt mix | SLVT at most 32% of cells | 8.0% (5,341 of 67,089 cells) in the final netlist | r06 |
 | Static IR drop | 3% per rail, bumps on the block's M9 (doc/integration.rst) | VDD 2.144% (15.0 mV), VSS 1.799% (12.6 mV); sign-off's ir passes | r06 |
@@ -68,10 +68,11 @@ routed and filled GDS from `make`, and the whole sign-off run in both modes
 at every corner: SIGNOFF PASS on run r06 against the locked limits, with
 nothing pending, and drc, lvs, routing, equivalence, RTL match, gate
 simulation, crossings, clocks, slack, electrical, ir, power and goals among
-the passing checks. The project's own scripts on the final database of r06
-are listed in the run record (scan shift through all 16 chains, the
-four-state reset run, the project checks with their bad inputs, the Vt
-mix). The hand-off views are committed under `handoff/`. The RVT XOR, XNOR
+the passing checks. The project's own scripts pass on the final database of
+r06: scan shift through all 16 chains, the four-state reset run, the
+project checks (utilization outside the keep-out, keep-out contents and
+routing, pin sides, macro orientation, chains, routing layers, withdrawn
+macro) with all 14 bad inputs caught, and the Vt mix (8.0% SLVT). The hand-off views are committed under `handoff/`. The RVT XOR, XNOR
 and half-adder masters, whose fast Liberty has an arc that the slow and
 typical ones lack, are kept out of synthesis and every repair (no instance
 in r06).
