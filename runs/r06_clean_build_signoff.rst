@@ -151,6 +151,18 @@ track, each naming a single net::
            srcs: net:_000651_
            bbox = (31.3790, 39.8700) - (31.3870, 39.8880) on Layer M2
 
+The first of these lies on a 36 nm M2 segment of that net between a VIA23
+at x = 31.365 um and a VIA12 at x = 31.401 um, as ``6_final.def`` shows::
+
+   NEW M2 ( 31365 39879 ) ( 31401 * )
+   NEW M1 ( 31401 39879 ) VIA12
+   NEW M2 ( 31365 39879 ) VIA23
+
+The same box checked after reading ``6_final.def`` with the LEFs, in place
+of the database, and after ``set_routing_layers -signal M2-M7``, gave the
+same 27 markers, so neither the database's wire encoding nor the layer
+range explains them.
+
 So a router session that reads a routed database sees markers that the
 session that routed it did not, and repairing them means rerouting
 untouched nets, whose pins then lack access points. Sign-off's drc (the
