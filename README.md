@@ -10,14 +10,13 @@ block is implemented flat on the ASAP7 PDK at 850 MHz with seven
 
 <img src="runs/images/r06_routed.png" width="300" alt="Routed block">
 
-`signoff run signoff/bpe.toml` on the routed, filled GDS of run r06, built
-from a clean build folder, ends in **SIGNOFF PASS** (29 checks passing, 5
+`signoff run signoff/bpe.toml` on the routed, filled GDS of run r06, in
+which `make` ran every stage again from synthesis, ends in **SIGNOFF PASS** (29 checks passing, 5
 not applicable) with nothing pending. The static drop is judged against the
 whole 3% per rail, which is the block's own because its analysis covers the
 on-die path from the bumps on its M9 straps to the cells
-(doc/integration.rst). RTL freeze is declared (see below). One item of the
-last round stays open: an ECO that adds cells does not yet route on this
-block (see below).
+(doc/integration.rst). RTL freeze is declared (see below). One item stays
+open: an ECO that adds cells does not yet route on this block (see below).
 
 ## Targets and results
 
