@@ -12,7 +12,6 @@
     "rtl/bpe_popcount16.sv",
     "rtl/bpe_record_unpack.sv",
     "rtl/bpe_predecode_slot.sv",
-    "rtl/bpe_line_buffer.sv",
     "rtl/bpe_predecode.sv",
     "rtl/bpe_compact.sv",
     "rtl/bpe_staging.sv",

@@ -5,7 +5,8 @@ The plan in ``doc/plan.rst`` was reviewed against the requirements by working
 concrete cases through it cycle by cycle, and by recomputing its budgets. Each
 row below is a fault that such a case showed, with the fix that was made to
 the plan. Rows R1 to R11 came from the first review. Rows R12 to R16 came from a
-second review of the corrected plan. No requirement was eased.
+second review of the corrected plan. Row R17 came from checking the frozen
+RTL against its committed tests. No requirement was eased.
 
 The bench runs are named by their plus-arguments (``+test=NAME``) and are
 described in ``doc/verification.rst``.
@@ -153,3 +154,14 @@ described in ``doc/verification.rst``.
      - The skew is limited to 20 ps either way in ``doc/integration.rst`` and
        added to the uncertainty between the clocks for setup and hold.
      - Setup and hold in sign-off, both modes and corners
+   * - R17
+     - ``PREDECODE_SLOTS`` = 8 was selectable in the frozen RTL, with its line
+       buffer and 8-wide predecode, but only a scratch copy of the bench had
+       run it. A build at 8 would have shipped logic that no committed test
+       had run.
+     - Serious
+     - The 8-slot configuration and its line buffer are removed from the RTL,
+       and any other value than 16 stops elaboration. The 16-slot netlist is
+       unchanged.
+     - Synthesis of the changed RTL gives a netlist identical to the frozen
+       one (run r07), and every bench run

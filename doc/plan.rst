@@ -101,14 +101,23 @@ that view is an estimate.
 Sizing
 ------
 
-``PREDECODE_SLOTS`` is built at 16. The value 8 is allowed, at one line every
-two cycles. With 8 slots a site line stays in predecode for two cycles, and
-because responses are never back-pressured, a line buffer must then hold site
-lines, with one line reserved at each site fetch. That buffer costs about as
-much area as the eight slots save. Trial synthesis therefore counts cells at
-16 slots first. The 8-slot build is made and counted only if the 16-slot
+``PREDECODE_SLOTS`` is 16, and the RTL builds no other value. The
+requirements allow 8, at one line every two cycles. With 8 slots a site line
+stays in predecode for two cycles, and because responses are never
+back-pressured, a line buffer must then hold site lines, with one line
+reserved at each site fetch. That buffer costs about as much area as the
+eight slots save. Trial synthesis therefore counted cells at 16 slots first,
+with the rule that the 8-slot build is made and counted only if the 16-slot
 count, once its long paths are fixed, is more than 15% away from 47,000
 (below 39,950 or above 54,050 cells).
+
+The 16-slot count was 29% over, so the 8-slot build was made and counted
+(run r01). It came out 3% larger than the 16-slot one, because its eight-line
+buffer costs more than the narrower predecoder and compaction network save.
+The bench never ran that configuration, so it was taken out of the RTL again
+(review row R17). Any value of ``PREDECODE_SLOTS`` other than 16 now stops
+elaboration, and the synthesized 16-slot netlist is identical, byte for byte,
+to the one before the change.
 
 The L2 round trip sets the two other sizes. Each tag is busy for the round
 trip plus two cycles, so with 16 tags and one request a cycle the full line
@@ -476,7 +485,8 @@ its three misses (setup by 11.9 ps on 8 endpoints, scan-enable slew, IR drop
 ==================================  ==========================================
 Item                                Frozen value
 ==================================  ==========================================
-RTL commit                          9dff396
+RTL commit                          9dff396 (8-slot configuration
+                                    removed after freeze, see below)
 ``PREDECODE_SLOTS``                 16
 Synthesized cells                   60,586 (sign-off's count in run r04;
                                     60,593 in the trial synthesis of r01)
@@ -486,4 +496,7 @@ Utilization outside the keep-out    53.04% at the floorplan
 ==================================  ==========================================
 
 After freeze an RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+failing test, written in its commit. One such change was made: the 8-slot
+predecode configuration, which no committed test ran, was removed (review row
+R17). It changes no logic at 16 slots, because the synthesized netlist is
+identical to that of the frozen commit.

@@ -353,8 +353,8 @@ draining all work, checking that no hint, record, site line or entry is left.
        reset and a cfg reset among them.
      - Interactions
 
-R3 is covered by the 16-slot build only. The 8-slot build is not made, so the
-bench has no run for it. R10 and R16 are timing findings, covered by sign-off
+R3 is covered by the 16-slot build only. The 8-slot configuration was removed
+from the RTL (R17), so the bench has no run for it. R10 and R16 are timing findings, covered by sign-off
 and not by the bench.
 
 Mutants
@@ -493,7 +493,8 @@ Not covered
 
 * Counter wrap at 2^32 and the 63-credit limit from the engine's side beyond
   the credit count register.
-* The 8-slot build, the scan chains and ``scan_en``.
+* The scan chains and ``scan_en``, which a netlist-level run covers
+  (``tests/scan_shift``).
 * Exact compaction timing for a lone entry while other rows are staged,
   which the specification does not fix.
 * The rate at which the hint queue feeds record requests while earlier hints

@@ -300,9 +300,8 @@ module bpe #(
   );
 
   // Predecode
-  // At 8 slots a line takes two cycles, so a line buffer holds the site lines.
-  // Responses cannot be held back, so a site descriptor is offered to the
-  // tracker only while a buffer line is free.
+  // Only the 16-slot predecoder is built, so any other width stops
+  // elaboration.
   if (PREDECODE_SLOTS == 16) begin : g_line_predecode
     assign site_offer = site_valid;
 
@@ -321,46 +320,8 @@ module bpe #(
       .decoded_entry (decoded_entry),
       .unkept_count  (unkept_count)
     );
-  end else begin : g_half_predecode
-    logic         line_room;
-    logic         half_valid;
-    logic [255:0] half_data;
-    logic [42:0]  half_address;
-    logic [7:0]   half_mask;
-
-    assign site_offer = site_valid && line_room;
-
-    bpe_line_buffer u_line_buffer (
-      .clk          (clk_core),
-      .rst_n        (core_rst_n),
-      .scan_en      (scan_en),
-      .site_accept  (site_accept),
-      .line_room    (line_room),
-      .line_valid   (site_line_valid),
-      .line_data    (line_data),
-      .line_address (site_line_address),
-      .line_mask    (site_line_mask),
-      .half_valid   (half_valid),
-      .half_data    (half_data),
-      .half_address (half_address),
-      .half_mask    (half_mask)
-    );
-
-    bpe_predecode #(
-      .SLOTS (PREDECODE_SLOTS)
-    ) u_predecode (
-      .clk           (clk_core),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .block_valid   (half_valid),
-      .block_data    (half_data),
-      .block_address (half_address),
-      .block_mask    (half_mask),
-      .decoded_valid (decoded_valid),
-      .decoded_keep  (decoded_keep),
-      .decoded_entry (decoded_entry),
-      .unkept_count  (unkept_count)
-    );
+  end else begin : g_slots_unsupported
+    bpe_needs_16_predecode_slots u_unsupported ();
   end
 
   // Compaction

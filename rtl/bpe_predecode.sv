@@ -16,9 +16,8 @@ module bpe_predecode #(
   output logic [4:0]                 unkept_count
 );
 
-  // A block is the run of SLOTS words decoded in one cycle, the whole line
-  // at 16 slots and one half of it at 8. Its address is the word PC of its
-  // first slot divided by SLOTS.
+  // A block is the run of SLOTS words decoded in one cycle, which is the
+  // whole line. Its address is the word PC of its first slot divided by SLOTS.
   localparam int SLOT_BITS = $clog2(SLOTS);
 
   logic                   decode_clk;
@@ -27,9 +26,9 @@ module bpe_predecode #(
   logic [SLOTS-1:0][63:0] entry;
   logic [4:0]             dropped_count;
 
-  // Stop elaboration at a width without a line schedule
-  if (SLOTS != 16 && SLOTS != 8) begin : g_slots_unsupported
-    bpe_predecode_needs_8_or_16_slots u_unsupported ();
+  // Stop elaboration at any width but a whole line
+  if (SLOTS != 16) begin : g_slots_unsupported
+    bpe_predecode_needs_16_slots u_unsupported ();
   end
 
   // Decode every slot of the block
