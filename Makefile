@@ -46,7 +46,7 @@ FLOW_CHECKS = FLOW_CHECK_ODB=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_STAGE=$(3) \
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-formal ci-flow early bumps image picture clean FORCE
-all: place
+all: handoff
 
 # Technology
 tech: $(STAMPS)/tech.done
@@ -130,7 +130,8 @@ checks:
 
 # Show that each project check fails on its bad input
 check-cases:
-	$(PYTHON) tests/run_cases.py --results $(RESULTS) --placed $(PLACED) --work $(BUILD_DIR)/checks --orfs "$(ORFS)"
+	$(PYTHON) tests/run_cases.py --results $(RESULTS) --placed $(PLACED) --work $(BUILD_DIR)/checks --orfs "$(ORFS)" \
+		--handoff $(HANDOFF) --signoff $(BUILD_DIR)/signoff/bpe
 
 # Sign-off's early checks on a placed database
 early:
@@ -198,7 +199,7 @@ FORCE:
 
 # Back end
 # Each stage below restarts from the database of the stage before it.
-.PHONY: cts grt route finish handoff views eco signoff signoff-checks
+.PHONY: cts grt route finish handoff handoff-check views eco signoff signoff-checks
 
 # Clock trees and their timing repair
 cts: $(STAMPS)/cts.done
@@ -277,6 +278,25 @@ handoff: $(STAMPS)/eco.done
 	done
 	ls -l $(HANDOFF)
 
+# Hand-off views against sign-off
+# The abstract's pins and keep-out are checked. A session of its own then
+# reads the hand-off netlist, constraints and parasitics of each mode and
+# corner with the kit's views alone, as the chip's timing will, and its worst
+# paths and those of the view sessions are compared with sign-off's.
+handoff-check:
+	$(PYTHON) flow/scripts/check_lef.py $(HANDOFF)/bpe.lef
+	for mode in func shift; do \
+		for corner in slow typical fast; do \
+			HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_KIT=$(PLATFORM_COPY) \
+				HANDOFF_CHECK_REPORT=$(HANDOFF)/check_$${mode}_$$corner.tsv \
+				openroad -no_init -no_splash -exit flow/scripts/handoff_check.tcl \
+				> $(HANDOFF)/check_$${mode}_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/check_$${mode}_$$corner.log; exit 1; }; \
+			grep "^  " $(HANDOFF)/check_$${mode}_$$corner.log; \
+		done; \
+	done
+	$(PYTHON) flow/scripts/compare_views.py $(BUILD_DIR)/signoff/bpe $(HANDOFF)/bpe_*_paths.tsv $(HANDOFF)/check_*.tsv \
+		--output $(HANDOFF)/comparison.txt
+
 # Copy the hand-off views that are committed under handoff/
 # GDS and SPEF stay in the build folder: make handoff writes them again.
 # Sign-off's rebuilt check compares the committed copies with a new build.
@@ -324,6 +344,7 @@ signoff-checks:
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/bpe.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	tests/reset_x/run_reset_x.sh || status=1; \
 	tests/scan_shift/run_scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt || status=1; \
 	$(MAKE) checks PLACED=$(FINAL)/6_final.odb || status=1; \

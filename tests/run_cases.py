@@ -30,12 +30,21 @@ def edit_database(script, source, target, extra=None):
         raise SystemExit(f"error: {script} did not write its database")
 
 
+def write_case(script, source, target):
+    code, output = run([sys.executable, str(CASES / script), str(source), str(target)])
+    if code != 0 or not Path(target).is_file():
+        print(output)
+        raise SystemExit(f"error: {script} did not write its case")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", required=True, type=Path)
     parser.add_argument("--placed", required=True, type=Path)
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--orfs", required=True)
+    parser.add_argument("--handoff", required=True, type=Path)
+    parser.add_argument("--signoff", required=True, type=Path)
     args = parser.parse_args()
 
     floorplan = args.results / "2_floorplan.odb"
@@ -43,6 +52,9 @@ def main():
     for path in (floorplan, args.placed, chains, args.results / "3_place.sdc"):
         if not path.is_file():
             raise SystemExit(f"error: {path} is missing; run make place first")
+    for path in (args.handoff / "bpe.lef", args.handoff / "bpe_slow_paths.tsv", args.signoff / "report.json"):
+        if not path.is_file():
+            raise SystemExit(f"error: {path} is missing; run make handoff and signoff run first")
     if args.work.exists():
         shutil.rmtree(args.work)
     args.work.mkdir(parents=True)
@@ -155,6 +167,18 @@ def main():
                    f"RESULTS_DIR={folder} LOG_DIR={folder} "
                    f"run RUN_SCRIPT={ROOT}/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=case",
                    "whose outline or pins differ")
+
+    # Abstract: M2 obstructed over the keep-out
+    lef = args.work / "lef_m2_over_keepout.lef"
+    write_case("lef_m2_over_keepout.py", args.handoff / "bpe.lef", lef)
+    expect_failure("abstract", [sys.executable, str(ROOT / "flow" / "scripts" / "check_lef.py"), str(lef)],
+                   "M2 is obstructed over the keep-out")
+
+    # View timing: a path 5 ps better than measured
+    table = args.work / "view_slack_shifted.tsv"
+    write_case("view_slack_shifted.py", args.handoff / "bpe_slow_paths.tsv", table)
+    expect_failure("view timing", [sys.executable, str(ROOT / "flow" / "scripts" / "compare_views.py"),
+                                   str(args.signoff), str(table)], "differ from sign-off")
 
     if failures:
         raise SystemExit(f"check cases: {failures} bad inputs were not caught")

@@ -128,10 +128,11 @@ checks. It takes about 20 minutes on 8 cores.
 | `make route` | detailed route and fill cells |
 | `make finish` | final report and GDS |
 | `make eco` | setup repair by Vt swaps on the routed database, as the flow variant `eco`: the final database |
-| `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF by corner, SDC by mode, from the final database, in `build/handoff` |
+| `make handoff` (also plain `make`) | GDS, LEF abstract, netlist, Liberty and SPEF by corner, SDC by mode, from the final database, in `build/handoff` |
+| `make handoff-check` | abstract check, and the hand-off netlist, SDC and SPEF timed in a session of their own and compared with sign-off |
 | `make views` | copy of the committed hand-off views into `handoff/` |
 | `make signoff` | everything from a clean build, then `make signoff-checks` |
-| `make signoff-checks` | hand-off views, `signoff run` (with `SIGNOFF_ARGS`, such as `--record`) and the project's own scripts on the build as it stands |
+| `make signoff-checks` | hand-off views, `signoff run` (with `SIGNOFF_ARGS`, such as `--record` or `--release`), the hand-off check and the project's own scripts on the build as it stands |
 | `make picture` | PNG of a database with cells coloured by unit |
 
 Every stage saves its database under `build/flow` and reruns only when the

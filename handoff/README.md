@@ -1,18 +1,36 @@
 # Hand-off views of the `bpe` block
 
 Generated files: `make handoff` writes them into `build/handoff` from the
-final routed database (flow/scripts/handoff_timing.tcl and
-handoff_design.tcl), and `make views` copies them here. Do not edit them.
-Sign-off's `rebuilt` check compares each of them with a new build.
+final routed database, `build/flow/results/asap7/bpe/eco/6_final.odb` (the
+ECO stage's), with flow/scripts/handoff_timing.tcl and handoff_design.tcl.
+`make views` copies the committed ones here. Do not edit them. Sign-off's
+`rebuilt` check compares each committed view with a new build.
 
-| File | What it is |
-| --- | --- |
-| `bpe.lef` | abstract: outline, pins, obstructions on the layers in use |
-| `bpe.v` | routed netlist without physical-only cells |
-| `bpe_slow.lib`, `bpe_typical.lib`, `bpe_fast.lib` | timing model of each corner, each written in a session of its own |
-| `bpe_func.sdc`, `bpe_shift.sdc` | constraints of each mode, as read on the built clock trees |
+| File | Content | Corner or mode | Committed | Size |
+| --- | --- | --- | --- | --- |
+| `bpe.gds` | routed, filled layout (copy of `6_final.gds`) | | no, built | 94 MB |
+| `bpe.lef` | abstract: outline, pins, supply pins on M9, obstructions; M1 to M4 and the implants left open over the keep-out | | yes | 155 kB |
+| `bpe.v` | routed netlist without physical-only cells | | yes | 8.9 MB |
+| `bpe_slow.lib` | timing model, written in a session with only this corner loaded | SS | yes | 649 kB |
+| `bpe_typical.lib` | timing model, as above | TT | yes | 648 kB |
+| `bpe_fast.lib` | timing model, as above | FF | yes | 647 kB |
+| `bpe_slow.spef`, `bpe_typical.spef`, `bpe_fast.spef` | extracted parasitics | SS, TT, FF | no, built | 114 MB each |
+| `bpe_func.sdc` | constraints as read on the built clock trees | func | yes | 448 kB |
+| `bpe_shift.sdc` | constraints as read on the built clock trees | shift | yes | 448 kB |
+| `liberty/asap7sc7p5t_SEQ_*.lib` | the kit's sequential libraries with the ICG clock arcs' `when` condition removed | SS, TT, FF | no, built | 1.1 MB each |
 
-The GDS (`bpe.gds`) and the extracted parasitics of each corner
-(`bpe_CORNER.spef`, over 100 MB each) are not committed; `make handoff`
-writes them next to the views. The run that made the committed views is
-named in the README's results section.
+The Liberty views are written without input drivers, because the top adds
+its own and each arc would otherwise count the clock port's driver again.
+The SDC files keep the drivers (a `BUFx4f_ASAP7_75t_L` on every input) and an
+8 fF load on every output, as sign-off times the block.
+
+With the kit's sequential Liberty as installed, OpenSTA passes no rising
+edge through an ICG cell whose SE pin is held at 1. In shift mode the
+registers behind the block's 153 clock gates would then have no clock. Time
+the block with the copies in `liberty/`, as sign-off does.
+
+`make handoff-check` reads the netlist, the SDC of each mode and the SPEF of
+each corner into an OpenROAD session of its own, with the kit's views and
+the copies in `liberty/`, and compares its worst paths, and the port paths
+that the view sessions report, with sign-off's (`comparison.txt`). The run
+that made the committed views is named in the README's results section.
