@@ -126,7 +126,7 @@ CHECK_ARGUMENTS = --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED) --ch
 
 checks:
 	openroad -python -exit flow/scripts/check_targets.py $(CHECK_ARGUMENTS)
-	$(PYTHON) flow/scripts/check_withdrawn.py $(PLATFORM_COPY) $(RESULTS)
+	$(PYTHON) flow/scripts/check_withdrawn.py $(PLATFORM_COPY) $(RESULTS) $(wildcard $(FINAL) $(HANDOFF))
 
 # Show that each project check fails on its bad input
 check-cases:
