@@ -199,7 +199,7 @@ FORCE:
 
 # Back end
 # Each stage below restarts from the database of the stage before it.
-.PHONY: cts grt route finish handoff handoff-check views eco signoff signoff-checks
+.PHONY: cts grt route finish handoff handoff-check measure-clocks views eco signoff signoff-checks
 
 # Clock trees and their timing repair
 cts: $(STAMPS)/cts.done
@@ -296,6 +296,16 @@ handoff-check:
 	done
 	$(PYTHON) flow/scripts/compare_views.py $(BUILD_DIR)/signoff/bpe $(HANDOFF)/bpe_*_paths.tsv $(HANDOFF)/check_*.tsv \
 		--output $(HANDOFF)/comparison.txt
+
+# Clock trees and scan enable of the hand-off views, at each corner
+measure-clocks:
+	for corner in slow typical fast; do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_KIT=$(PLATFORM_COPY) \
+			HANDOFF_CHECK_REPORT=$(HANDOFF)/measure_check_$$corner.tsv MEASURE_REPORT=$(HANDOFF)/clocks_$$corner.tsv \
+			openroad -no_init -no_splash -exit flow/scripts/measure_clocks.tcl \
+			> $(HANDOFF)/clocks_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/clocks_$$corner.log; exit 1; }; \
+	done
+	cat $(HANDOFF)/clocks_*.tsv
 
 # Copy the hand-off views that are committed under handoff/
 # GDS and SPEF stay in the build folder: make handoff writes them again.

@@ -2,42 +2,141 @@ Integration notes
 =================
 
 The branch prefetch engine (``bpe``) is delivered as one hardened block for
-each core. These notes give what you need to place it in the core and to
-connect its clocks, resets, scan and supplies. The ports and their behaviour
-are specified in ``doc/interface.rst``, and the floorplan and budgets in
-``doc/plan.rst``.
+each core. These notes give what you need to place it in the core, to connect
+its clocks, resets, scan and supplies, and to time it at the top. The ports
+and their behaviour are specified in ``doc/interface.rst``, and the floorplan
+and budgets in ``doc/plan.rst``. Every measured figure names its run, whose
+record is in ``runs/``.
 
 Views
 -----
 
-``make handoff`` builds the views below from a clean checkout, out of the
-final database (the ECO stage's), into ``build/handoff/``. The LEF, the
-netlist, the three Liberty files (``bpe_slow``, ``bpe_typical``,
-``bpe_fast``, each written in a session with only its corner loaded) and the
-two SDC files are also committed under ``handoff/`` (copied by ``make
-views``); sign-off's ``rebuilt`` check compares them with a new build. The
-GDS and the SPEF files, over 90 MB each, are not committed. The committed
-views are those of run r05 (``runs/r05_rebuild_eco_signoff.rst``). The
-block's hold slack at the fast corner is +3.5 ps in that run, so the top's
-timing with these views should be checked for hold at the block's ports.
+``make`` (or ``make handoff``) builds the views from a clean checkout, out of
+the final database (the ECO stage's), into ``build/handoff/``.
+``handoff/README.md`` lists each file with its corner or mode, its source and
+its size. The LEF, the netlist, the Liberty files and the SDC files are also
+committed under ``handoff/``, and sign-off's ``rebuilt`` check compares them
+with a new build. The GDS and the SPEF files are over 90 MB each and are
+built, not committed.
 
-=============  ==========================================================================
-View           Content
-=============  ==========================================================================
-GDS            Routed layout of the block
-LEF            Abstract with outline, pins, obstructions and the keep-out
-Liberty        Timing model of the block, one file per sign-off corner
-Netlist        Final Verilog netlist with scan stitched
-SPEF           Extracted parasitics of the routed block
-SDC            Constraints for each mode (``func`` and ``shift``)
+=============  ==================================================  =====================
+View           Content                                             Corner or mode
+=============  ==================================================  =====================
+GDS            Routed and filled layout                            
+LEF            Abstract: outline, pins, supply pins on M9,         
+               obstructions, keep-out open on M1 to M4
+Netlist        Final Verilog netlist with scan stitched,
+               without physical-only cells
+Liberty        Timing model, each corner written in a session      SS, TT, FF
+               with only that corner loaded
+SPEF           Extracted parasitics                                SS, TT, FF
+SDC            Constraints as read on the built clock trees        ``func``, ``shift``
 Rebank note    ``doc/rebank.rst``
-=============  ==========================================================================
+=============  ==================================================  =====================
 
-The Liberty view of ``fakeregfile_128x64`` is typical only, so timing in the
-block's Liberty that passes through the macros is an estimate. The kit has no
-layout view of ``fakeregfile_128x64``, so the block GDS refers to the seven
-macro instances by cell name, and their layout must be merged when the memory
-release provides it.
+The corners are the kit's SS (0.63 V, 100 C), TT and FF, with a 5% on-chip
+variation derate on cells and wires, and 10% on the register-file macros.
+The Liberty view of ``fakeregfile_128x64`` is typical only, so timing through
+the macros is an estimate. The kit has no layout of ``fakeregfile_128x64``,
+so the GDS refers to the seven macros by cell name, and their layout must be
+merged when the memory release provides it.
+
+The Liberty views are written without input drivers, because your top adds
+its own and each arc would otherwise count the clock port's driver again.
+The SDC files keep the block's assumed drivers (``BUFx4f_ASAP7_75t_L`` on
+every input) and an 8 fF load on every output.
+
+Timing the views at the top
+---------------------------
+
+Read the kit's sequential Liberty with the ICG cells' clock arc condition
+removed. As installed, the arc from CLK to GCLK carries the condition
+``(ENA) + (!ENA * SE)``, and OpenSTA then passes no rising edge through a
+clock gate whose SE pin is held at 1. In shift mode the registers behind the
+block's 153 clock gates would have no clock. ``make handoff`` writes the
+corrected copies to ``build/handoff/liberty/``. Sign-off reads them the same
+way.
+
+The margins are thin. In run r06 the worst setup slack is +6.3 ps (SS,
+``func``) and the worst hold slack +5.5 ps (FF). Check hold at the block's
+ports in your own timing, with your drivers and wires. The FF view session,
+which times the block without input drivers as the Liberty view is written,
+gives +0.9 ps of hold at an input.
+
+``make handoff-check`` reads the netlist, the SDC of each mode and the SPEF
+of each corner into an OpenROAD session with only the kit's views, and
+compares its worst paths with sign-off's. In run r06 every one of the 12
+mode and corner pairs is within 1 ps (``runs/``). The largest difference is
+at FF, because each SDC names one reference register per clock, chosen
+nearest the mean arrival at every corner, while sign-off picks one for each
+corner.
+
+Pins
+----
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges, 24 x 96 nm, at least 144 nm apart (192 nm on the south edge).
+Coordinates are in um from the die's south-west corner.
+
+========  =====  ==================================  ======  ===========================
+Edge      Layer  Ports                               Pins    Span along the edge (um)
+========  =====  ==================================  ======  ===========================
+North     M5     ``dec_`` (decode)                   131     x 3.372 to 60.060
+West      M4     ``l2_`` (L2 request and response)   566     y 3.324 to 169.500
+East      M4     ``btb_`` (BTB insertion)            132     y 37.020 to 104.460
+South     M5     ``axi_`` (106), ``scan_`` (33),     145     x 4.332 to 129.612
+                 ``evt_``, clocks and resets (2
+                 each)
+========  =====  ==================================  ======  ===========================
+
+The 974 signal pins were counted in the LEF of run r06. Buses run in bit
+order, from south to north on the west and east edges and from west to east
+on the north edge. No pin lies beside the keep-out (north edge east of
+107.136 um, east edge north of 139.320 um).
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps (see `Supply
+and IR drop`_).
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers of that clock. The SDC sets it with ``-reference_pin`` on the
+register whose arrival is nearest that mean at every corner, so your top must
+deliver its data at the port no later than the budget after its own clock
+edge at the block's clock port plus the block's insertion delay (see
+`Clocks`_). Every minimum delay is 0.
+
+=========================================  ==========  ===========  ============
+Ports                                      Clock       Input (ps)   Output (ps)
+=========================================  ==========  ===========  ============
+``dec_hint_valid``, ``dec_hint0``,         clk_core    470
+``dec_hint1``
+``dec_hint_ready``                         clk_core                 588
+``l2_req_credit``, ``l2_rsp_valid``,       clk_core    620
+``l2_rsp_tag``, ``l2_rsp_data``
+``l2_req_valid``, ``l2_req_kind``,         clk_core                 530
+``l2_req_tag``, ``l2_req_addr``
+``btb_ready``, ``btb_busy``                clk_core    590
+``btb_valid``, ``btb_entry0``,             clk_core                 470
+``btb_entry1``
+``evt_hint_new``, ``evt_hint_dup``         clk_core                 588
+``rst_core_n``                             clk_core    588
+``scan_en``, ``scan_in[14:0]``,            clk_core    588          588
+``scan_out[14:0]``
+AXI4-Lite inputs and outputs               clk_cfg     820          820
+``rst_cfg_n``                              clk_cfg     1176
+``scan_in[15]``, ``scan_out[15]``          clk_cfg     588          588
+=========================================  ==========  ===========  ============
+
+The half-period budgets (588 ps on ``clk_core``, 1176 ps on ``clk_cfg``)
+assume that the other side registers the signal at its own boundary or drives
+it from a register: decode takes ``dec_hint_ready`` into a flop, the
+performance monitor registers the event pulses, the reset controller drives
+the resets from flops, and the chip's scan routing gets the other half. The
+reference registers are ``u_compact.g_entry[6].stored[22]_reg`` for
+``clk_core`` and ``u_cfg.axi_rdata[30]_reg`` for ``clk_cfg``. The register-file
+macros need no budget from you, because none of their pins is a port.
 
 Clocks
 ------
@@ -45,70 +144,151 @@ Clocks
 ``clk_core`` runs at 1176 ps (850 MHz). ``clk_cfg`` runs at 2352 ps and must be
 divided by two from ``clk_core`` in the core's clock controller, rising with
 every other rising edge of ``clk_core``. Paths between the two clocks inside
-the block are timed as synchronous paths of one ``clk_core`` period, so the two
-clocks must arrive in phase. The skew between the ``clk_core`` and ``clk_cfg``
-ports must stay within 20 ps either way. The block's constraints add that 20 ps
-to the uncertainty of the paths between the clocks, for setup and for hold.
-Both clocks enter on the south edge. In shift mode you drive both clocks at
-5000 ps (200 MHz).
+the block are timed as synchronous paths of one ``clk_core`` period, so the
+two clocks must arrive in phase at the block's ports, and the skew between
+the ``clk_core`` and ``clk_cfg`` ports must stay within 20 ps either way. The
+block's constraints add that 20 ps to the uncertainty of the paths between
+the clocks, for setup and for hold. Both clocks enter on the south edge. In
+shift mode you drive both clocks at 5000 ps (200 MHz), in phase.
 
-The insertion delay and skew of the block's clock trees are measured at
-sign-off and are recorded in ``runs/``.
+The block's own trees were measured in run r06 (propagated clocks, extracted
+parasitics). Insertion delay is from the clock port to a register's clock
+pin.
+
+==========  ======  =========  ===============  ===============  ===========  ===========
+Clock       Corner  Sinks      Late (ps)        Early (ps)       Mean (ps)    Port skew
+                               min to max       min to max                    (ps)
+==========  ======  =========  ===============  ===============  ===========  ===========
+clk_core    SS      12,637     291.5 to 392.2   252.9 to 334.0   300.2        27.7
+clk_core    TT      12,637     220.3 to 308.5   191.2 to 263.4   227.1        21.1
+clk_core    FF      12,637     180.9 to 262.5   157.4 to 225.1   186.8        17.2
+clk_cfg     SS      67         334.9 to 341.4   294.2 to 297.4   317.1        2.6
+clk_cfg     TT      67         247.6 to 251.9   218.1 to 220.2   234.6        1.7
+clk_cfg     FF      67         196.9 to 200.2   173.7 to 175.5   186.7        1.4
+macros      SS      14 pins    290.5 to 319.7   252.6 to 278.2
+==========  ======  =========  ===============  ===============  ===========  ===========
+
+Late and early arrivals carry the 5% derate. The mean is sign-off's mean of
+the middle of each register's late and early arrival, to which the port
+budgets are referred. Port skew is sign-off's largest distance of a port
+register from that mean (limit 58.8 ps on ``clk_core``). The spread of
+``clk_core`` over all registers is 90.6 ps at SS, because the compaction and
+predecode registers far from the south edge are reached last. ``make
+measure-clocks`` repeats these figures on the hand-off views.
+
+Balance your clock ports to the mean insertion delay of the registers in
+this table. The macros hang on the ``clk_core`` register tree.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and synchronous to
-``clk_core`` and ``clk_cfg``. Each is registered at its pin and must be driven
-from a flop in the core's reset controller. Each must stay low for at least
-two edges of its own clock. Either reset can be asserted alone. The L2 side of
-the interface must be reset together with ``rst_core_n``, because the engine
-ignores responses and credits during a core reset and starts each reset with
-no credits. After a core reset ends, decode is not accepted for 128 cycles
-while the filter is cleared.
+``clk_core`` and ``clk_cfg``. Each is registered at its pin, has half its
+clock's period as input budget, and must be driven from a flop in the core's
+reset controller. Either reset can be asserted alone. Let R be the first
+edge of a clock that samples its reset high again.
+
+=========================  ===============================================================
+Step                       Core reset (``rst_core_n``, ``clk_core``)
+=========================  ===============================================================
+Assert                     Low for at least two ``clk_core`` edges, together with the L2
+                           side of the interface
+First edge sampling low    ``dec_hint_ready``, ``l2_req_valid``, ``btb_valid`` and the
+                           event outputs go low; a beat offered at that edge is not taken
+While low                  L2 responses and credits are ignored; every core state clears;
+                           configuration registers keep their values
+R                          Release
+R to R+128                 The filter sweep clears both filter banks; decode is not taken
+R+129                      First decode beat can be taken; L2 returns its initial credits
+                           as ``l2_req_credit`` pulses from R on
+=========================  ===============================================================
+
+=========================  ===============================================================
+Step                       Configuration reset (``rst_cfg_n``, ``clk_cfg``)
+=========================  ===============================================================
+Assert                     Low for at least two ``clk_cfg`` edges
+First edge sampling low    ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
+                           and ``axi_rvalid`` go low; a transfer offered at that edge is
+                           discarded and gets no response
+While low                  The configuration registers return to their defaults; the core
+                           follows from its next edge and keeps running
+After R+1                  The AXI ready outputs are high again after the second
+                           ``clk_cfg`` edge that samples the reset high
+=========================  ===============================================================
+
+A reset of either domain alone never issues a command to the core, and the
+event counters (on ``clk_core``) keep their values through a configuration
+reset. At power-up, assert both resets together for at least two
+``clk_cfg`` edges.
 
 Scan
 ----
 
-The block has full scan with 16 chains, ordered by location, each within one
-clock domain. Chains 0 to 14 are on ``clk_core`` and chain 15 is on
-``clk_cfg``. Each scan port has half the period of its chain's clock outside
-the block.
+The block has full scan. Every flop is on one of 16 chains, ordered by
+location, each within one clock domain, so no chain needs a lock-up latch.
+``scan_en`` also opens every clock gate, and the chains shift on the rising
+edge of their clock.
 
-==============  ====  ====  ================================================
-Port            Dir   Bits  Use
-==============  ====  ====  ================================================
-``scan_en``     in    1     Shift enable. Hold at 0 in functional mode. It
-                            also opens every clock gate.
-``scan_in``     in    16    Chain inputs
-``scan_out``    out   16    Chain outputs
-==============  ====  ====  ================================================
+=======  ================  ==========  ======  ========================
+Chains   Ports             Clock       Flops   Scan budget at the port
+=======  ================  ==========  ======  ========================
+0 to 14  ``scan_in[i]``,   clk_core    842     588 ps
+         ``scan_out[i]``               each
+15       ``scan_in[15]``,  clk_cfg     67      588 ps
+         ``scan_out[15]``
+=======  ================  ==========  ======  ========================
 
-The order and length of each chain are recorded with the stitched netlist in
-``runs/``.
+The 12,697 flops are every flop of the block, and the chain order is written
+with the final database (``scan_chains.txt``). ``tests/scan_shift`` shifts a
+pattern through every chain of the final netlist.
 
-Pins and keep-out
------------------
+======  ==================  ====================================================
+Mode    ``scan_en`` held    Clocks
+======  ==================  ====================================================
+func    0                   ``clk_core`` 1176 ps, ``clk_cfg`` 2352 ps
+shift   1                   both 5000 ps (200 MHz), in phase
+======  ==================  ====================================================
 
-========  ===============================================  ====================
-Edge      Ports                                            Span
-========  ===============================================  ====================
-North     ``dec_`` (decode)                                West of the keep-out
-West      ``l2_`` (L2 request and response)                Full height
-East      ``btb_`` (BTB insertion)                         Below the keep-out
-South     ``axi_``, ``evt_``, clocks, resets, ``scan_``    Full width
-========  ===============================================  ====================
+``scan_en`` reaches 12,850 pins (the SE pin of every flop and of the 153 clock
+gates) through a buffer tree two to seven cells deep. Its arrival after the
+port, with ``scan_en`` released and launched at a ``clk_core`` edge on the
+hand-off views of run r06, is:
 
-The north-east corner of the block, one fifth of its width by one fifth of its
-height, is kept free for the core's process monitor and thermal diode. It
-holds no cell, macro or pin of the block, and the block routes nothing there
-on M1 to M4. The block's supply mesh and signals on M5 to M9 may cross it.
-On the estimated outline of 117 x 152 um the keep-out is 23.4 x 30.5 um. The
-final size follows from the outline fixed at RTL freeze.
+======  ==============  ==============  ==============================
+Corner  Earliest (ps)   Latest (ps)     Needed before a capture edge
+======  ==============  ==============  ==============================
+SS      100.2           500.9           377.6 ps
+TT      79.2            401.6           311.1 ps
+FF      68.4            352.8           283.1 ps
+======  ==============  ==============  ==============================
 
-The constraints assume that a ``BUFx4f_ASAP7_75t_L`` drives every input and
-that every output drives 8 fF. Signals of the block use M1 to M7. Chip-level
-signals must not be routed over the block.
+The last column is the time from the ``scan_en`` edge at the port to the
+latest capture edge that still meets setup at every sink, with the capture
+clock's latency and the uncertainty counted. It is less than one cycle of
+either clock, so one cycle is enough. Change ``scan_en`` just after the last
+shift edge, and the next edge can capture, at the shift rate (5000 ps) or at
+speed (1176 ps). ``scan_en`` is not timed by sign-off, because both modes
+hold it constant, so these figures come from ``make measure-clocks``.
+
+Keep-out
+--------
+
+The north-east corner of the die, from (107.136, 139.320) to (133.92,
+174.15) um, is 26.784 x 34.830 um, one fifth of the width by one fifth of
+the height. It is kept free for the core's process monitor and thermal diode.
+It holds no cell, macro or pin of the block, and the block has no wire on M1
+to M4 there. The LEF abstract leaves M1 to M4 and the implant layers free of
+obstructions over it, and obstructs M5 to M9, where the block routes signals
+(M5 to M7) and its supply mesh (M5 to M9).
+
+The keep-out touches the block's north and east edges. Place the monitor and
+the diode inside it on the row grid of the kit (270 nm rows, 54 nm sites),
+and bring their signals and supplies in on M1 to M4 across the north or east
+edge of the block from the core around it. The block offers no supply pin
+below M9, and its M5 to M9 cover the keep-out, so the monitor cannot take its
+supply from the block. Leave the rest of the block free of chip wiring on
+every layer: the block routes signals on M1 to M7, and M8 and M9 carry its
+supply mesh, which the chip joins only through the bumps below.
 
 Supply and IR drop
 ------------------
@@ -137,7 +317,7 @@ between a bump and the block's M9. The limit of 3% per rail then applies to
 the block's own analysis, which covers the whole on-die path from a bump to a
 cell. Package drop lies outside this static budget.
 
-The analysis uses the block's power in the workload run, with the
+The analysis uses the block's power in the workload run at TT, with the
 specification's 2.5 mW added for each of the seven macros (17.5 mW in all).
 In run r06 the block drew 76.7 mW, and the drops at 0.7 V were:
 
