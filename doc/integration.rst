@@ -43,8 +43,13 @@ merged when the memory release provides it.
 
 The Liberty views are written without input drivers, because your top adds
 its own and each arc would otherwise count the clock port's driver again.
-The SDC files keep the block's assumed drivers (``BUFx4f_ASAP7_75t_L`` on
-every input) and an 8 fF load on every output.
+Their setup and hold constraints at the inputs, and the clock tree paths, are
+single values at an ideal input edge. The clock-to-output arcs are tables
+over the output load. Your top's timing adds its drivers' delay and slew at
+the inputs. The SDC files keep the block's assumed drivers
+(``BUFx4f_ASAP7_75t_L`` on every input) and an 8 fF load on every output. The
+Liberty views were not timed inside a top here. The netlist, SDC and SPEF
+were, as described below.
 
 Timing the views at the top
 ---------------------------
