@@ -71,3 +71,12 @@ one whose files made the run.
      - 0
      - 0 router markers; sign-off drc and routing pass
      - 10,152 um2 cells (sign-off), 60,605 synthesized
+   * - `r07 <r07_release.rst>`_
+     - 748f502 (everything, clean clone)
+     - Release 1.0: ``make signoff`` with ``--release`` from a clean checkout: SIGNOFF PASS, hand-off views equal to the committed ones
+     - +6.3 (sign-off, func SS)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0 router markers; sign-off drc and routing pass
+     - 10,152 um2 cells (sign-off), 60,605 synthesized

@@ -10,90 +10,114 @@ block is implemented flat on the ASAP7 PDK at 850 MHz with seven
 
 <img src="runs/images/r06_routed.png" width="300" alt="Routed block">
 
-`signoff run signoff/bpe.toml` on the routed, filled GDS of run r06, in
-which `make` ran every stage again from synthesis, ends in **SIGNOFF PASS** (29 checks passing, 5
-not applicable) with nothing pending. The static drop is judged against the
-whole 3% per rail, which is the block's own because its analysis covers the
-on-die path from the bumps on its M9 straps to the cells
-(doc/integration.rst). RTL freeze is declared (see below). One item stays
-open: an ECO that adds cells does not yet route on this block (see below).
+This is **release 1.0** of the block. `make signoff` from a clean checkout of
+commit 748f502 (run r07) ends in **SIGNOFF PASS** with the release bars (29
+checks passing, nothing pending), the project's own scripts pass, and the
+hand-off views it builds are byte-equal to the committed ones. The picture is
+the routed block of r06, whose database r07 rebuilt bit for bit.
 
-## Targets and results
+## Release 1.0
 
-Figures come from run r06: flow, ECO stage and sign-off configuration of
-commit 6bf703e, hand-off views of commit 8aa5ff3, RTL of 9dff396. They are
-recorded in [runs/](runs/runs.rst) and `runs/signoff.csv`; a row that names
-another run comes from that run.
+| | |
+| --- | --- |
+| Commit of the run | 748f502; later commits change only documents, run records and the `measure-clocks` target |
+| Run | r07, `make signoff SIGNOFF_ARGS=--release` in a new clone with an empty build folder ([record](runs/r07_release.rst)) |
+| Verdict | SIGNOFF PASS: 29 passed; not applicable: lock (no locked folder beside the clone; `--only lock` in the working copy passes), frozen, antenna, levels, faults |
+| Hand-off | GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for `func` and `shift` ([handoff/](handoff/README.md)), [integration notes](doc/integration.rst), [rebank note](doc/rebank.rst) |
+
+### Targets and results
+
+Figures come from run r07 and equal r06's (`runs/signoff.csv`, whose 22
+figures sign-off's `record` check found within 2%). A row that names another
+run comes from that run.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| clk_core setup at SS, 5% OCV | 1176 ps, slack >= 0 | +6.3 ps, func mode, as routed (the ECO found no Vt swap to make) | r06 |
-| Hold at SS, TT and FF | slack >= 0 | +5.5 ps (FF), +14.5 ps (TT), +18.3 ps (SS), both modes | r06 |
-| Shift mode at 200 MHz | slack >= 0 | setup +2018 ps, hold +5.5 ps | r06 |
-| Clock trees | from the south edge, balanced; port registers near the mean | sign-off: clk_core port skew 27.7 ps (SS), clock slew 35.5 ps (TT); clocks check passes (16 of 16) | r06 |
-| Uncertainty | 35 ps setup, 8 ps hold | in the SDC, plus 20 ps between the clocks; sign-off's sdc check passes | r06 |
-| Port budgets | decode 470, L2 620 in / 530 out, BTB 590 in / 470 out, AXI 820 ps | in the SDC; sdc and constrained pass | r06 |
-| Slew | Liberty's limits | within them; electrical passes (13 of 13) after the 10% slew margin at global route | r06 |
-| Full scan | every flop on a chain | 16 chains (15 x 842 clk_core, 67 clk_cfg), regrouped by clock leaf; shift run passes on the final database | r03, r06 |
+| clk_core setup at SS, 5% OCV | 1176 ps, slack >= 0 | +6.3 ps, func mode, as routed (the ECO found no Vt swap to make) | r07 |
+| Hold at SS, TT and FF | slack >= 0 | +5.5 ps (FF), +14.5 ps (TT), +18.3 ps (SS), both modes | r07 |
+| Shift mode at 200 MHz | slack >= 0 | setup +2018 ps, hold +5.5 ps | r07 |
+| Clock trees | from the south edge, balanced; port registers near the mean | clk_core port skew 27.7 ps (SS), mean insertion 300.2 ps (SS); clock slew 35.5 ps (TT); clocks check passes (16 of 16) | r07, r06 (insertion) |
+| Uncertainty | 35 ps setup, 8 ps hold | in the SDC, plus 20 ps between the clocks; sign-off's sdc check passes | r07 |
+| Port budgets | decode 470, L2 620 in / 530 out, BTB 590 in / 470 out, AXI 820 ps | in the SDC; sdc and constrained pass | r07 |
+| Slew | Liberty's limits | within them; electrical passes (13 of 13) | r07 |
+| Full scan | every flop on a chain | 16 chains (15 x 842 clk_core, 67 clk_cfg); shift run passes on the final database | r07 |
 | Clock gating | | 153 ICG cells behind `bpe_clock_gate` | r01 |
-| Vt mix | SLVT at most 32% of cells | 8.0% (5,341 of 67,089 cells) in the final netlist | r06 |
-| Static IR drop | 3% per rail, bumps on the block's M9 (doc/integration.rst) | VDD 2.144% (15.0 mV), VSS 1.799% (12.6 mV); sign-off's ir passes | r06 |
-| Power | | 76.7 mW on the bench workload (sign-off's power check) | r06 |
-| Outline | 1.3 times taller than wide, 53% outside the keep-out; die area at most 23,323 um2 (goal) | 133.92 x 174.15 um (23,322 um2, sign-off's goals pass), 53.04% | r02, r06 |
-| Keep-out | north-east 0.2 W x 0.2 H, no cells, macros, pins or routing below M5 | empty of cells, macros, pins and M1 to M4 wires on the final database (project check) | r06 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7; detailed route ended with 0 markers; sign-off's routing (0 violations) and drc pass | r06 |
-| Withdrawn `fakeram_256x128` | in no list, netlist or layout | absent from the platform copy and every result file | r06 |
-| Hand-off views | LEF, netlist, Liberty by corner, SDC by mode | in `handoff/`, equal to a new build (sign-off's rebuilt check, 7 of 7) | r06 |
-| Entries to the BTB | at least 2000 per 1000 cycles | 2000 | r06 (bench) |
-| Hints through the filter | at least 1000 per 1000 cycles | 1000 | r06 (bench) |
-| Lines into predecode, times 16/slots | at least 1000 per 1000 cycles | 1000 (889 with records counted) | r06 (bench) |
-| Insertion latency | at most 5 cycles | 2 | r06 (bench) |
-| Filter decision latency | at most 4 cycles | 4 | r06 (bench) |
-| Size | about 47,000 cells (estimate) | 60,605 synthesized (16 slots) | r06, r01 |
+| Vt mix | SLVT at most 32% of cells | 8.0% (5,341 of 67,089 cells) in the final netlist | r07 |
+| Static IR drop | 3% per rail, bumps on the block's M9 (doc/integration.rst) | VDD 2.144% (15.0 mV), VSS 1.799% (12.6 mV); sign-off's ir passes | r07 |
+| Power | | 76.7 mW on the bench workload (sign-off's power check) | r07 |
+| Outline | 1.3 times taller than wide, 53% outside the keep-out; die area at most 23,323 um2 (goal) | 133.92 x 174.15 um (23,322 um2, sign-off's goals pass), 53.04% | r02, r07 |
+| Keep-out | north-east 0.2 W x 0.2 H, no cells, macros, pins or routing below M5 | empty of cells, macros, pins and M1 to M4 wires (project check); open on M1 to M4 in the LEF (abstract check) | r07 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7; detailed route ended with 0 markers; sign-off's routing and drc pass | r07 |
+| Withdrawn `fakeram_256x128` | in no list, netlist or layout | absent from 257 files: platform copy, stage results, final database, hand-off views | r07 |
+| Hand-off views | GDS, LEF, netlist, Liberty and SPEF by corner, SDC by mode | built by `make`; committed views byte-equal to r07's (rebuilt 7 of 7); view sessions equal sign-off on 60 paths, a session of their own within 0.86 ps on all 12 mode and corner pairs | r07 |
+| Entries to the BTB | at least 2000 per 1000 cycles | 2000 | r07 (bench) |
+| Hints through the filter | at least 1000 per 1000 cycles | 1000 | r07 (bench) |
+| Lines into predecode, times 16/slots | at least 1000 per 1000 cycles | 1000 (889 with records counted) | r07 (bench) |
+| Insertion latency | at most 5 cycles | 2 | r07 (bench) |
+| Filter decision latency | at most 4 cycles | 4 | r07 (bench) |
+| Size | about 47,000 cells (estimate) | 60,605 synthesized (16 slots) | r07, r01 |
+
+### Closed and open
+
+Closed: the specification and review tables (R1 to R17), the reference model
+and bench (12 runs, coverage 99.6% of lines and branches, mutants 30 of 30
+and 19 of 20 in control logic, the one survivor proved to change no output),
+the routed and filled GDS from `make`, the whole sign-off run in both modes
+at every corner with the release bars, and the hand-off: views, integration
+notes and the one-page rebank note. The project's own scripts pass on the
+final database of r07: scan shift through all 16 chains, the four-state reset
+run, the project checks (utilization outside the keep-out, keep-out contents
+and routing, pin sides, macro orientation, chains, routing layers, withdrawn
+macro), the abstract check, the comparison of the hand-off views with
+sign-off, the Vt mix (8.0% SLVT), and every one of the 16 bad inputs caught.
+The 8-slot predecode configuration was removed from the RTL (R17), because no
+committed test ran it. The RVT XOR, XNOR and half-adder masters, whose fast
+Liberty has an arc that the slow and typical ones lack, are kept out of
+synthesis and every repair.
+
+Open:
+
+- An ECO that adds cells has no working stage. The ECO repairs by Vt swaps
+  only. An ECO that added 7 hold buffers on the routed block could not be
+  routed: the router, reading the routed database in a new session, found
+  2,123 markers that the routing session had not, and stopped with DRT-1231
+  on pins of untouched flops (runs/r06). A functional or metal-only change
+  after release has no working stage until that is solved.
+- No timing at the top was run, and the Liberty views were not timed inside
+  a top. The margins are thin (setup +6.3 ps, hold +5.5 ps at FF), and the FF
+  view session without input drivers shows +0.9 ps of hold at an input, so
+  the top must check hold at the block's ports.
+
+Noted: detailed routing takes 2.1 to 2.3 hours on 12 threads. The cell count
+is 29% above the plan's estimate (see r01). Flat timing across a hierarchy
+does not apply, because the block has one level. The register-file macros
+are black boxes in drc and lvs, and paths through them use typical-only
+timing views (sign-off's notes).
+
+### Rebuilding the hand-off
+
+From a clean checkout on the build machine (15 cores, 47 GB; detailed
+routing peaks at 27.5 GB):
+
+    ln -s /var/cache/bpe-build build       # optional: keep the build outside the checkout
+    make                                   # every stage, then the hand-off views in build/handoff (2 h 58 min in r07)
+    make signoff SIGNOFF_ARGS=--release    # the same from clean, then sign-off and the project's scripts (3 h 26 min in r07)
+    make views                             # copy the committed views from build/handoff into handoff/
+
+The stages took 104 s (synthesis), 74 s (floorplan), 327 s (global
+placement), 75 s (placement), 325 s (clock trees), 462 s (global route),
+8,178 s (detailed route), 246 s (finish), 365 s (ECO) and 512 s (hand-off
+views). `make handoff-check` (4 min) and `make measure-clocks` (2 min) run on
+the built views.
 
 ## RTL freeze
 
 RTL freeze is declared at commit 9dff396 with `PREDECODE_SLOTS` = 16,
 60,586 synthesized cells, die 133.92 x 174.15 um and core 129.60 x 168.48 um
 (details in doc/plan.rst). After freeze an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
-
-## Closed and open
-
-Closed: the specification and review tables, the reference model and bench
-(12 runs, coverage 99.6% of lines and branches, mutants 30 of 30 and 19 of
-20 in control logic, the one survivor proved to change no output), the
-routed and filled GDS from `make`, and the whole sign-off run in both modes
-at every corner: SIGNOFF PASS on run r06 against the locked limits, with
-nothing pending, and drc, lvs, routing, equivalence, RTL match, gate
-simulation, crossings, clocks, slack, electrical, ir, power and goals among
-the passing checks. The project's own scripts pass on the final database of
-r06: scan shift through all 16 chains, the four-state reset run, the
-project checks (utilization outside the keep-out, keep-out contents and
-routing, pin sides, macro orientation, chains, routing layers, withdrawn
-macro) with all 14 bad inputs caught, and the Vt mix (8.0% SLVT). The hand-off views are committed under `handoff/`. The RVT XOR, XNOR
-and half-adder masters, whose fast Liberty has an arc that the slow and
-typical ones lack, are kept out of synthesis and every repair (no instance
-in r06).
-
-Open: an ECO stage that adds cells. The ECO repairs by Vt swaps only. An
-ECO that adds cells and routes only the changed nets was built and tried on
-the r06 routed block: it added 7 hold buffers and unrouted 14 nets, but the
-router, reading the routed database in a new session, found 2,123 markers
-that the routing session had not, cleared only 31 in two passes, and
-stopped with DRT-1231 on pins of untouched flops (runs/r06). Until the
-cause of those markers is found, a functional or metal-only change after
-release has no working stage.
-
-Noted: the margins are thin (setup +6.3 ps, hold +5.5 ps at the fast
-corner), so the top's own timing with the hand-off views must be checked
-for hold at the block's ports; the fast view, written without port
-drivers, shows +0.9 ps there. No timing at the top was run here. Detailed
-routing takes 2.1 hours on 12 threads. The cell count is 29% above the
-plan's estimate (see r01). Flat timing across a hierarchy does not apply,
-because the block has one level. The register-file macros are black boxes
-in drc and lvs, and paths through them use typical-only timing views
-(sign-off's notes).
+report, a review or a failing test, written in its commit. One was made: the
+8-slot configuration was removed (review row R17, commit 57bd319), and the
+synthesized netlist stayed byte-identical.
 
 ## Tools
 
