@@ -6,7 +6,8 @@ each core. These notes give what you need to place it in the core, to connect
 its clocks, resets, scan and supplies, and to time it at the top. The ports
 and their behaviour are specified in ``doc/interface.rst``, and the floorplan
 and budgets in ``doc/plan.rst``. Every measured figure names its run, whose
-record is in ``runs/``.
+record is in ``runs/``. Run r07, the release, rebuilt the routed database of
+r06 bit for bit, so the figures of either run hold for the release.
 
 Views
 -----

@@ -93,5 +93,6 @@ of ``fakeram_256x128`` and removes its name from every list in the copy. It
 stops with an error if the kit has no view of that macro. ``make checks``
 runs ``flow/scripts/check_withdrawn.py`` over the platform copy (library
 lists, LEF, Liberty and Verilog), the stage results (netlists, DEF, GDS) and
-the hand-off views. In run r06 it found the name in none of 199 files, and
-the final GDS holds no cell of that name.
+the hand-off views. In run r07 it found the name in none of 257 files, and
+the final GDS of r06, which r07 rebuilt bit for bit, holds no cell of that
+name.
