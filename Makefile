@@ -45,8 +45,8 @@ FLOW_CHECKS = FLOW_CHECK_ODB=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_STAGE=$(3) \
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-formal ci-flow early bumps image picture clean FORCE
-all: handoff
+.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-eco ci-reset ci-formal ci-flow early bumps image picture clean FORCE
+all: handoff eco-handoff
 
 # Technology
 tech: $(STAMPS)/tech.done
@@ -121,12 +121,13 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 # From the clock tree on, the chain table follows the chains' order by clock
 # leaf, so give PLACED a database of the tree stage or later there.
 PLACED ?= $(RESULTS)/3_place.odb
-CHECK_ARGUMENTS = --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED) --chains $(RESULTS)/scan_chains.txt \
+CHAINS ?= $(RESULTS)/scan_chains.txt
+CHECK_ARGUMENTS = --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED) --chains $(CHAINS) \
 	--limits signoff/bpe.limits.toml --settings flow/config.mk $(wildcard flow/settings/*.mk)
 
 checks:
 	openroad -python -exit flow/scripts/check_targets.py $(CHECK_ARGUMENTS)
-	$(PYTHON) flow/scripts/check_withdrawn.py $(PLATFORM_COPY) $(RESULTS) $(wildcard $(FINAL) $(HANDOFF))
+	$(PYTHON) flow/scripts/check_withdrawn.py $(PLATFORM_COPY) $(RESULTS) $(wildcard $(FINAL) $(HANDOFF) $(ECO_FINAL) $(ECO_HANDOFF))
 
 # Show that each project check fails on its bad input
 check-cases:
@@ -152,7 +153,7 @@ image:
 
 # Continuous integration
 # Runs every step and fails at the end if any step failed.
-CI_STEPS = ci-function ci-reset ci-formal ci-flow
+CI_STEPS = ci-function ci-eco ci-reset ci-formal ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -166,6 +167,11 @@ ci:
 # Bench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# Bench of the ECO's patched copy
+ci-eco:
+	$(MAKE) eco-design
+	signoff run signoff/bpe_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 
 # Proof that the surviving record unpacker mutant changes no output
 ci-formal:
@@ -193,13 +199,13 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 clean:
-	rm -rf $(WORK) $(PLATFORM_COPY) $(BUILD_DIR)/checks
+	rm -rf $(WORK) $(PLATFORM_COPY) $(BUILD_DIR)/checks $(BUILD_DIR)/eco
 
 FORCE:
 
 # Back end
 # Each stage below restarts from the database of the stage before it.
-.PHONY: cts grt route finish handoff handoff-check measure-clocks views eco signoff signoff-checks
+.PHONY: cts grt route finish handoff eco-handoff handoff-check eco-handoff-check measure-clocks views eco signoff signoff-checks
 
 # Clock trees and their timing repair
 cts: $(STAMPS)/cts.done
@@ -260,61 +266,82 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 # Hand-off views
 # GDS, abstract, netlist, Liberty and SPEF for each corner, constraints for
 # each mode. Each corner's timing view comes from a session of its own.
-# They come from the final database, the ECO variant's.
-HANDOFF := $(BUILD_DIR)/handoff
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
+# make handoff writes release 1.0's from the timing ECO's final database,
+# make eco-handoff release 1.1's from the functional ECO's.
+HANDOFF     := $(BUILD_DIR)/handoff
+ECO_HANDOFF := $(BUILD_DIR)/eco/handoff
+HANDOFF_RUN = HANDOFF_DIR=$(2) $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3) RUN_LOG_NAME_STEM=$(4)
 
-handoff: $(STAMPS)/eco.done
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(FINAL)/6_final.gds $(HANDOFF)/bpe.gds
+# Arguments: flow variant of the final database, folder of the views
+define HANDOFF_VIEWS
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(WORK)/results/asap7/bpe/$(1)/6_final.gds $(2)/bpe.gds
 	for corner in slow typical fast; do \
 		HANDOFF_CORNER=$$corner HANDOFF_SDC=$(CURDIR)/flow/constraints/bpe_func.sdc \
-			$(call HANDOFF_RUN,handoff_timing.tcl,7_handoff_$$corner) CORNERS=$$corner || exit 1; \
+			$(call HANDOFF_RUN,$(1),$(2),handoff_timing.tcl,7_handoff_$$corner) CORNERS=$$corner || exit 1; \
 	done
 	for mode in func shift; do \
 		HANDOFF_MODE=$$mode HANDOFF_SDC=$(CURDIR)/flow/constraints/bpe_$$mode.sdc \
-			$(call HANDOFF_RUN,handoff_design.tcl,7_handoff_$$mode) || exit 1; \
+			$(call HANDOFF_RUN,$(1),$(2),handoff_design.tcl,7_handoff_$$mode) || exit 1; \
 	done
-	ls -l $(HANDOFF)
+	ls -l $(2)
+endef
+
+handoff: $(STAMPS)/eco.done
+	$(call HANDOFF_VIEWS,eco,$(HANDOFF))
+
+eco-handoff: $(STAMPS)/filter_off_finish.done
+	$(call HANDOFF_VIEWS,filter_off,$(ECO_HANDOFF))
 
 # Hand-off views against sign-off
 # The abstract's pins and keep-out are checked. A session of its own then
 # reads the hand-off netlist, constraints and parasitics of each mode and
 # corner with the kit's views alone, as the chip's timing will, and its worst
 # paths and those of the view sessions are compared with sign-off's.
-handoff-check:
-	$(PYTHON) flow/scripts/check_lef.py $(HANDOFF)/bpe.lef
+# Arguments: folder of the views, sign-off's folder
+define HANDOFF_CHECK
+	$(PYTHON) flow/scripts/check_lef.py $(1)/bpe.lef
 	for mode in func shift; do \
 		for corner in slow typical fast; do \
-			HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_KIT=$(PLATFORM_COPY) \
-				HANDOFF_CHECK_REPORT=$(HANDOFF)/check_$${mode}_$$corner.tsv \
+			HANDOFF_DIR=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_KIT=$(PLATFORM_COPY) \
+				HANDOFF_CHECK_REPORT=$(1)/check_$${mode}_$$corner.tsv \
 				openroad -no_init -no_splash -exit flow/scripts/handoff_check.tcl \
-				> $(HANDOFF)/check_$${mode}_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/check_$${mode}_$$corner.log; exit 1; }; \
-			grep "^  " $(HANDOFF)/check_$${mode}_$$corner.log; \
+				> $(1)/check_$${mode}_$$corner.log 2>&1 || { tail -5 $(1)/check_$${mode}_$$corner.log; exit 1; }; \
+			grep "^  " $(1)/check_$${mode}_$$corner.log; \
 		done; \
 	done
-	$(PYTHON) flow/scripts/compare_views.py $(BUILD_DIR)/signoff/bpe $(HANDOFF)/bpe_*_paths.tsv $(HANDOFF)/check_*.tsv \
-		--output $(HANDOFF)/comparison.txt
+	$(PYTHON) flow/scripts/compare_views.py $(2) $(1)/bpe_*_paths.tsv $(1)/check_*.tsv \
+		--output $(1)/comparison.txt
+endef
+
+handoff-check:
+	$(call HANDOFF_CHECK,$(HANDOFF),$(BUILD_DIR)/signoff/bpe)
+
+eco-handoff-check:
+	$(call HANDOFF_CHECK,$(ECO_HANDOFF),$(BUILD_DIR)/signoff/bpe_eco)
 
 # Clock trees and scan enable of the hand-off views, at each corner
+MEASURED ?= $(ECO_HANDOFF)
+
 measure-clocks:
 	for corner in slow typical fast; do \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_KIT=$(PLATFORM_COPY) \
-			HANDOFF_CHECK_REPORT=$(HANDOFF)/measure_check_$$corner.tsv MEASURE_REPORT=$(HANDOFF)/clocks_$$corner.tsv \
+		HANDOFF_DIR=$(MEASURED) HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_KIT=$(PLATFORM_COPY) \
+			HANDOFF_CHECK_REPORT=$(MEASURED)/measure_check_$$corner.tsv MEASURE_REPORT=$(MEASURED)/clocks_$$corner.tsv \
 			openroad -no_init -no_splash -exit flow/scripts/measure_clocks.tcl \
-			> $(HANDOFF)/clocks_$$corner.log 2>&1 || { tail -5 $(HANDOFF)/clocks_$$corner.log; exit 1; }; \
+			> $(MEASURED)/clocks_$$corner.log 2>&1 || { tail -5 $(MEASURED)/clocks_$$corner.log; exit 1; }; \
 	done
-	cat $(HANDOFF)/clocks_*.tsv
+	cat $(MEASURED)/clocks_*.tsv
 
 # Copy the hand-off views that are committed under handoff/
-# GDS and SPEF stay in the build folder: make handoff writes them again.
-# Sign-off's rebuilt check compares the committed copies with a new build.
-VIEWS := bpe.lef bpe.v bpe_slow.lib bpe_typical.lib bpe_fast.lib bpe_func.sdc bpe_shift.sdc
+# They are release 1.1's. GDS, SPEF and the netlist stay in the build folder:
+# make eco-handoff writes them again. Sign-off's rebuilt check compares the
+# committed copies with a new build.
+VIEWS := bpe.lef bpe_slow.lib bpe_typical.lib bpe_fast.lib bpe_func.sdc bpe_shift.sdc
 
 views:
-	for view in $(VIEWS); do test -s $(HANDOFF)/$$view || { echo "error: no $(HANDOFF)/$$view"; exit 1; }; done
-	cp $(addprefix $(HANDOFF)/,$(VIEWS)) handoff/
+	for view in $(VIEWS); do test -s $(ECO_HANDOFF)/$$view || { echo "error: no $(ECO_HANDOFF)/$$view"; exit 1; }; done
+	cp $(addprefix $(ECO_HANDOFF)/,$(VIEWS)) handoff/
 
 # Timing ECO on the routed block
 # Vt swaps chosen on the extracted wires and applied to the routed database
@@ -341,10 +368,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	touch $@
 
 # Sign-off from a clean checkout
-# Every step runs, and the target fails at the end if any of them failed.
-# signoff-checks does the same on the build as it stands; SIGNOFF_ARGS can
-# add --record or --release to the sign-off run.
+# Release 1.0 and its sign-off first, then the functional ECO on its
+# database and the ECO's sign-off. Every step runs, and the target fails at
+# the end if any of them failed. signoff-checks does the same on the build
+# as it stands; SIGNOFF_ARGS can add --record or --release to both sign-off
+# runs.
 SIGNOFF_ARGS ?=
+ECO_CHAINS := $(ECO_FINAL)/scan_chains.txt
 
 signoff:
 	$(MAKE) clean
@@ -361,4 +391,98 @@ signoff-checks:
 	$(MAKE) check-cases PLACED=$(FINAL)/6_final.odb || status=1; \
 	$(PYTHON) flow/scripts/check_vt_mix.py $(FINAL)/6_final.v || status=1; \
 	tests/formal/record_unpack_offer_last/run_offer_last.sh || status=1; \
+	$(MAKE) eco-design eco-synth eco-handoff || status=1; \
+	signoff run signoff/bpe_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-handoff-check || status=1; \
+	DESIGN_JSON=build/eco/design/design.json tests/reset_x/run_reset_x.sh || status=1; \
+	tests/scan_shift/run_scan_shift.sh $(ECO_FINAL)/6_final.odb $(ECO_CHAINS) || status=1; \
+	$(MAKE) checks PLACED=$(ECO_FINAL)/6_final.odb CHAINS=$(ECO_CHAINS) || status=1; \
+	$(PYTHON) flow/scripts/check_vt_mix.py $(ECO_FINAL)/6_final.v || status=1; \
 	exit $$status
+
+# Functional ECO: CTRL.FILTER_OFF
+# The frozen design above stays as it is. The ECO's RTL, model and bench are
+# a copy of it with the patches in eco/ applied, and its synthesis and layout
+# have a build folder of their own.
+ECO_DIR      := $(BUILD_DIR)/eco
+ECO_DESIGN   := $(ECO_DIR)/design
+ECO_WORK     := $(ECO_DIR)/flow
+ECO_STAMPS   := $(ECO_WORK)/stamps
+ECO_PATCHES  := eco/filter_off_rtl.patch $(wildcard eco/filter_off_bench.patch)
+ECO_SYNTH    := $(ECO_WORK)/results/asap7/bpe/base
+ECO_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(ECO_DESIGN)/design.json"))["files"] if "/models/" not in f))')
+ORFS_ECO      = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: eco-design eco-synth
+eco-design: $(ECO_STAMPS)/design.done
+
+$(ECO_STAMPS)/design.inputs: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@$(PYTHON) flow/scripts/stage_hash.py $@ design.json $(RTL_FILES) model/bpe_model.sv tb/bpe_tb.sv \
+		eco/make_design.py $(ECO_PATCHES)
+
+$(ECO_STAMPS)/design.done: $(ECO_STAMPS)/design.inputs
+	$(PYTHON) eco/make_design.py --dest build/eco/design $(ECO_PATCHES)
+	touch $@
+
+# Synthesis of the patched RTL, with the frozen design's script and settings
+eco-synth: $(ECO_STAMPS)/synth.done
+
+$(ECO_STAMPS)/synth.inputs: $(ECO_STAMPS)/design.done $(STAMPS)/synth.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(ECO_STAMPS)/design.inputs $(STAMPS)/synth.inputs
+
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.inputs
+	rm -rf $(ECO_SYNTH)
+	@start=$$(date +%s); $(ORFS_ECO) VERILOG_FILES='$(addprefix $(CURDIR)/,$(ECO_FILES))' do-yosys do-1_synth && \
+		echo "eco synth: $$(( $$(date +%s) - start )) s"
+	$(CHECK_LOGS) $(ECO_WORK)/logs/asap7/bpe/base/1_*.log
+	touch $@
+
+# ECO on the released database
+# Patch: new cells placed with every released cell locked, wires of the
+# changed nets removed. Route: those nets alone, in a scratch session.
+# Finish: fill, final report and GDS of the variant.
+ECO_FINAL := $(WORK)/results/asap7/bpe/filter_off
+ECO_LOGS  := $(WORK)/logs/asap7/bpe/filter_off
+ECO_RUN    = ECO_SOURCE=$(FINAL) $(ORFS) FLOW_VARIANT=filter_off run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: eco-patch eco-route eco-finish
+eco-patch: $(STAMPS)/filter_off_patch.done
+
+$(STAMPS)/filter_off_patch.inputs: $(STAMPS)/eco.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/eco.inputs eco/filter_off_rtl.patch flow/scripts/eco_filter_off.tcl
+
+$(STAMPS)/filter_off_patch.done: $(STAMPS)/filter_off_patch.inputs
+	rm -rf $(ECO_FINAL) $(ECO_LOGS)
+	mkdir -p $(ECO_FINAL)
+	cp $(FINAL)/scan_chains.txt $(ECO_FINAL)/
+	@start=$$(date +%s); $(call ECO_RUN,eco_filter_off.tcl,7_1_eco_patch) && \
+		echo "eco patch: $$(( $$(date +%s) - start )) s"
+	touch $@
+
+eco-route: $(STAMPS)/filter_off_route.done
+
+$(STAMPS)/filter_off_route.inputs: $(STAMPS)/filter_off_patch.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/filter_off_patch.inputs flow/scripts/eco_route.tcl \
+		flow/scripts/eco_special.py flow/scripts/eco_splice.py --setting 'threads=8'
+
+$(STAMPS)/filter_off_route.done: $(STAMPS)/filter_off_route.inputs
+	rm -f $(ECO_FINAL)/eco_scratch* $(ECO_FINAL)/eco_routed* $(ECO_FINAL)/5_route.*
+	@start=$$(date +%s); $(call ECO_RUN,eco_route.tcl,7_2_eco_route) && \
+		echo "eco route: $$(( $$(date +%s) - start )) s"
+	touch $@
+
+eco-finish: $(STAMPS)/filter_off_finish.done
+
+$(STAMPS)/filter_off_finish.inputs: $(STAMPS)/filter_off_route.done FORCE
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/filter_off_route.inputs flow/settings/finish.mk \
+		flow/scripts/final_setup.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl
+
+$(STAMPS)/filter_off_finish.done: $(STAMPS)/filter_off_finish.inputs
+	rm -f $(ECO_FINAL)/6_* $(ECO_LOGS)/6_*
+	@start=$$(date +%s); $(ORFS) FLOW_VARIANT=filter_off do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+		echo "eco finish: $$(( $$(date +%s) - start )) s"
+	$(call FLOW_CHECKS,6_final.odb,6_final.sdc,legal,6_flow_checks) FLOW_VARIANT=filter_off
+	touch $@

@@ -12,13 +12,15 @@ r06 bit for bit, so the figures of either run hold for the release.
 Views
 -----
 
-``make`` (or ``make handoff``) builds the views from a clean checkout, out of
-the final database (the ECO stage's), into ``build/handoff/``.
+``make`` builds the views of both releases from a clean checkout. Release
+1.1's views come from the functional ECO's final database (``make
+eco-handoff``, into ``build/eco/handoff/``), and release 1.0's from the
+timing ECO's (``make handoff``, into ``build/handoff/``).
 ``handoff/README.md`` lists each file with its corner or mode, its source and
-its size. The LEF, the netlist, the Liberty files and the SDC files are also
-committed under ``handoff/``, and sign-off's ``rebuilt`` check compares them
-with a new build. The GDS and the SPEF files are over 90 MB each and are
-built, not committed.
+its size. Release 1.1's LEF, Liberty files and SDC files are also committed
+under ``handoff/``, and the ``rebuilt`` check of ``signoff/bpe_eco.toml``
+compares them with a new build. The netlist (9 MB), the GDS and the SPEF
+files (over 90 MB each) are built, not committed.
 
 =============  ==================================================  =====================
 View           Content                                             Corner or mode

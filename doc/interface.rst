@@ -427,7 +427,9 @@ The slave handles one write and one read at a time, each independently.
 * A write and a read of one register in flight together: the order is free.
 * A write to CTRL takes effect at a ``clk_cfg`` edge W, which is also a
   ``clk_core`` edge. The core follows from edge W+1, so a request on the L2
-  port after edge W+1 or later obeys the new FETCH_EN.
+  port after edge W+1 or later obeys the new FETCH_EN, and a hint decision
+  registered at edge W+1 or later obeys the new FILTER_OFF. A decision
+  registered at edge W or earlier obeys the old value.
 * Address bits 1:0 are ignored. ``axi_wstrb`` selects bytes of a write.
 * Unmapped addresses read 0 and answer SLVERR (2'b10). A write to an unmapped
   or read-only register answers SLVERR and changes nothing. Other accesses
@@ -450,7 +452,9 @@ The slave handles one write and one read at a time, each independently.
      - CTRL
      - RW
      - 0x00000001
-     - Bit 0 FETCH_EN: when 0, no new L2 request is issued. Other bits read 0
+     - Bit 0 FETCH_EN: when 0, no new L2 request is issued. Bit 1
+       FILTER_OFF: when 1, every hint is decided new (see `Filter off`_).
+       Other bits read 0
    * - 0x008
      - STATUS
      - RO, core
@@ -497,6 +501,26 @@ The slave handles one write and one read at a time, each independently.
      - RO, core
      - 0
      - Cycles in which ``btb_valid[0]`` and ``btb_busy`` are both high
+
+Filter off
+~~~~~~~~~~
+
+``CTRL.FILTER_OFF`` is for performance debugging. While it is 1, every hint
+is decided new and is then handled exactly as any new hint: it holds a hint
+queue entry from its decision edge and is fetched, its tag is written into
+its filter set and its key into the CAM, ``evt_hint_new`` is high after its
+decision edge and ``CNT_HINT_NEW`` counts it. ``evt_hint_dup`` stays low and
+``CNT_HINT_DUP`` does not count. Issue and decision timing, the filter
+latency, the ready rule and the insertion order and latency are the same as
+with the bit at 0.
+
+A hint whose decision is registered at the write's edge W is decided with
+the old value, and every hint decided at edge W+1 or later with the new one.
+Because a duplicate written while the bit is 1 stores its tag and key again,
+a set can then hold one tag in both ways and the CAM one key in two entries.
+Once the bit is 0 again, such a hint and every later one with its key is a
+duplicate, as the rule above gives. With the bit at 0 the engine behaves
+exactly as without it.
 
 Counters are 32 bits, wrap, and run on ``clk_core``. An event is counted
 within two ``clk_core`` edges of the cycle in which it shows at the ports,
@@ -550,7 +574,9 @@ edges):
   at that edge is dropped too, with no effect and no response.
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high again after the
   second ``clk_cfg`` edge that samples the reset high.
-* CTRL returns to its reset value. The core follows from its next edge.
+* CTRL returns to its reset value (FETCH_EN 1, FILTER_OFF 0) at the second
+  ``clk_cfg`` edge that samples the reset low. The core follows from its
+  next edge, so every decision registered after that edge obeys FILTER_OFF 0.
 * The core keeps running. Event counters keep their values.
 * A reset of either domain alone never issues a command to the core, such as
   a counter clear, whatever commands came before it.

@@ -1,0 +1,142 @@
+Functional ECO: filter off
+==========================
+
+Release 1.1 adds ``CTRL.FILTER_OFF`` (``doc/interface.rst``, "Filter off") to
+the signed-off layout of release 1.0 as an ECO. The frozen design's RTL,
+constraints and scripts are not changed, so ``make`` still rebuilds release
+1.0's database and views. The ECO starts from release 1.0's final database
+and changes only the cells and nets that the new bit needs.
+
+The change
+----------
+
+The RTL change is the patch ``eco/filter_off_rtl.patch``. The model and bench
+change is ``eco/filter_off_bench.patch``. ``make eco-design`` applies both to
+a copy of the frozen design in ``build/eco/design``, which is the design of
+the ECO's sign-off configuration ``signoff/bpe_eco.toml``.
+
+In ``bpe_cfg`` the write data register keeps bit 1 beside bit 0
+(``write_filter_off``), and ``ctrl_filter_off`` is loaded from it by the same
+CTRL write that loads FETCH_EN. Its reset value is 0. A read of CTRL returns
+it in bit 1. In ``bpe_dup_filter`` a hint is a duplicate only while the bit
+is 0::
+
+   duplicate = (tag_hit | cam_hit) & ~filter_off
+
+Every consumer of the decision follows from ``duplicate``: the filter and
+CAM write (``insert_valid``), the hint queue push, both event flops, and the
+intake's reservation count and ready flop. So a forced-new hint is handled
+exactly as any new hint, which is what the specification asks.
+
+Timing at the switching edge
+----------------------------
+
+``ctrl_filter_off`` is a ``clk_cfg`` register, as ``ctrl_fetch_enable`` is,
+and it drives the decision without a register in the core. It changes at
+the write's ``clk_cfg`` edge W, which is also a ``clk_core`` edge. The
+decision registered at edge W was computed in the cycle before W, so it uses
+the old value. The decision registered at W+1 uses the new one. This is the
+rule that the specification gives, and it needs no core-side register.
+
+The path from ``ctrl_filter_off`` to the decision registers is a
+``clk_cfg`` to ``clk_core`` path of one ``clk_core`` period (1.176 ns), timed
+by the existing constraints like every other path between the two clocks,
+with the 20 ps port skew in its uncertainty. There is no new exception. The
+bit itself settles one ``clk_core`` cycle before any decision uses it, so its
+own wire delay is not critical. The added gate, however, sits at the end of
+the decision cone, on ``tag_hit | cam_hit``, whose inputs come from the
+filter banks' read data and the CAM compare. Release 1.0 has its least setup
+slack on another path (+6.3 ps in ``u_compact``); the slack of the decision
+endpoints on the released database sets how fast the added gate must be.
+
+Hold at edge W is the same-edge check between two in-phase clocks, as for
+FETCH_EN. The new write data flop takes ``axi_wdata[1]``, whose input delay
+has a minimum of 0, so it needs hold buffers, as bit 0 has.
+
+The patch
+---------
+
+No tool computes a functional patch. The patched RTL is synthesized with
+the frozen design's script (``make eco-synth``) to give the reference netlist
+for the equivalence check, but its cones are not copied: flat synthesis
+restructures thousands of unrelated gates, and copying the changed
+registers' cones would replace repaired logic. The patch instead adds the
+few gates that the change needs at nets that the script finds by structure
+from named registers, and sign-off's ``equiv`` proves the result equal,
+register by register, to the resynthesized netlist.
+
+.. list-table:: Patch cells (``flow/scripts/eco_filter_off.tcl``)
+   :header-rows: 1
+
+   * - Cells
+     - Function
+     - Found from
+   * - ``u_cfg.write_filter_off_reg`` (scan flop), inverter, AND3, AO21
+     - Hold ``axi_wdata[1]`` on the write data handshake, as bit 0 is held
+     - The data input cone of ``u_cfg.write_bit_reg``
+   * - ``u_cfg.ctrl_filter_off_reg`` (scan flop), NAND2, OA211, inverter
+     - Load the bit on a CTRL write, clear it on the configuration reset
+     - The data input cone of ``u_cfg.ctrl_fetch_enable_reg``
+   * - AND5, AND4, AND3, AO21
+     - Return the bit in ``axi_rdata[1]`` when the read word is 1 (CTRL)
+     - ``u_cfg.read_word`` registers and the data input of
+       ``u_cfg.axi_rdata[1]_reg``
+   * - OR2
+     - Force the not-duplicate net to 1 while the bit is set
+     - The net shared by the data inputs of ``u_dup_filter.insert_valid_reg``
+       and ``u_dup_filter.evt_hint_dup_reg``
+
+Both new flops are scan flops on the ``clk_cfg`` chain (chain 15, 67 stages
+in release 1.0, 69 after the ECO), each put in after the chain stage nearest
+to it, and their clock pins join the nearest ``clk_cfg`` leaf net.
+
+The procedure
+-------------
+
+``make eco-filter-off`` runs these stages on
+``build/flow/results/asap7/bpe/eco/6_final.odb`` (release 1.0), each saving
+its database under ``build/flow/results/asap7/bpe/filter_off``:
+
+#. Patch. Add and connect the cells above, place each beside the pins it
+   connects, with every released cell locked, remove only the fill cells that
+   the new cells cover, and legalize. Repair setup and hold of the changed
+   paths with new buffers and new cells only. Destroy the wires of every net
+   whose connections changed, and list those nets.
+#. Route. A router session that reads the patched database sees markers on
+   untouched wires that the routing session did not report (run r06), and
+   repairing them reroutes untouched nets. So the listed nets are routed in a
+   scratch session read from the DEF, in which every other net is made
+   special, with its wires as special wiring. The router then sees them as
+   fixed shapes that it must keep clear of, but neither checks nor moves
+   them. The routed wires of the listed nets are copied back into the
+   patched database, and fill cells go into the gaps left.
+#. Finish. Extract, report, and write the GDS, as the flow's final stage
+   does.
+
+Frozen figures
+--------------
+
+``signoff/bpe_eco.toml`` compares the ECO's final database with release
+1.0's and keeps ports, pins, pin order, outline, placement and the clock
+tree, with the new flops and removed fill cells listed by name and reason.
+Its targets, set from the patch above before the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Basis
+   * - ``cells_moved``
+     - 0
+     - every released cell is locked
+   * - ``cells_added``
+     - at most 60
+     - 15 patch cells, up to 25 hold and repair buffers, and fill cells in
+       the gaps left beside them
+   * - ``cells_removed``
+     - at most 40
+     - fill cells under the new cells only
+   * - ``nets_rerouted``
+     - at most 60
+     - the new nets and the nets whose connections change

@@ -1,16 +1,20 @@
 # Hand-off views of the `bpe` block
 
-Generated files: `make handoff` writes them into `build/handoff` from the
-final routed database, `build/flow/results/asap7/bpe/eco/6_final.odb` (the
-ECO stage's), with flow/scripts/handoff_timing.tcl and handoff_design.tcl.
-`make views` copies the committed ones here. Do not edit them. Sign-off's
-`rebuilt` check compares each committed view with a new build.
+Generated files of release 1.1: `make eco-handoff` writes them into
+`build/eco/handoff` from the functional ECO's final database,
+`build/flow/results/asap7/bpe/filter_off/6_final.odb`, with
+flow/scripts/handoff_timing.tcl and handoff_design.tcl. `make views` copies
+the committed ones here. Do not edit them. The `rebuilt` check of
+`signoff/bpe_eco.toml` compares each committed view with a new build.
+`make handoff` writes release 1.0's views the same way into `build/handoff`,
+from `build/flow/results/asap7/bpe/eco/6_final.odb`; none of them is
+committed.
 
 | File | Content | Corner or mode | Committed | Size |
 | --- | --- | --- | --- | --- |
 | `bpe.gds` | routed, filled layout (copy of `6_final.gds`) | | no, built | 94 MB |
 | `bpe.lef` | abstract: outline, pins, supply pins on M9, obstructions; M1 to M4 and the implants left open over the keep-out | | yes | 155 kB |
-| `bpe.v` | routed netlist without physical-only cells | | yes | 8.9 MB |
+| `bpe.v` | routed netlist without physical-only cells | | no, built | 8.9 MB |
 | `bpe_slow.lib` | timing model, written in a session with only this corner loaded | SS | yes | 649 kB |
 | `bpe_typical.lib` | timing model, as above | TT | yes | 648 kB |
 | `bpe_fast.lib` | timing model, as above | FF | yes | 647 kB |
