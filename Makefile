@@ -465,13 +465,30 @@ $(STAMPS)/filter_off_patch.done: $(STAMPS)/filter_off_patch.inputs
 eco-route: $(STAMPS)/filter_off_route.done
 
 $(STAMPS)/filter_off_route.inputs: $(STAMPS)/filter_off_patch.done FORCE
-	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/filter_off_patch.inputs flow/scripts/eco_route.tcl \
-		flow/scripts/eco_special.py flow/scripts/eco_splice.py --setting 'threads=8'
+	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/filter_off_patch.inputs flow/scripts/eco_route.py \
+		flow/scripts/eco_splice.py --setting 'threads=8'
+
+# The scratch session reads the patched database, so it needs no LEF.
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT, \
+	$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) $(PLATFORM_COPY)/lib/NLDM/fakeregfile_128x64.lib
+ECO_ROUTE_ENV = ECO_PATCHED_ODB=$(ECO_FINAL)/eco_patch.odb ECO_NETS=$(ECO_FINAL)/eco_nets.txt \
+	ECO_SCRATCH_ODB=$(ECO_FINAL)/eco_scratch.odb ECO_REPORT_STEM=$(ECO_FINAL)/eco_scratch \
+	ECO_ROUTED_ODB=$(ECO_FINAL)/5_route.odb ECO_FILL_CELLS=$(ECO_FINAL)/eco_fill_cells.txt \
+	FASTROUTE_TCL=$(PLATFORM_COPY)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	ECO_SDC=$(ECO_FINAL)/eco_patch.sdc ECO_LIBERTY="$(ECO_LIBERTY)"
 
 $(STAMPS)/filter_off_route.done: $(STAMPS)/filter_off_route.inputs
-	rm -f $(ECO_FINAL)/eco_scratch* $(ECO_FINAL)/eco_routed* $(ECO_FINAL)/5_route.*
-	@start=$$(date +%s); $(call ECO_RUN,eco_route.tcl,7_2_eco_route) && \
-		echo "eco route: $$(( $$(date +%s) - start )) s"
+	rm -f $(ECO_FINAL)/eco_scratch* $(ECO_FINAL)/5_route.*
+	mkdir -p $(ECO_LOGS)
+	@start=$$(date +%s); \
+	env $(ECO_ROUTE_ENV) taskset -c $(ROUTE_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_route.py \
+		> $(ECO_LOGS)/7_2_eco_route.log 2>&1 || { tail -20 $(ECO_LOGS)/7_2_eco_route.log; exit 1; }; \
+	grep -e "^eco route" -e "DRT-0199" -e "ERROR" $(ECO_LOGS)/7_2_eco_route.log; \
+	env $(ECO_ROUTE_ENV) taskset -c $(FLOW_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_splice.py \
+		> $(ECO_LOGS)/7_3_eco_splice.log 2>&1 || { tail -20 $(ECO_LOGS)/7_3_eco_splice.log; exit 1; }; \
+	grep -e "^eco splice: [0-9]" -e "wrote" -e "DPL-0001" $(ECO_LOGS)/7_3_eco_splice.log; \
+	cp $(ECO_FINAL)/eco_patch.sdc $(ECO_FINAL)/5_route.sdc; \
+	echo "eco route: $$(( $$(date +%s) - start )) s"
 	touch $@
 
 eco-finish: $(STAMPS)/filter_off_finish.done

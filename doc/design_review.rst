@@ -6,7 +6,9 @@ concrete cases through it cycle by cycle, and by recomputing its budgets. Each
 row below is a fault that such a case showed, with the fix that was made to
 the plan. Rows R1 to R11 came from the first review. Rows R12 to R16 came from a
 second review of the corrected plan. Row R17 came from checking the frozen
-RTL against its committed tests. No requirement was eased.
+RTL against its committed tests. Rows R18 to R21 came from a review of the
+FILTER_OFF ECO plan (``doc/eco.rst``) by working cases through the patched
+RTL, the patch script and the released databases. No requirement was eased.
 
 The bench runs are named by their plus-arguments (``+test=NAME``) and are
 described in ``doc/verification.rst``.
@@ -165,3 +167,47 @@ described in ``doc/verification.rst``.
        unchanged.
      - Synthesis of the changed RTL gives a netlist identical to the frozen
        one (run r07), and every bench run
+   * - R18
+     - Every free site of the released block holds a fill cell and the plan
+       locked every released cell, so the legalizer had no site for a new
+       cell. Clearing a window round each cell took 13 to 32 fill cells each
+       (220 for the patch on a filled clock tree database), far above the
+       ``cells_removed`` target, and refilling the windows would have added
+       as many.
+     - Moderate
+     - Each new cell takes the nearest run of adjacent fill cells whose width
+       is the cell's or just above, and only that run is removed. The targets
+       count fill cells and are set from a trial of the patch stage.
+     - ``eco_cells.txt`` of the patch stage; ``frozen`` and ``goals`` of
+       ``signoff/bpe_eco.toml``
+   * - R19
+     - The plan repaired timing only before routing, while the clock leaf
+       net of the CTRL flops (10 sinks capturing AXI inputs) and two scan
+       enable nets of 41 and 45 pins are routed again. A hold miss from the
+       new leaf wiring, against release margins of +7.6 ps on ``clk_cfg``,
+       would have had no stage left to repair it.
+     - Moderate
+     - Setup and hold of the ECO's database are read from sign-off in both
+       modes at every corner, and a miss is repaired by another round of the
+       stages on new cells and nets only.
+     - ``slack`` of ``signoff/bpe_eco.toml``
+   * - R20
+     - The specification said that a hint forced new while the bit was 1,
+       and every later one with its key, is a duplicate once the bit is 0.
+       On the patched RTL, after 48 other new hints and two inserts into its
+       set, that key is rightly decided new again.
+     - Minor
+     - The sentence is replaced: once the bit is 0, every hint is decided by
+       the duplicate rule on the contents that the forced writes left.
+     - ``+test=axi_regs_filter_off`` (the set after the bit clears)
+   * - R21
+     - The plan said that the bit settles one cycle before a decision uses
+       it, while it is launched at W and used at W+1 over about 230 um of
+       wire; and it joined the new flops to the nearest ``clk_cfg`` leaf,
+       where the nearest flops sit behind the read clock gate, which passes
+       an edge only on a read, so CTRL writes would be lost.
+     - Minor
+     - The plan gives the one-cycle path with its measured slack (+244 ps at
+       the clock tree stage), and each new flop joins its bit 0 twin's leaf
+       and scan enable.
+     - ``slack``, ``clocks`` and ``equiv`` of ``signoff/bpe_eco.toml``

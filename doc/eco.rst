@@ -42,12 +42,14 @@ The path from ``ctrl_filter_off`` to the decision registers is a
 ``clk_cfg`` to ``clk_core`` path of one ``clk_core`` period (1.176 ns), timed
 by the existing constraints like every other path between the two clocks,
 with the 20 ps port skew in its uncertainty. There is no new exception. The
-bit itself settles one ``clk_core`` cycle before any decision uses it, so its
-own wire delay is not critical. The added gate, however, sits at the end of
-the decision cone, on ``tag_hit | cam_hit``, whose inputs come from the
-filter banks' read data and the CAM compare. Release 1.0 has its least setup
-slack on another path (+6.3 ps in ``u_compact``); the slack of the decision
-endpoints on the released database sets how fast the added gate must be.
+bit is launched at W and used by the decision registered at W+1, so its path
+is a full one-cycle path of about 230 um of wire: from ``u_cfg`` at the south
+edge to the gate beside the filter's decision logic near the north edge, and
+from there to the decision registers. The added gate sits at the end of the
+decision cone, on ``tag_hit | cam_hit``, whose inputs come from the filter
+banks' read data and the CAM compare. At the clock tree stage the worst path
+through the not-duplicate net had +244 ps at SS and the FETCH_EN path to the
+intake +253 ps, so one OR2 there carries no setup risk.
 
 Hold at edge W is the same-edge check between two in-phase clocks, as for
 FETCH_EN. The new write data flop takes ``axi_wdata[1]``, whose input delay
@@ -87,8 +89,14 @@ register by register, to the resynthesized netlist.
        and ``u_dup_filter.evt_hint_dup_reg``
 
 Both new flops are scan flops on the ``clk_cfg`` chain (chain 15, 67 stages
-in release 1.0, 69 after the ECO), each put in after the chain stage nearest
-to it, and their clock pins join the nearest ``clk_cfg`` leaf net.
+in release 1.0, 69 after the ECO). Each follows its bit 0 twin
+(``write_bit_reg`` and ``ctrl_fetch_enable_reg``) on the chain and joins the
+twin's clock leaf net and scan enable net. The twin's leaf, not merely the
+nearest one, is taken because the read data flops nearby sit behind the read
+clock gate, which passes an edge only on a read. The buffers that
+``axi_wdata[0]`` has on its way to its AND3 (the port buffer and the hold
+buffers) are repeated for bit 1 with the same masters, each beside its twin,
+so that bit 1 gets bit 0's hold margin.
 
 The procedure
 -------------
@@ -97,11 +105,12 @@ The procedure
 ``build/flow/results/asap7/bpe/eco/6_final.odb`` (release 1.0), each saving
 its database under ``build/flow/results/asap7/bpe/filter_off``:
 
-#. Patch. Add and connect the cells above, place each beside the pins it
-   connects, with every released cell locked, remove only the fill cells that
-   the new cells cover, and legalize. Repair setup and hold of the changed
-   paths with new buffers and new cells only. Destroy the wires of every net
-   whose connections changed, and list those nets.
+#. Patch. Add and connect the cells above. Every free site of the released
+   block holds a fill cell and no released cell may move, so each new cell
+   takes the run of adjacent fill cells nearest its place (beside its twin,
+   or at the mean of the pins it connects) whose width is the cell's or just
+   above it. Only those fill cells are removed. Destroy the wires of every
+   net whose connections changed, and list those nets.
 #. Route. A router session that reads the patched database sees markers on
    untouched wires that the routing session did not report (run r06), and
    repairing them reroutes untouched nets. So the listed nets are routed in a
@@ -111,7 +120,12 @@ its database under ``build/flow/results/asap7/bpe/filter_off``:
    them. The routed wires of the listed nets are copied back into the
    patched database, and fill cells go into the gaps left.
 #. Finish. Extract, report, and write the GDS, as the flow's final stage
-   does.
+   does. The rerouted nets include the clock leaf nets of the two twins and
+   their scan enable nets, whose sinks capture AXI inputs with hold margins
+   of a few picoseconds. Setup and hold are therefore read from sign-off's
+   extracted timing of the ECO's database in both modes at every corner,
+   and a miss is repaired by a further round of the same stages on the new
+   cells and nets only.
 
 Frozen figures
 --------------

@@ -518,9 +518,9 @@ A hint whose decision is registered at the write's edge W is decided with
 the old value, and every hint decided at edge W+1 or later with the new one.
 Because a duplicate written while the bit is 1 stores its tag and key again,
 a set can then hold one tag in both ways and the CAM one key in two entries.
-Once the bit is 0 again, such a hint and every later one with its key is a
-duplicate, as the rule above gives. With the bit at 0 the engine behaves
-exactly as without it.
+Once the bit is 0 again, every hint is decided by the rule above, on the
+filter and CAM contents that these writes left. With the bit at 0 the engine
+behaves exactly as without it.
 
 Counters are 32 bits, wrap, and run on ``clk_core``. An event is counted
 within two ``clk_core`` edges of the cycle in which it shows at the ports,
@@ -575,8 +575,9 @@ edges):
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high again after the
   second ``clk_cfg`` edge that samples the reset high.
 * CTRL returns to its reset value (FETCH_EN 1, FILTER_OFF 0) at the second
-  ``clk_cfg`` edge that samples the reset low. The core follows from its
-  next edge, so every decision registered after that edge obeys FILTER_OFF 0.
+  ``clk_cfg`` edge C that samples the reset low. The core follows as after a
+  write at C: a decision registered at ``clk_core`` edge C+1 or later obeys
+  FILTER_OFF 0, and one registered at C or earlier the value from before.
 * The core keeps running. Event counters keep their values.
 * A reset of either domain alone never issues a command to the core, such as
   a counter clear, whatever commands came before it.

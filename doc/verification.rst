@@ -357,6 +357,60 @@ R3 is covered by the 16-slot build only. The 8-slot configuration was removed
 from the RTL (R17), so the bench has no run for it. R10 and R16 are timing findings, covered by sign-off
 and not by the bench.
 
+Release 1.1: FILTER_OFF
+-----------------------
+
+Release 1.1 adds ``CTRL.FILTER_OFF`` as an ECO (``doc/eco.rst``). Its RTL,
+model and bench changes are patches in ``eco/``, which ``make eco-design``
+applies to a copy in ``build/eco/design``; the committed model and bench stay
+release 1.0's. The patched model follows the bit as each decision sees it.
+When both write channels are held after ``clk_cfg`` edge E, the write takes
+effect at W = E+2 and applies to decisions from edge W+1. A write due at an
+edge that samples ``rst_cfg_n`` low is dropped, and the second such edge C
+restores 0 for decisions from edge C+1. While the bit is 1, every hint is new
+and is written into its set and the CAM.
+
+The bench still has twelve runs. The run ``+test=axi_regs`` becomes
+``+test=axi_regs_filter_off``, which runs the release 1.0 ``axi_regs``
+sequence unchanged and then the phases below. In ``axi_regs`` only the three
+CTRL read-backs after writes with bit 1 set now expect it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Phase
+     - What it checks
+   * - One set, bit set
+     - Equal hints in one beat and back to back, all in one filter set:
+       exactly the seven repeats are forced new, and the counters read back
+       the decisions.
+   * - The set after the bit clears
+     - After 48 other keys have moved the CAM past the set, a repeated
+       sequence finds one tag in both ways of the set, so one tag survives a
+       replacement that would otherwise evict it.
+   * - Switches in traffic
+     - Ten switches each way in a stream of 90% repeats, with the write's
+       order and lag varied. A repeat is decided at W and at W+1 in both
+       directions (the run fails if any of the four cases is missing).
+       ``CNT_HINT_DUP`` is unchanged while the bit is 1, and both counters
+       are checked after each switch. Events, ready, request order, entries
+       and both latencies are checked by the model throughout.
+   * - Configuration reset
+     - A cfg reset alone with the bit set, in traffic. A CTRL read offered in
+       the first cycle after it returns ``00000001`` with OKAY, a repeat is a
+       duplicate again at C+1, and a fresh key sent as a pair and then alone
+       gives exactly two duplicates.
+
+Five faults in ``tests/faults/filter_off_*.patch``, planted in the patched
+copy, show that the bench catches errors in the new logic whatever the
+mutant draw: the bit ignored by the decision, the bit one ``clk_core`` edge
+late, the bit kept through a cfg reset, bit 1 not read back, and a forced-new
+hint not written into the filter. Each fails ``axi_regs_filter_off`` when run
+by hand, and each is a ``[[fault]]`` of ``signoff/bpe_eco.toml``. Not
+covered by the bench: the bit kept through a core reset, and bit 1 set with
+FETCH_EN 0 in traffic.
+
 Mutants
 -------
 

@@ -125,7 +125,7 @@
  
      // Follow FETCH_EN through a cfg reset
      // CTRL holds its reset value from the edges that sample the reset low, so
-@@ -653,13 +658,30 @@
+@@ -653,13 +658,32 @@
        model.fetch_known_on(core_edge + 2);
      end
  
@@ -149,14 +149,16 @@
          if (axi_awvalid && axi_awready) write_aw_done = 1;
          if (axi_wvalid && axi_wready) write_w_done = 1;
 +
-+        // Apply FILTER_OFF from the edge after the one that takes the write
++        // Apply FILTER_OFF to the decisions after the write's edge
++        // Both channels are held after this edge, so the write takes effect at
++        // the next clk_cfg edge W, two clk_core edges on.
 +        if (!write_held && write_aw_done && write_w_done && write_op.addr[11:2] == RegCtrl[11:2] && write_op.strb[0])
 +          model.filter_off_from(core_edge + 3, write_op.data[1]);
 +
          if (axi_bvalid && !write_b_seen) begin
            write_b_seen = 1;
            write_wait = 0;
-@@ -932,8 +954,7 @@
+@@ -932,8 +956,7 @@
    endtask
  
    // Check one counter
@@ -166,7 +168,7 @@
      bit [1:0]  resp;
      longint    at;
      longint    low;
-@@ -947,6 +968,11 @@
+@@ -947,6 +970,11 @@
        tb_fail($sformatf("counter %h reads %0d, bench counted %0d to %0d", addr, data, low, high));
    endtask
  
@@ -178,7 +180,7 @@
    task automatic check_all_counters();
      for (bit [11:0] addr = RegHintNew; addr <= RegYield; addr += 4) check_counter(addr);
    endtask
-@@ -1823,11 +1849,11 @@
+@@ -1823,11 +1851,11 @@
      // Writes
      $display("[%0d] axi: writes, strobes, read-only and unmapped", core_edge);
      cfg_write(RegCtrl, 32'hFFFF_FFFE);
@@ -193,7 +195,7 @@
      cfg_write(RegCtrl | 12'h2, 32'h0, RespOkay, 4'hF, 2, 3);
      expect_read(RegCtrl, 0);
      cfg_write(RegCtrl, 32'h1, RespOkay, 4'hF, 0, 0, 5);
-@@ -1882,6 +1908,150 @@
+@@ -1882,6 +1910,151 @@
      check_status();
    endtask
  
@@ -223,8 +225,8 @@
 +    dec_gap_percent = 0;
 +    latencies = model.insert_latency_count;
 +
-+    // Equal hints in one beat and back to back
-+    // Every write lands in one set, so the set ends with the last tag in both ways.
++    // Send equal hints in one beat and back to back
++    // Every hint falls in one set, so the set ends with the last tag in both ways.
 +    $display("[%0d] filter off: equal hints in one beat and back to back in one set", core_edge);
 +    set = 8'h6B;
 +    a = key_for(set, 32'h0F0F_0001, 0);
@@ -247,7 +249,8 @@
 +    check_counter(RegHintNew);
 +    check_counter(RegHintDup);
 +
-+    // Filter on again after the CAM has moved past the set's keys
++    // Clear the bit, move the CAM past the set's keys, then repeat them
++    // The set holds c in both ways, so c outlives one replacement and b does not.
 +    $display("[%0d] filter off: bit cleared, 48 other keys, then the set's keys again", core_edge);
 +    cfg_write(RegCtrl, 1);
 +    expect_read(RegCtrl, 1);
@@ -256,10 +259,10 @@
 +    push_keys(keys);
 +    drain();
 +    dups = model.counts.hint_dup;
-+    keys = '{c, a, b, a};
++    keys = '{c, b, c, a, c};
 +    push_keys(keys);
 +    drain();
-+    $display("[%0d] filter off: %0d of 4 decided duplicate", core_edge, model.counts.hint_dup - dups);
++    $display("[%0d] filter off: %0d of 5 decided duplicate", core_edge, model.counts.hint_dup - dups);
 +    check_counter(RegHintNew);
 +    check_counter(RegHintDup);
 +
@@ -279,7 +282,7 @@
 +      read_counter(RegHintDup, dup_last);
 +      if (dup_last != dup_first) tb_fail($sformatf("CNT_HINT_DUP moved from %0d to %0d with FILTER_OFF 1", dup_first, dup_last));
 +      cfg_write(RegCtrl, 1, RespOkay, 4'hF, (i + 1) % 3, (i + 2) % 4);
-+      wait_core(40 + below(rng_test, 80));
++      wait_core(150 + below(rng_test, 100));
 +      check_counter(RegHintNew);
 +      check_counter(RegHintDup);
 +      $display("[%0d] filter off: switch %0d, %0d hints held, %0d forced new so far", core_edge, i,
@@ -292,7 +295,7 @@
 +    if (model.switch_hits[0][0] == 0) tb_fail("no duplicate decided at the edge of a write that clears FILTER_OFF");
 +    if (model.switch_hits[0][1] == 0) tb_fail("no duplicate decided at the edge after a write that clears FILTER_OFF");
 +
-+    // Cfg reset in the stream with the bit set
++    // Reset cfg alone in the stream with the bit set
 +    // The CTRL read is offered from the first cycle after the reset.
 +    $display("[%0d] filter off: cfg reset alone in the stream, CTRL read in the first cycle after it", core_edge);
 +    cfg_write(RegCtrl, 3);
@@ -320,7 +323,7 @@
 +    dec_stream = 0;
 +    drain();
 +
-+    // Filtered again
++    // Check that repeated hints are dropped again
 +    a = fresh_key();
 +    dups = model.counts.hint_dup;
 +    beats.push_back(beat_of(2'b11, a, a));
@@ -344,7 +347,7 @@
    task automatic run_random();
      $display("[%0d] random: every stimulus knob varied in phases", core_edge);
      bring_up();
-@@ -1951,6 +2121,14 @@
+@@ -1951,6 +2124,14 @@
        "reset_core":     run_reset_core();
        "reset_cfg":      run_reset_cfg();
        "axi_regs":       run_axi();

@@ -63,6 +63,29 @@ names = [
 ]
 reason = "hint bits 63:48 and 5:0 lie outside the record line address, AXI address bits 1:0 are ignored, and only bits 1:0 and byte 0 of the write data are used by CTRL and CNT_CLEAR"
 
+# Faults planted in the patched copy
+# Errors the FILTER_OFF logic could plausibly have, each of which the bench
+# must catch whatever the mutant draw.
+[[fault]]
+patch = "tests/faults/filter_off_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_off_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_off_kept_by_cfg_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_off_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_off_no_filter_write.patch"
+fails = "bench"
+
 # Hand-off views
 # make eco-handoff writes them from the ECO's final database and make views
 # copies them to handoff/; each committed view must equal a new build. The

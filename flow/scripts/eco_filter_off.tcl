@@ -492,51 +492,77 @@ foreach cell $added {
   }
 }
 
-# Clear fill cells around each place
-# Only fill cells within two rows and 2 um of a new cell's place are removed;
-# the router and legalizer see every other released cell as it is.
+# Place each new cell on a run of fill cells
+# Every free site of the released block holds a fill cell, and no released
+# cell may move. Each new cell therefore takes the run of adjacent fill cells
+# nearest its place whose width is the cell's or just above it, in the rows
+# around the place. Only that run is removed; any sites left over are filled
+# again after routing.
 set fill_masters $::env(FILL_CELLS)
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set margin [ord::microns_to_dbu 2.0]
+set fills_by_row {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    lassign [$inst getLocation] x y
+    dict lappend fills_by_row $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+}
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set removed {}
-dict for {cell place} $targets {
+
+proc eco_take_run {cell place} {
+  global fills_by_row row_orient row_height site_width removed
   lassign $place x y
   set width [[$cell getMaster] getWidth]
-  set x_low [expr {$x - $margin}]
-  set x_high [expr {$x + $width + $margin}]
-  set y_low [expr {$y - 2 * $row_height}]
-  set y_high [expr {$y + 3 * $row_height}]
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] < 0} {
+  set best ""
+  foreach row_y [dict keys $fills_by_row] {
+    if {abs($row_y - $y) > 4 * $row_height} {
       continue
     }
-    set box [$inst getBBox]
-    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
-      lappend removed [$inst getName]
-      odb::dbInst_destroy $inst
+    set fills [lsort -integer -index 0 [dict get $fills_by_row $row_y]]
+    set count [llength $fills]
+    for {set first 0} {$first < $count} {incr first} {
+      set start [lindex $fills $first 0]
+      set end $start
+      set last $first
+      while {$last < $count && [lindex $fills $last 0] == $end && $end - $start < $width} {
+        set end [expr {$end + [lindex $fills $last 1]}]
+        incr last
+      }
+      if {$end - $start < $width} {
+        continue
+      }
+      set spare [expr {($end - $start - $width) / $site_width}]
+      set distance [expr {abs($start - $x) + abs($row_y - $y)}]
+      set cost [expr {$distance + $spare * 20 * $site_width}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row_y $first $last $start]
+      }
     }
   }
-}
-puts "ECO: removed [llength $removed] fill cells around the new cells"
-
-# Legalize the new cells with every released cell locked
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0} {
-    dict set statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+  if {$best eq ""} {
+    error "ECO: no run of fill cells near [$cell getName]"
   }
-}
-dict for {cell place} $targets {
-  lassign $place x y
-  $cell setLocation $x $y
+  lassign $best cost row_y first last start
+  set fills [lsort -integer -index 0 [dict get $fills_by_row $row_y]]
+  foreach fill [lrange $fills $first [expr {$last - 1}]] {
+    lappend removed [[lindex $fill 2] getName]
+    odb::dbInst_destroy [lindex $fill 2]
+  }
+  dict set fills_by_row $row_y [concat [lrange $fills 0 [expr {$first - 1}]] [lrange $fills $last end]]
+  $cell setOrient [dict get $row_orient $row_y]
+  $cell setLocation $start $row_y
   $cell setPlacementStatus PLACED
 }
-detailed_placement
-dict for {inst status} $statuses {
-  $inst setPlacementStatus $status
+
+foreach cell $added {
+  eco_take_run $cell [dict get $targets $cell]
 }
+puts "ECO: removed [llength $removed] fill cells under the new cells"
 check_placement -verbose
 foreach cell $added {
   set place [dict get $targets $cell]
@@ -578,6 +604,8 @@ foreach name $removed {
 close $handle
 puts "ECO: [llength $added] cells added, [llength $removed] fill cells removed, [llength $changed_nets] nets to route"
 
+set handle [open $::env(RESULTS_DIR)/eco_fill_cells.txt w]
+puts $handle $::env(FILL_CELLS)
+close $handle
 write_db $::env(RESULTS_DIR)/eco_patch.odb
-write_def $::env(RESULTS_DIR)/eco_patch.def
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/eco_patch.sdc

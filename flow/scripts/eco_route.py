@@ -1,0 +1,120 @@
+"""ECO routing of the changed nets in a scratch session"""
+
+import os
+import time
+
+import odb
+from openroad import Design, Tech
+
+patched_odb = os.environ["ECO_PATCHED_ODB"]
+changed_file = os.environ["ECO_NETS"]
+scratch_odb = os.environ["ECO_SCRATCH_ODB"]
+report_stem = os.environ["ECO_REPORT_STEM"]
+
+# Read the patched block
+tech = Tech()
+design = Design(tech)
+design.readDb(patched_odb)
+block = design.getBlock()
+changed = {line.strip() for line in open(changed_file) if line.strip() and not line.startswith("#")}
+missing = sorted(name for name in changed if block.findNet(name) is None)
+if missing:
+    raise SystemExit(f"eco route: changed nets missing from the database: {missing}")
+print(f"eco route: {len(block.getInsts())} instances, {len(changed)} nets to route")
+
+
+def wire_shapes(wire):
+    """Segments, vias and patches of a routed wire, as odb reports them"""
+    shapes = []
+
+    # Take segments and vias from the path iterator
+    path_iterator = odb.dbWirePathItr()
+    path_iterator.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while path_iterator.getNextPath(path):
+        while path_iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            box = shape.getBox()
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                via_box = via.getBBox()
+                shapes.append(("via", via, box.xMin() - via_box.xMin(), box.yMin() - via_box.yMin()))
+            else:
+                shapes.append(("rect", shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    # Take patches from the decoder, which the path iterator skips
+    # getRect has no Python binding, so the offsets come from the wire's data.
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x = y = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, _ = decoder.getPoint_ext()
+        elif opcode == odb.dbWireDecoder.RECT:
+            junction = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(junction + index) for index in range(4))
+            shapes.append(("rect", decoder.getLayer(), x + dx1, y + dy1, x + dx2, y + dy2))
+    return shapes
+
+
+# Make every other signal net special, with its wires as special wiring
+# The router then keeps clear of those shapes but neither checks nor moves
+# them. Their guides go too, or the router stops on them (DRT-0218).
+start = time.time()
+converted = 0
+shape_count = 0
+for net in block.getNets():
+    if net.getName() in changed or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        special_wire = odb.dbSWire_create(net, "ROUTED")
+        for shape in wire_shapes(wire):
+            if shape[0] == "via":
+                odb.dbSBox_create(special_wire, shape[1], shape[2], shape[3], "NONE")
+            else:
+                odb.dbSBox_create(special_wire, shape[1], shape[2], shape[3], shape[4], shape[5], "NONE")
+            shape_count += 1
+        odb.dbWire_destroy(wire)
+        converted += 1
+    net.clearGuides()
+    net.setSpecial()
+print(f"eco route: {converted} routed nets made special with {shape_count} shapes in {time.time() - start:.0f} s")
+
+# Drop the stored pin access points, on which pin_access crashes once nets are special
+for iterm in block.getITerms():
+    iterm.clearPrefAccessPoints()
+
+# Load timing views and constraints, so that the global router finds the
+# clock nets and keeps them on the clock layers
+for liberty in os.environ["ECO_LIBERTY"].split():
+    design.evalTclString(f"read_liberty {liberty}")
+design.evalTclString(f"read_sdc {os.environ['ECO_SDC']}")
+
+# Route the changed nets with the flow's layers and settings
+design.evalTclString(f"source {os.environ['FASTROUTE_TCL']}")
+design.evalTclString("pin_access")
+start = time.time()
+design.evalTclString(f"global_route -congestion_report_file {report_stem}_congestion.rpt -verbose")
+print(f"eco route: global route {time.time() - start:.0f} s")
+start = time.time()
+design.evalTclString(f"detailed_route -output_drc {report_stem}_drc.rpt -droute_end_iter 64 -verbose 1")
+print(f"eco route: detailed route {time.time() - start:.0f} s")
+
+# Check the new wires as a fresh session sees them
+design.evalTclString(f"drt::check_drc -output_file {report_stem}_check.rpt")
+markers = open(f"{report_stem}_check.rpt").read().count("violation type:")
+print(f"eco route: check_drc in the scratch session: {markers} markers")
+unrouted = sorted(name for name in changed
+                  if block.findNet(name).getWire() is None
+                  and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1)
+if unrouted:
+    raise SystemExit(f"eco route: nets left unrouted: {unrouted}")
+design.writeDb(scratch_odb)
+print(f"eco route: wrote {scratch_odb}")
