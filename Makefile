@@ -473,7 +473,7 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,
 	$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) $(PLATFORM_COPY)/lib/NLDM/fakeregfile_128x64.lib
 ECO_ROUTE_ENV = ECO_PATCHED_ODB=$(ECO_FINAL)/eco_patch.odb ECO_NETS=$(ECO_FINAL)/eco_nets.txt \
 	ECO_SCRATCH_ODB=$(ECO_FINAL)/eco_scratch.odb ECO_REPORT_STEM=$(ECO_FINAL)/eco_scratch \
-	ECO_ROUTED_ODB=$(ECO_FINAL)/5_route.odb ECO_FILL_CELLS=$(ECO_FINAL)/eco_fill_cells.txt \
+	ECO_ROUTED_ODB=$(ECO_FINAL)/5_route.odb ECO_FILL_CELLS=$(ECO_FINAL)/eco_fill_cells.txt ECO_THREADS=8 \
 	FASTROUTE_TCL=$(PLATFORM_COPY)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	ECO_SDC=$(ECO_FINAL)/eco_patch.sdc ECO_LIBERTY="$(ECO_LIBERTY)"
 

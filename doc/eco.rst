@@ -132,8 +132,10 @@ Frozen figures
 
 ``signoff/bpe_eco.toml`` compares the ECO's final database with release
 1.0's and keeps ports, pins, pin order, outline, placement and the clock
-tree, with the new flops and removed fill cells listed by name and reason.
-Its targets, set from the patch above before the run:
+tree, with the two new flops listed as new clock tree sinks. Its frozen
+figures do not count fill cells. The targets come from the patch above and
+its trial on the clock tree database with fill cells added (16 cells, 24
+fill cells replaced, 39 nets), with room for up to eight repair buffers:
 
 .. list-table::
    :header-rows: 1
@@ -141,16 +143,13 @@ Its targets, set from the patch above before the run:
    * - Figure
      - Target
      - Basis
-   * - ``cells_moved``
+   * - ``cells_moved``, ``cells_resized``, ``cells_removed``
      - 0
-     - every released cell is locked
+     - every released cell is locked and kept
    * - ``cells_added``
-     - at most 60
-     - 15 patch cells, up to 25 hold and repair buffers, and fill cells in
-       the gaps left beside them
-   * - ``cells_removed``
-     - at most 40
-     - fill cells under the new cells only
+     - at most 24
+     - 13 patch cells, the repeated port and hold buffers of ``axi_wdata[0]``
+       (3 in the trial), and up to 8 repair buffers
    * - ``nets_rerouted``
-     - at most 60
-     - the new nets and the nets whose connections change
+     - at most 50
+     - 39 changed nets in the trial, and the nets of up to 8 repair buffers

@@ -9,16 +9,17 @@ odb = "build/flow/results/asap7/bpe/filter_off/6_final.odb"
 gds = "build/flow/results/asap7/bpe/filter_off/6_final.gds"
 
 # Release 1.0, frozen
-# The ECO adds its cells beside released ones that stay where they are. It
-# removes only fill cells, under the new cells, and the new flops join the
-# clock tree's leaf nets.
+# The ECO adds its cells beside released ones that stay where they are, and
+# the new flops join the clock tree's leaf nets. The fill cells that the new
+# cells replace are not counted by these checks.
 [frozen]
 start = "build/flow/results/asap7/bpe/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg.write_filter_off_reg", "u_cfg.ctrl_filter_off_reg", "FILLER*"]
-reason = "the two new CTRL flops are clock tree sinks, and fill cells under new cells are removed"
+except = ["u_cfg.write_filter_off_reg", "u_cfg.ctrl_filter_off_reg"]
+reason = "the two new CTRL flops are sinks of their twins' clock leaf nets"
 
-# ECO targets, from the patch plan in doc/eco.rst
+# ECO targets, from the patch plan in doc/eco.rst and its trial on the
+# clock tree database (16 cells, 39 nets)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -28,16 +29,16 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 60
+figure = "cells_removed"
+max = 0
 
 [[goal]]
-figure = "cells_removed"
-max = 40
+figure = "cells_added"
+max = 24
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 50
 
 # Structure
 [[allow]]

@@ -91,6 +91,9 @@ print(f"eco route: {converted} routed nets made special with {shape_count} shape
 for iterm in block.getITerms():
     iterm.clearPrefAccessPoints()
 
+# Use the stage's threads, which the Python session does not take from -threads
+design.evalTclString(f"set_thread_count {os.environ.get('ECO_THREADS', '8')}")
+
 # Load timing views and constraints, so that the global router finds the
 # clock nets and keeps them on the clock layers
 for liberty in os.environ["ECO_LIBERTY"].split():
@@ -107,10 +110,14 @@ start = time.time()
 design.evalTclString(f"detailed_route -output_drc {report_stem}_drc.rpt -droute_end_iter 64 -verbose 1")
 print(f"eco route: detailed route {time.time() - start:.0f} s")
 
-# Check the new wires as a fresh session sees them
-design.evalTclString(f"drt::check_drc -output_file {report_stem}_check.rpt")
-markers = open(f"{report_stem}_check.rpt").read().count("violation type:")
-print(f"eco route: check_drc in the scratch session: {markers} markers")
+# Stop unless the router ended clean and every changed net has a wire
+# The router's own report is judged. Its checker, run in a new session, also
+# flags same-net spacing between vias 36 nm apart on one track, which the
+# router accepts and the kit's rules pass (run r08 record).
+markers = open(f"{report_stem}_drc.rpt").read().count("violation type:")
+print(f"eco route: {markers} markers left by the router")
+if markers:
+    raise SystemExit(f"eco route: the router left {markers} markers, see {report_stem}_drc.rpt")
 unrouted = sorted(name for name in changed
                   if block.findNet(name).getWire() is None
                   and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1)

@@ -110,6 +110,16 @@ placement), 75 s (placement), 325 s (clock trees), 462 s (global route),
 views). `make handoff-check` (4 min) and `make measure-clocks` (2 min) run on
 the built views.
 
+These times vary by half from one build machine of the same kind to
+another. A later rebuild of release 1.0 from a clean clone of 58f6ccb, with
+the locked folder beside it (SIGNOFF PASS, 30 passed, the lock compared,
+every figure and committed view equal), took 4 h 42 min, with detailed
+routing at 12,466 s against r07's 8,178 s. Detailed routing runs on 12
+threads and needs about 28 GB of the machine's 47 GB at its peak (28.4 GB in
+run r08), so nothing else that needs more than a few gigabytes may run beside
+it: in run r08 a second session of 20.8 GB beside it made the kernel stop the
+route.
+
 ## RTL freeze
 
 RTL freeze is declared at commit 9dff396 with `PREDECODE_SLOTS` = 16,
