@@ -28,45 +28,63 @@ proc eco_pin_net {inst pin} {
   return $net
 }
 
+# Cell driving a net, or NULL for a port or an undriven net
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Last net before the first driver that is not a repair buffer
+proc eco_behind_buffers {net} {
+  set driver [eco_driver $net]
+  while {$driver ne "NULL" && [string match BUFx* [[$driver getMaster] getName]]} {
+    set net [eco_pin_net $driver A]
+    set driver [eco_driver $net]
+  }
+  return $net
+}
+
 # Driving instance of a net, through repair buffers
 proc eco_source {net} {
-  while {1} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      error "ECO: net [$net getName] has no driving cell"
-    }
-    if {![string match BUFx* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [eco_pin_net $driver A]
+  set driver [eco_driver [eco_behind_buffers $net]]
+  if {$driver eq "NULL"} {
+    error "ECO: net [$net getName] has no driving cell"
   }
+  return $driver
 }
 
 # Port behind a net, through buffers, or nothing
 proc eco_port_behind {net} {
-  while {1} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        return [$bterm getName]
-      }
-      return ""
-    }
-    if {![string match BUFx* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [eco_pin_net $driver A]
+  foreach bterm [[eco_behind_buffers $net] getBTerms] {
+    return [$bterm getName]
   }
+  return ""
+}
+
+# Driving cell of the first of the pins whose driver matches a master pattern
+proc eco_input_cell {cell pins pattern} {
+  foreach pin $pins {
+    set source [eco_source [eco_pin_net $cell $pin]]
+    if {[string match $pattern [[$source getMaster] getName]]} {
+      return $source
+    }
+  }
+  error "ECO: no $pattern drives [$cell getName]"
+}
+
+# Net on the input of a two-input gate that does not come from a given cell
+proc eco_other_input {gate from} {
+  if {[eco_source [eco_pin_net $gate A]] eq $from} {
+    return [eco_pin_net $gate B]
+  }
+  if {[eco_source [eco_pin_net $gate B]] eq $from} {
+    return [eco_pin_net $gate A]
+  }
+  error "ECO: [$gate getName] does not read [$from getName]"
 }
 
 # Stop unless a cell found by structure has the expected function
@@ -105,6 +123,17 @@ proc eco_connect {inst pin net} {
   dict set ::changed [$net getName] 1
 }
 
+# Add a gate with its inputs and a new output net
+proc eco_gate {master name output inputs} {
+  set cell [eco_add $master $name]
+  set net [eco_net $output]
+  dict for {pin input} $inputs {
+    eco_connect $cell $pin $input
+  }
+  eco_connect $cell Y $net
+  return $net
+}
+
 # Net that carries a flop's stored value, from an inverter on its QN
 proc eco_true_output {flop name} {
   set inverted [eco_pin_net $flop QN]
@@ -114,11 +143,7 @@ proc eco_true_output {flop name} {
       return [eco_pin_net $inst Y]
     }
   }
-  set inverter [eco_add INVx2_ASAP7_75t_L ${name}_inv]
-  set net [eco_net $name]
-  eco_connect $inverter A $inverted
-  eco_connect $inverter Y $net
-  return $net
+  return [eco_gate INVx2_ASAP7_75t_L ${name}_inv $name [list A $inverted]]
 }
 
 # Find the released logic
@@ -160,23 +185,8 @@ lassign $handshake write_valid write_ready
 set fetch_enable [eco_inst u_cfg.ctrl_fetch_enable_reg]
 set fetch_mux [eco_source [eco_pin_net $fetch_enable D]]
 eco_expect $fetch_mux AO21x*
-set fetch_hold ""
-foreach pin {A1 A2} {
-  set source [eco_source [eco_pin_net $fetch_mux $pin]]
-  if {[string match NAND2x* [[$source getMaster] getName]]} {
-    set fetch_hold $source
-  }
-}
-if {$fetch_hold eq ""} {
-  error "ECO: no NAND2 feeds [$fetch_mux getName]"
-}
-if {[eco_source [eco_pin_net $fetch_hold A]] eq $fetch_enable} {
-  set no_ctrl_write [eco_pin_net $fetch_hold B]
-} elseif {[eco_source [eco_pin_net $fetch_hold B]] eq $fetch_enable} {
-  set no_ctrl_write [eco_pin_net $fetch_hold A]
-} else {
-  error "ECO: the NAND2 of FETCH_EN does not read its flop"
-}
+set fetch_hold [eco_input_cell $fetch_mux {A1 A2} NAND2x*]
+set no_ctrl_write [eco_other_input $fetch_hold $fetch_enable]
 set config_reset [eco_inst cfg_rst_n_reg]
 if {[eco_source [eco_pin_net $fetch_mux B]] ne $config_reset} {
   error "ECO: FETCH_EN is not set by the configuration reset flop"
@@ -191,23 +201,8 @@ eco_expect $insert_gate AND3x*
 set event_dup [eco_inst u_dup_filter.evt_hint_dup_reg]
 set event_gate [eco_source [eco_pin_net $event_dup D]]
 eco_expect $event_gate AND2x*
-set decision_dup ""
-foreach pin {A B} {
-  set source [eco_source [eco_pin_net $event_gate $pin]]
-  if {[string match NOR2x* [[$source getMaster] getName]]} {
-    set decision_dup $source
-  }
-}
-if {$decision_dup eq ""} {
-  error "ECO: no NOR2 feeds evt_hint_dup_reg"
-}
-if {[eco_source [eco_pin_net $decision_dup A]] eq $decide_valid} {
-  set decision_cell [eco_source [eco_pin_net $decision_dup B]]
-} elseif {[eco_source [eco_pin_net $decision_dup B]] eq $decide_valid} {
-  set decision_cell [eco_source [eco_pin_net $decision_dup A]]
-} else {
-  error "ECO: the NOR2 of evt_hint_dup_reg does not read decide_valid_reg"
-}
+set decision_dup [eco_input_cell $event_gate {A B} NOR2x*]
+set decision_cell [eco_source [eco_other_input $decision_dup $decide_valid]]
 set found 0
 foreach pin {A B C} {
   if {[eco_source [eco_pin_net $insert_gate $pin]] eq $decision_cell} {
@@ -233,79 +228,49 @@ if {$data_net eq "NULL"} {
   set data_net [eco_net {axi_wdata[1]}]
   $data_port connect $data_net
 }
-set data_and [eco_add AND3x1_ASAP7_75t_L u_cfg.eco_write_data_and]
-set data_loaded [eco_net u_cfg.eco_write_data_loaded]
-eco_connect $data_and A $write_valid
-eco_connect $data_and B $data_net
-eco_connect $data_and C $write_ready
-eco_connect $data_and Y $data_loaded
-set data_mux [eco_add AO21x1_ASAP7_75t_L u_cfg.eco_write_data_mux]
-set data_next [eco_net u_cfg.eco_write_data_next]
-eco_connect $data_mux A1 $held
-eco_connect $data_mux A2 $no_handshake
-eco_connect $data_mux B $data_loaded
-eco_connect $data_mux Y $data_next
+set data_loaded [eco_gate AND3x1_ASAP7_75t_L u_cfg.eco_write_data_and u_cfg.eco_write_data_loaded \
+  [list A $write_valid B $data_net C $write_ready]]
+set data_next [eco_gate AO21x1_ASAP7_75t_L u_cfg.eco_write_data_mux u_cfg.eco_write_data_next \
+  [list A1 $held A2 $no_handshake B $data_loaded]]
 eco_connect $write_filter_off D $data_next
 
 # Add CTRL.FILTER_OFF, cleared by the configuration reset
 set filter_off_reg [eco_add $flop_master u_cfg.ctrl_filter_off_reg]
 set filter_off_inverted [eco_net u_cfg.ctrl_filter_off_qn]
 eco_connect $filter_off_reg QN $filter_off_inverted
-set ctrl_hold [eco_add NAND2x1_ASAP7_75t_L u_cfg.eco_ctrl_hold]
-set ctrl_kept [eco_net u_cfg.eco_ctrl_kept]
-eco_connect $ctrl_hold A $filter_off_inverted
-eco_connect $ctrl_hold B $no_ctrl_write
-eco_connect $ctrl_hold Y $ctrl_kept
+set ctrl_kept [eco_gate NAND2x1_ASAP7_75t_L u_cfg.eco_ctrl_hold u_cfg.eco_ctrl_kept \
+  [list A $filter_off_inverted B $no_ctrl_write]]
 set reset_released [eco_true_output $config_reset cfg_rst_n]
-set ctrl_mux [eco_add OA211x2_ASAP7_75t_L u_cfg.eco_ctrl_mux]
-set ctrl_next [eco_net u_cfg.eco_ctrl_next]
-eco_connect $ctrl_mux A1 $held
-eco_connect $ctrl_mux A2 $no_ctrl_write
-eco_connect $ctrl_mux B $ctrl_kept
-eco_connect $ctrl_mux C $reset_released
-eco_connect $ctrl_mux Y $ctrl_next
+set ctrl_next [eco_gate OA211x2_ASAP7_75t_L u_cfg.eco_ctrl_mux u_cfg.eco_ctrl_next \
+  [list A1 $held A2 $no_ctrl_write B $ctrl_kept C $reset_released]]
 eco_connect $filter_off_reg D $ctrl_next
 
 # Drive the bit to the filter and the read data
 # The filter lies away from the registers, so a strong inverter drives it.
-set filter_off_driver [eco_add INVx4_ASAP7_75t_L u_cfg.eco_filter_off_driver]
-set filter_off [eco_net filter_off]
-eco_connect $filter_off_driver A $filter_off_inverted
-eco_connect $filter_off_driver Y $filter_off
-dict set placed_beside $filter_off_driver $fetch_enable
+set filter_off [eco_gate INVx4_ASAP7_75t_L u_cfg.eco_filter_off_driver filter_off [list A $filter_off_inverted]]
+dict set placed_beside [$block findInst u_cfg.eco_filter_off_driver] $fetch_enable
 
 # Read the bit back in bit 1 of CTRL
 # The read word is 1 when read_word[0] is 1 and read_word[9:1] are 0; the
 # flops' QN outputs give the inverted bits.
-set word_high [eco_add AND5x1_ASAP7_75t_L u_cfg.eco_read_word_high]
-set word_high_zero [eco_net u_cfg.eco_read_word_high_zero]
-foreach pin {A B C D E} bit {5 6 7 8 9} {
-  eco_connect $word_high $pin [eco_pin_net [eco_inst "u_cfg.read_word\\\[$bit\\\]_reg"] QN]
+proc eco_read_word_inverted {bit} {
+  return [eco_pin_net [eco_inst "u_cfg.read_word\\\[$bit\\\]_reg"] QN]
 }
-eco_connect $word_high Y $word_high_zero
-set word_low [eco_add AND4x1_ASAP7_75t_L u_cfg.eco_read_word_low]
-set word_low_zero [eco_net u_cfg.eco_read_word_low_zero]
-foreach pin {A B C D} bit {1 2 3 4} {
-  eco_connect $word_low $pin [eco_pin_net [eco_inst "u_cfg.read_word\\\[$bit\\\]_reg"] QN]
-}
-eco_connect $word_low Y $word_low_zero
-set read_select [eco_add AND3x1_ASAP7_75t_L u_cfg.eco_read_select]
-set read_selected [eco_net u_cfg.eco_read_filter_off]
-eco_connect $read_select A $word_high_zero
-eco_connect $read_select B $word_low_zero
-eco_connect $read_select C $filter_off
-eco_connect $read_select Y $read_selected
+set word_high_zero [eco_gate AND5x1_ASAP7_75t_L u_cfg.eco_read_word_high u_cfg.eco_read_word_high_zero \
+  [list A [eco_read_word_inverted 5] B [eco_read_word_inverted 6] C [eco_read_word_inverted 7] \
+    D [eco_read_word_inverted 8] E [eco_read_word_inverted 9]]]
+set word_low_zero [eco_gate AND4x1_ASAP7_75t_L u_cfg.eco_read_word_low u_cfg.eco_read_word_low_zero \
+  [list A [eco_read_word_inverted 1] B [eco_read_word_inverted 2] C [eco_read_word_inverted 3] \
+    D [eco_read_word_inverted 4]]]
+set read_selected [eco_gate AND3x1_ASAP7_75t_L u_cfg.eco_read_select u_cfg.eco_read_filter_off \
+  [list A $word_high_zero B $word_low_zero C $filter_off]]
 set read_data [eco_inst "u_cfg.axi_rdata\\\[1\\\]_reg"]
 set read_old [eco_pin_net $read_data D]
 set word_zero [eco_true_output [eco_inst "u_cfg.read_word\\\[0\\\]_reg"] u_cfg.eco_read_word_0]
-set read_mux [eco_add AO21x1_ASAP7_75t_L u_cfg.eco_read_mux]
-set read_next [eco_net u_cfg.eco_read_data_1]
-eco_connect $read_mux A1 $read_selected
-eco_connect $read_mux A2 $word_zero
-eco_connect $read_mux B $read_old
-eco_connect $read_mux Y $read_next
+set read_next [eco_gate AO21x1_ASAP7_75t_L u_cfg.eco_read_mux u_cfg.eco_read_data_1 \
+  [list A1 $read_selected A2 $word_zero B $read_old]]
 eco_connect $read_data D $read_next
-dict set placed_beside $read_select $read_data
+dict set placed_beside [$block findInst u_cfg.eco_read_select] $read_data
 
 # Force every hint new while the bit is set
 set decision_or [eco_add OR2x2_ASAP7_75t_SL u_dup_filter.eco_filter_off_or]
@@ -330,12 +295,7 @@ eco_connect $decision_or Y $not_duplicate_forced
 set twins {}
 set net [eco_pin_net $write_load $data_pin]
 while {1} {
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [eco_driver $net]
   if {$driver eq "NULL"} {
     break
   }
@@ -359,7 +319,7 @@ foreach twin $twins {
   set net $buffered
   incr index
 }
-eco_connect $data_and B $net
+eco_connect [$block findInst u_cfg.eco_write_data_and] B $net
 puts "ECO: axi_wdata\[1\] buffered by [llength $twins] cells, as bit 0"
 
 # Clock and scan the new flops as their twins

@@ -10,11 +10,45 @@ block is implemented flat on the ASAP7 PDK at 850 MHz with seven
 
 <img src="runs/images/r06_routed.png" width="300" alt="Routed block">
 
-This is **release 1.0** of the block. `make signoff` from a clean checkout of
-commit 748f502 (run r07) ends in **SIGNOFF PASS** with the release bars (29
-checks passing, nothing pending), the project's own scripts pass, and the
-hand-off views it builds are byte-equal to the committed ones. The picture is
-the routed block of r06, whose database r07 rebuilt bit for bit.
+This is **release 1.0** of the block, signed off, with **release 1.1** in
+progress. Release 1.1 adds `CTRL.FILTER_OFF` (a performance debugging bit
+that decides every hint new) as a functional ECO on release 1.0's routed
+database ([ECO plan](doc/eco.rst)). Release 1.1 is **not signed off**: its
+ECO has been run and checked on trial databases of a release 1.0 rebuild
+(run r08), but not yet on the released database, and `signoff run
+signoff/bpe_eco.toml` has not yet run on it. The picture is the routed block
+of r06, whose database r07 rebuilt bit for bit.
+
+## Release 1.1 (in progress)
+
+| | |
+| --- | --- |
+| Change | `CTRL.FILTER_OFF`, bit 1 of CTRL, RW, reset 0 ([specification](doc/interface.rst), "Filter off") |
+| RTL, model and bench | patches in `eco/`, applied to a copy by `make eco-design`; the frozen design's files are release 1.0's |
+| ECO stages | `make eco-patch eco-route eco-finish` on release 1.0's final database: 13 patch cells, the repeated buffers of `axi_wdata[0]`, the changed nets alone routed in a scratch session |
+| Sign-off | `signoff/bpe_eco.toml`: the locked limits of `bpe`, a `[frozen]` table on release 1.0's database and targets on its figures |
+| Run | r08 ([record](runs/r08_filter_off_eco.rst)), at commit 566531f and later |
+
+What r08 measured, on the patched copy and on trial databases of the
+rebuild (the clock tree database with fill cells added, whose nets have no
+wires yet):
+
+| Check | Result |
+| --- | --- |
+| Bench of the patched copy (`--only lock,design,bench`) | passes, 12 runs with `axi_regs_filter_off`; filter latency 4, insertion latency 2 |
+| Coverage and mutants of the patched copy | 99.6% of lines and branches; 30 of 30 and 19 of 20 in control logic |
+| Planted faults on the new logic (5) | each fails the bench |
+| `equiv` against the resynthesized patched RTL | passes after routing on the trial database (12,699 registers) |
+| `frozen` on the trial database | ports, pins, pin order, outline, placement and clock tree kept; 16 cells added, 0 moved, 0 resized, 0 removed, 39 nets rerouted |
+| Scratch-session route of the changed nets | 39 nets, router markers 38 / 11 / 6 / 0 by pass, 593 s on 3 threads |
+| Project checks on the trial database | pass; chain 15 has 69 stages |
+
+Open for release 1.1: the ECO on the released database, its timing in both
+modes at every corner (the clock leaf nets of the two bit 0 twins are routed
+again), `signoff run signoff/bpe_eco.toml` with nothing pending, the
+project's scripts on its database, the release 1.1 views in `handoff/`
+(still release 1.0's LEF, Liberty and SDC), and a release run of `make
+signoff` from a clean clone.
 
 ## Release 1.0
 
@@ -77,12 +111,12 @@ synthesis and every repair.
 
 Open:
 
-- An ECO that adds cells has no working stage. The ECO repairs by Vt swaps
-  only. An ECO that added 7 hold buffers on the routed block could not be
-  routed: the router, reading the routed database in a new session, found
-  2,123 markers that the routing session had not, and stopped with DRT-1231
-  on pins of untouched flops (runs/r06). A functional or metal-only change
-  after release has no working stage until that is solved.
+- An ECO that adds cells had no working stage at release 1.0 (runs/r06).
+  Run r08 found why a router session on a routed database reports markers
+  that the routing session did not (the checker flags same-net spacing
+  between vias 36 nm apart that the router and the kit's deck accept), and
+  built a stage that routes only the changed nets in a scratch session. It
+  is proved on trial databases, not yet on the released one (release 1.1).
 - No timing at the top was run, and the Liberty views were not timed inside
   a top. The margins are thin (setup +6.3 ps, hold +5.5 ps at FF), and the FF
   view session without input drivers shows +0.9 ps of hold at an input, so
@@ -141,7 +175,9 @@ Icarus Verilog, KLayout and Python 3.
     make ci
 
 It runs the bench, coverage and mutants (`signoff run --only
-lock,design,bench,coverage,mutants`), the four-state reset run in Icarus, and
+lock,design,bench,coverage,mutants`), the bench of release 1.1's patched
+copy (`signoff run signoff/bpe_eco.toml --only lock,design,bench`), the
+four-state reset run in Icarus, and
 the flow from a clean build through global placement, followed by `signoff
 run --early` on the placed database and the project's floorplan and scan
 checks. It takes about 20 minutes on 8 cores.
@@ -162,12 +198,16 @@ checks. It takes about 20 minutes on 8 cores.
 | `make route` | detailed route and fill cells |
 | `make finish` | final report and GDS |
 | `make eco` | setup repair by Vt swaps on the routed database, as the flow variant `eco`: the final database |
-| `make handoff` (also plain `make`) | GDS, LEF abstract, netlist, Liberty and SPEF by corner, SDC by mode, from the final database, in `build/handoff` |
+| `make handoff` | release 1.0's GDS, LEF abstract, netlist, Liberty and SPEF by corner, SDC by mode, from the final database, in `build/handoff`; plain `make` builds these and release 1.1's |
 | `make handoff-check` | abstract check, and the hand-off netlist, SDC and SPEF timed in a session of their own and compared with sign-off |
-| `make views` | copy of the committed hand-off views into `handoff/` |
+| `make views` | copy of release 1.1's LEF, Liberty and SDC views into `handoff/` |
 | `make signoff` | everything from a clean build, then `make signoff-checks` |
-| `make signoff-checks` | hand-off views, `signoff run` (with `SIGNOFF_ARGS`, such as `--record` or `--release`), the hand-off check and the project's own scripts on the build as it stands |
+| `make signoff-checks` | for release 1.0 and then the ECO: hand-off views, `signoff run` (with `SIGNOFF_ARGS`, such as `--record` or `--release`), the hand-off check and the project's own scripts on the build as it stands |
 | `make picture` | PNG of a database with cells coloured by unit |
+| `make eco-design` | release 1.1's patched copy of RTL, model and bench in `build/eco/design` |
+| `make eco-synth` | synthesis of the patched RTL (the reference of sign-off's `equiv` for the ECO) |
+| `make eco-patch`, `eco-route`, `eco-finish` | the functional ECO on release 1.0's final database: patch cells, changed nets routed in a scratch session, fill, final report and GDS (flow variant `filter_off`) |
+| `make eco-handoff`, `eco-handoff-check` | release 1.1's views in `build/eco/handoff`, and their check |
 
 Every stage saves its database under `build/flow` and reruns only when the
 content of its inputs changes. `build/` is a link to a cache folder on the
@@ -181,7 +221,8 @@ build machine and is not part of the repository.
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `tests/` | four-state reset run, scan shift run, and bad inputs for the project checks |
 | `flow/` | constraints by mode, flow settings by stage, and the project's hooks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | release 1.1's RTL, model and bench patches, and the script that applies them to a copy |
+| `signoff/` | sign-off configurations (`bpe.toml` for release 1.0, `bpe_eco.toml` for the ECO, shared settings in `bpe_block.toml`) and the locked limits |
 | `handoff/` | hand-off views for chip integration (generated; see its README) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, verification plan, integration notes, rebank note |
 | `runs/` | run table and records |
