@@ -184,10 +184,11 @@ ci-reset:
 # Picture of a database, cells coloured by unit
 PICTURE_ODB ?= $(PLACED)
 PICTURE_PNG ?= $(BUILD_DIR)/images/bpe_units.png
+PICTURE_MARK ?=
 
 picture:
 	mkdir -p $(dir $(PICTURE_PNG))
-	openroad -python -exit flow/scripts/picture.py $(PICTURE_ODB) $(PICTURE_PNG)
+	openroad -python -exit flow/scripts/picture.py $(PICTURE_ODB) $(PICTURE_PNG) $(if $(PICTURE_MARK),--mark $(PICTURE_MARK))
 
 # CI: the flow from a clean build through global placement, then the checks
 ci-flow:

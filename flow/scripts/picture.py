@@ -28,6 +28,8 @@ BACKGROUND = (250, 250, 250)
 CORE = (235, 235, 235)
 MACRO = (40, 40, 40)
 KEEPOUT = (255, 220, 220)
+MARKED = (220, 0, 0)
+MARK_RADIUS = 4
 
 
 def colour_of(name):
@@ -54,6 +56,7 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=520)
+    parser.add_argument("--mark", help="cell list of an ECO (eco_cells.txt): added cells are drawn as red squares")
     args = parser.parse_args()
 
     tech = Tech()
@@ -95,8 +98,27 @@ def main():
     for inst in macros:
         fill(inst.getBBox(), MACRO)
 
+    # Mark the cells that an ECO added
+    marked = 0
+    if args.mark:
+        for line in open(args.mark):
+            fields = line.split()
+            if len(fields) < 2 or fields[0] != "added":
+                continue
+            inst = block.findInst(fields[1])
+            if inst is None:
+                sys.exit(f"picture: {fields[1]} of {args.mark} is not in {args.odb}")
+            box = inst.getBBox()
+            x = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)
+            y = height - int(((box.yMin() + box.yMax()) / 2 - die.yMin()) * scale)
+            for row in range(max(0, y - MARK_RADIUS), min(height, y + MARK_RADIUS + 1)):
+                for column in range(max(0, x - MARK_RADIUS), min(args.width, x + MARK_RADIUS + 1)):
+                    start = (row * args.width + column) * 3
+                    pixels[start:start + 3] = bytes(MARKED)
+            marked += 1
+
     write_png(args.png, args.width, height, pixels)
-    print(f"picture: {args.png} ({args.width} x {height}), {len(macros)} macros")
+    print(f"picture: {args.png} ({args.width} x {height}), {len(macros)} macros, {marked} cells marked")
 
 
 if __name__ == "__main__":
