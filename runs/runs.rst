@@ -80,3 +80,12 @@ one whose files made the run.
      - 0
      - 0 router markers; sign-off drc and routing pass
      - 10,152 um2 cells (sign-off), 60,605 synthesized
+   * - `r08 <r08_filter_off_eco.rst>`_
+     - 58f6ccb (release 1.0 rebuild), 588e787 to f7ec726 (ECO)
+     - FILTER_OFF ECO developed on trial databases of the rebuild: patched bench passes, ``equiv`` and ``frozen`` pass on the trial; ECO on the released database not yet run
+     - not measured (trial databases have no wires)
+     -
+     -
+     - 0 (release global route)
+     - scratch route of 39 nets: 38, 11, 6, 0 by pass
+     - 16 cells added, 0 moved, 39 nets rerouted (trial)
