@@ -109,9 +109,17 @@ route was started again.
 State at the end of this record
 -------------------------------
 
-- Release 1.0's rebuild from 58f6ccb: synthesis to global route done (synth
-  245 s, floorplan 130 s, global placement 757 s, placement 149 s, clock trees
-  803 s, global route 1,197 s); detailed route restarted after the memory
-  kill, with 22,064 markers after its first pass, as in r07.
-- Not run yet: the ECO stages on the released database, ``signoff run
-  signoff/bpe_eco.toml``, and the project's scripts on the ECO database.
+- Release 1.0's rebuild from 58f6ccb: synthesis to global route done
+  (synthesis 245 s, floorplan 130 s, global placement 757 s, placement 149 s,
+  clock trees 803 s, global route 1,197 s). These are up to 2.3 times r07's,
+  on a build machine of the same kind with trial sessions beside the flow.
+  The first detailed route reached 22,064 markers after its first pass, as
+  r07 did, and was killed in its second pass after 2 h 20 min (see above).
+  The second started at 15:54 UTC and had not finished its first pass after
+  66 minutes, against about 35 in r07, so it will not end in time for the
+  ECO in this session.
+- Not run: the ECO stages on the released database, ``signoff run
+  signoff/bpe_eco.toml``, the project's scripts on the ECO database, release
+  1.1's views and the release run. On the trial database the scan shift run
+  passed through all 16 chains (chain 15 at 69 stages) and the project checks
+  passed.
