@@ -116,7 +116,7 @@ State at the end of this record
   The first detailed route reached 22,064 markers after its first pass, as
   r07 did, and was killed in its second pass after 2 h 20 min (see above).
   The second started at 15:54 UTC and had not finished its first pass after
-  66 minutes, against about 35 in r07, so it will not end in time for the
+  66 minutes, so at this pace it will not end in time for the
   ECO in this session.
 - Not run: the ECO stages on the released database, ``signoff run
   signoff/bpe_eco.toml``, the project's scripts on the ECO database, release
