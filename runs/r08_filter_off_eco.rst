@@ -116,8 +116,9 @@ State at the end of this record
   The first detailed route reached 22,064 markers after its first pass, as
   r07 did, and was killed in its second pass after 2 h 20 min (see above).
   The second started at 15:54 UTC and had not finished its first pass after
-  66 minutes, so at this pace it will not end in time for the
-  ECO in this session.
+  66 minutes. Its first pass ended with 22,064 markers again, and its second
+  pass was at 30% after 31 minutes. At that pace the route, finish and ECO
+  stages could not end within the session, so it was stopped at 17:50 UTC.
 - Not run: the ECO stages on the released database, ``signoff run
   signoff/bpe_eco.toml``, the project's scripts on the ECO database, release
   1.1's views and the release run. On the trial database the scan shift run
