@@ -96,12 +96,19 @@ nearest one, is taken because the read data flops nearby sit behind the read
 clock gate, which passes an edge only on a read. The buffers that
 ``axi_wdata[0]`` has on its way to its AND3 (the port buffer and the hold
 buffers) are repeated for bit 1 with the same masters, each beside its twin,
-so that bit 1 gets bit 0's hold margin.
+so that bit 1 gets bit 0's hold margin. Likewise, the buffers between each
+twin's next-state gate and its D pin are repeated in front of the new flop's
+D pin: ``write_bit_reg`` has one (a ``BUFx2`` of the released hold repair),
+``ctrl_fetch_enable_reg`` none. Without that copy, a timing session on the
+trial database below (placement parasitics, FF) read -3.5 ps of hold from
+``axi_wvalid`` to ``u_cfg.write_filter_off_reg/D``, against +14.2 ps at
+``write_bit_reg/D``; with it, +9.4 ps. These are estimates; sign-off's
+extracted timing decides.
 
 The procedure
 -------------
 
-``make eco-filter-off`` runs these stages on
+``make eco-patch eco-route eco-finish`` runs these stages on
 ``build/flow/results/asap7/bpe/eco/6_final.odb`` (release 1.0), each saving
 its database under ``build/flow/results/asap7/bpe/filter_off``:
 
@@ -135,7 +142,8 @@ Frozen figures
 tree, with the two new flops listed as new clock tree sinks. Its frozen
 figures do not count fill cells. The targets come from the patch above and
 its trial on the clock tree database with fill cells added (16 cells, 24
-fill cells replaced, 39 nets), with room for up to eight repair buffers:
+fill cells replaced, 39 nets; 17 cells, 25 fill cells and 40 nets once the
+D-pin hold buffer was repeated), with room for up to eight repair buffers:
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +157,8 @@ fill cells replaced, 39 nets), with room for up to eight repair buffers:
    * - ``cells_added``
      - at most 24
      - 13 patch cells, the repeated port and hold buffers of ``axi_wdata[0]``
-       (3 in the trial), and up to 8 repair buffers
+       (3 in the trial) and of the twins' D pins (1), and up to 8 repair
+       buffers
    * - ``nets_rerouted``
      - at most 50
      - 39 changed nets in the trial, and the nets of up to 8 repair buffers

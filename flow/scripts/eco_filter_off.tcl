@@ -322,6 +322,36 @@ foreach twin $twins {
 eco_connect [$block findInst u_cfg.eco_write_data_and] B $net
 puts "ECO: axi_wdata\[1\] buffered by [llength $twins] cells, as bit 0"
 
+# Repeat the hold buffers in front of each twin's D
+# The released hold repair put buffers between some flops' next-state gates
+# and their D pins (write_bit_reg has one). Each new flop gets copies of its
+# twin's, in the same order and masters and beside them, since a new path
+# from the same launch points, without them, misses hold at FF (the trial on
+# the clock-tree database read -3.5 ps at write_filter_off_reg/D).
+foreach {flop twin} [list $write_filter_off $write_bit $filter_off_reg $fetch_enable] {
+  set twin_buffers {}
+  set net [eco_pin_net $twin D]
+  set driver [eco_driver $net]
+  while {$driver ne "NULL" && [string match BUFx* [[$driver getMaster] getName]]} {
+    set twin_buffers [linsert $twin_buffers 0 $driver]
+    set net [eco_pin_net $driver A]
+    set driver [eco_driver $net]
+  }
+  set net [eco_pin_net $flop D]
+  set index 0
+  foreach twin_buffer $twin_buffers {
+    set buffer [eco_add [[$twin_buffer getMaster] getName] [$flop getName]_hold_$index]
+    set buffered [eco_net [$flop getName]_hold_$index]
+    eco_connect $buffer A $net
+    eco_connect $buffer Y $buffered
+    dict set placed_beside $buffer $twin_buffer
+    set net $buffered
+    incr index
+  }
+  eco_connect $flop D $net
+  puts "ECO: [$flop getName]/D buffered by [llength $twin_buffers] cells, as [$twin getName]/D"
+}
+
 # Clock and scan the new flops as their twins
 # Each new flop joins the clock leaf net and scan enable of its bit 0 twin,
 # and follows it in its scan chain.
