@@ -89,3 +89,12 @@ one whose files made the run.
      - 0 (release global route)
      - scratch route of 39 nets: 38, 11, 6, 0 by pass
      - 16 cells added, 0 moved, 39 nets rerouted (trial)
+   * - `r09 <r09_filter_off_on_release.rst>`_
+     - 6f153df, 8cf0fbe (ECO patch)
+     - release 1.0 detailed route and finish (rebuild), ECO on the released database started
+     - 
+     - 
+     - -3.5 at FF before the D-pin hold buffer, +9.4 after (trial database, placement parasitics, new cells only)
+     - 0
+     - 0 router markers (22,064 / 2,722 / 1,772 / 64 / 4 / 3 / 3 / 0, as r07)
+     - routed digest 6fb39e4e7733fcdb15ff, as r07

@@ -43,6 +43,12 @@ wires yet):
 | Scratch-session route of the changed nets | 39 nets, router markers 38 / 11 / 6 / 0 by pass, 593 s on 3 threads |
 | Project checks on the trial database | pass; chain 15 has 69 stages |
 
+Run r09 ([record](runs/r09_filter_off_on_release.rst)) finished the
+rebuild of release 1.0 (routed digest equal to r07's) and found a hold miss
+of the patch on the trial database (-3.5 ps at FF at the new write data
+flop), which the patch now mends by repeating bit 0's D-pin hold buffer
+(17 cells, 40 nets on the trial).
+
 Open for release 1.1: the ECO on the released database, its timing in both
 modes at every corner (the clock leaf nets of the two bit 0 twins are routed
 again), `signoff run signoff/bpe_eco.toml` with nothing pending, the
@@ -148,7 +154,8 @@ These times vary by half from one build machine of the same kind to
 another. A later rebuild of release 1.0 from a clean clone of 58f6ccb, with
 the locked folder beside it (SIGNOFF PASS, 30 passed, the lock compared,
 every figure and committed view equal), took 4 h 42 min, with detailed
-routing at 12,466 s against r07's 8,178 s. Detailed routing runs on 12
+routing at 12,466 s against r07's 8,178 s, and the detailed route of run r09
+took 22,385 s with the same result. Detailed routing runs on 12
 threads and needs about 28 GB of the machine's 47 GB at its peak (28.4 GB in
 run r08), so nothing else that needs more than a few gigabytes may run beside
 it: in run r08 a second session of 20.8 GB beside it made the kernel stop the
