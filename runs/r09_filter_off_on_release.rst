@@ -58,3 +58,20 @@ State at the end of this record
   released database, ``signoff run signoff/bpe_eco.toml --record``, release
   1.1's views, the project's scripts on the ECO database, and the release
   run from a clean clone.
+
+Addendum: the first ECO route on the released database
+------------------------------------------------------
+
+``make eco-patch`` on the rebuilt release database (36 s): 17 cells added,
+24 fill cells removed, 40 nets. ``make eco-route``: the scratch session made
+67,141 routed nets special (1,395,588 shapes, 15 s) and routed the 40 nets.
+Markers by pass, 8 threads::
+
+   68 10 23 18 4 3 3 3 3 3 3 3 13 3 3 3 3 3 3 5 4 4 4 4 4 3 8 4 4 4 4 4 3 3 9 4 4 4 4 3 3 3 7 3 3 3 3 6 5 5 3 3 3
+
+It did not converge: from the fifth pass on it stayed at 3 to 13 markers,
+all ``Short`` on M2 (the last: 3), against the special wiring of untouched
+nets. The run was still in its stubborn-tile passes when the session ended,
+so the shorts' nets and places are not yet read, and the stage would have
+failed on the router's final report as it should. Next: read the shorts'
+locations and nets, and judge the three routes of doc/eco.rst against them.
