@@ -121,11 +121,21 @@ its database under ``build/flow/results/asap7/bpe/filter_off``:
 #. Route. A router session that reads the patched database sees markers on
    untouched wires that the routing session did not report (run r06), and
    repairing them reroutes untouched nets. So the listed nets are routed in a
-   scratch session read from the DEF, in which every other net is made
-   special, with its wires as special wiring. The router then sees them as
-   fixed shapes that it must keep clear of, but neither checks nor moves
-   them. The routed wires of the listed nets are copied back into the
-   patched database, and fill cells go into the gaps left.
+   scratch session that reads the patched database, in which every other
+   net is made special, with its wires as special wiring. The router then
+   sees them as fixed shapes that it must keep clear of, but neither checks
+   nor moves them. A held wire can also stand where the only way to a new
+   pin lies, and then the router is left with a short that no pass mends
+   (run r09: three M2 shorts after 53 passes). The route therefore runs in
+   rounds (``flow/scripts/eco_route_rounds.py``): a round that ends with
+   markers after 20 passes releases the held signal nets that they name,
+   and the next round routes those nets again with the changed ones, as an
+   ordinary router session would. The third round has 64 passes. The stage
+   fails if its last round leaves a marker, if a marker names no held net or
+   a supply net, or if more than 10 nets would be released. The routed
+   wires of the changed and released nets are copied back into the patched
+   database (``eco_routed_nets.txt`` lists them), and fill cells go into the
+   gaps left.
 #. Finish. Extract, report, and write the GDS, as the flow's final stage
    does. The rerouted nets include the clock leaf nets of the two twins and
    their scan enable nets, whose sinks capture AXI inputs with hold margins

@@ -168,6 +168,19 @@ def main():
                    f"run RUN_SCRIPT={ROOT}/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=case",
                    "whose outline or pins differ")
 
+    # ECO route rounds: a short that releasing held nets cannot mend, and one
+    # that stays after the last round
+    for mode, text in (("changed", "names no held net"), ("held", "markers left after the last round")):
+        folder = args.work / f"eco_route_{mode}"
+        folder.mkdir()
+        (folder / "nets.txt").write_text("changed_a\nchanged_b\n")
+        environment = dict(os.environ, ECO_NETS=str(folder / "nets.txt"), ECO_ROUTED_NETS=str(folder / "routed.txt"),
+                           ECO_REPORT_STEM=str(folder / "scratch"), ECO_LOG_STEM=str(folder / "route"),
+                           ECO_ROUNDS="2")
+        expect_failure(f"ECO route rounds ({mode})",
+                       [sys.executable, str(ROOT / "flow" / "scripts" / "eco_route_rounds.py"),
+                        sys.executable, str(CASES / "eco_route_marker.py"), mode], text, environment)
+
     # Abstract: M2 obstructed over the keep-out
     lef = args.work / "lef_m2_over_keepout.lef"
     write_case("lef_m2_over_keepout.py", args.handoff / "bpe.lef", lef)

@@ -8,6 +8,8 @@ from openroad import Design, Tech
 
 patched_odb = os.environ["ECO_PATCHED_ODB"]
 changed_file = os.environ["ECO_NETS"]
+released_file = os.environ.get("ECO_RELEASED_NETS", "")
+end_iteration = int(os.environ.get("ECO_END_ITER", "64"))
 scratch_odb = os.environ["ECO_SCRATCH_ODB"]
 report_stem = os.environ["ECO_REPORT_STEM"]
 
@@ -16,11 +18,31 @@ tech = Tech()
 design = Design(tech)
 design.readDb(patched_odb)
 block = design.getBlock()
-changed = {line.strip() for line in open(changed_file) if line.strip() and not line.startswith("#")}
-missing = sorted(name for name in changed if block.findNet(name) is None)
+
+
+def net_list(path):
+    """Net names of a list file, one a line, # for comments"""
+    return {line.strip() for line in open(path) if line.strip() and not line.startswith("#")}
+
+
+changed = net_list(changed_file)
+released = net_list(released_file) if released_file else set()
+missing = sorted(name for name in changed | released if block.findNet(name) is None)
 if missing:
-    raise SystemExit(f"eco route: changed nets missing from the database: {missing}")
-print(f"eco route: {len(block.getInsts())} instances, {len(changed)} nets to route")
+    raise SystemExit(f"eco route: nets missing from the database: {missing}")
+special = sorted(name for name in released if block.findNet(name).isSpecial())
+if special:
+    raise SystemExit(f"eco route: supply or special nets cannot be released: {special}")
+
+# Released nets are untouched nets that an earlier round's markers named:
+# their wires go, and they are routed again with the changed nets.
+for name in sorted(released):
+    wire = block.findNet(name).getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+routed = changed | released
+print(f"eco route: {len(block.getInsts())} instances, {len(changed)} changed and "
+      f"{len(released)} released nets to route, at most {end_iteration} passes")
 
 
 def wire_shapes(wire):
@@ -70,7 +92,7 @@ start = time.time()
 converted = 0
 shape_count = 0
 for net in block.getNets():
-    if net.getName() in changed or net.isSpecial():
+    if net.getName() in routed or net.isSpecial():
         continue
     wire = net.getWire()
     if wire is not None:
@@ -107,18 +129,19 @@ start = time.time()
 design.evalTclString(f"global_route -congestion_report_file {report_stem}_congestion.rpt -verbose")
 print(f"eco route: global route {time.time() - start:.0f} s")
 start = time.time()
-design.evalTclString(f"detailed_route -output_drc {report_stem}_drc.rpt -droute_end_iter 64 -verbose 1")
+design.evalTclString(f"detailed_route -output_drc {report_stem}_drc.rpt -droute_end_iter {end_iteration} -verbose 1")
 print(f"eco route: detailed route {time.time() - start:.0f} s")
 
 # Stop unless the router ended clean and every changed net has a wire
 # The router's own report is judged. Its checker, run in a new session, also
 # flags same-net spacing between vias 36 nm apart on one track, which the
 # router accepts and the kit's rules pass (run r08 record).
-markers = open(f"{report_stem}_drc.rpt").read().count("violation type:")
+report = open(f"{report_stem}_drc.rpt").read()
+markers = report.count("violation type:")
 print(f"eco route: {markers} markers left by the router")
 if markers:
     raise SystemExit(f"eco route: the router left {markers} markers, see {report_stem}_drc.rpt")
-unrouted = sorted(name for name in changed
+unrouted = sorted(name for name in routed
                   if block.findNet(name).getWire() is None
                   and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1)
 if unrouted:

@@ -7,7 +7,7 @@ from openroad import Design, Tech
 
 patched_odb = os.environ["ECO_PATCHED_ODB"]
 scratch_odb = os.environ["ECO_SCRATCH_ODB"]
-changed_file = os.environ["ECO_NETS"]
+changed_file = os.environ["ECO_ROUTED_NETS"]
 routed_odb = os.environ["ECO_ROUTED_ODB"]
 fill_cells = open(os.environ["ECO_FILL_CELLS"]).read().split()
 
@@ -108,7 +108,7 @@ def copy_wire(source, target):
     encoder.end()
 
 
-# Copy the changed nets' wires
+# Copy the routed nets' wires: the changed nets and any released ones
 total = 0.0
 for name in changed:
     net = block.findNet(name)

@@ -1,0 +1,111 @@
+"""ECO route in rounds: release the held nets that the router's markers name
+
+Each round is a scratch session of flow/scripts/eco_route.py on the patched
+database. In it, every net but the ones to route is held as special wiring,
+which the router can neither move nor rip up. Where a held wire stands in
+the only way to a new pin, the router is left with a short that no pass
+mends. A round that ends with markers therefore names the held signal nets
+in them, and the next round routes those nets again with the changed ones,
+as the router would in an ordinary session. Every round but the last stops
+after ECO_ROUND_ITER passes; the last has ECO_END_ITER. The stage fails if
+the last round ends with markers, if a marker names no held signal net, or
+if more nets would be released than ECO_MAX_RELEASED allows; a supply net
+named by a marker stops the next round (flow/scripts/eco_route.py).
+
+Writes ECO_ROUTED_NETS: the changed nets, then the released ones.
+"""
+
+import os
+import re
+import subprocess
+import sys
+
+environment = dict(os.environ)
+changed_file = environment["ECO_NETS"]
+routed_file = environment["ECO_ROUTED_NETS"]
+report_stem = environment["ECO_REPORT_STEM"]
+log_stem = environment["ECO_LOG_STEM"]
+rounds = int(environment.get("ECO_ROUNDS", "3"))
+round_iterations = environment.get("ECO_ROUND_ITER", "20")
+final_iterations = environment.get("ECO_END_ITER", "64")
+max_released = int(environment.get("ECO_MAX_RELEASED", "10"))
+route_command = sys.argv[1:]
+if not route_command:
+    raise SystemExit("eco route rounds: no route command given")
+
+
+def net_list(path):
+    """Net names of a list file, one a line, # for comments"""
+    return [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
+
+
+def write_list(path, header, names):
+    with open(path, "w") as handle:
+        handle.write(f"# {header}, written by flow/scripts/eco_route_rounds.py\n")
+        for name in names:
+            handle.write(name + "\n")
+
+
+def markers_of(path):
+    """Markers of a router report: (type, [source], box text)"""
+    markers = []
+    lines = open(path).read().splitlines()
+    for index, line in enumerate(lines):
+        match = re.match(r"\s*violation type:\s*(.*)$", line)
+        if not match:
+            continue
+        sources = re.match(r"\s*srcs:\s*(.*)$", lines[index + 1]) if index + 1 < len(lines) else None
+        box = re.match(r"\s*bbox = (.*)$", lines[index + 2]) if index + 2 < len(lines) else None
+        if sources is None or box is None:
+            raise SystemExit(f"eco route rounds: unparsed marker at line {index + 1} of {path}")
+        markers.append((match.group(1).strip(), sources.group(1).split(), box.group(1).strip()))
+    return markers
+
+
+changed = net_list(changed_file)
+released = []
+for number in range(1, rounds + 1):
+    last = number == rounds
+    released_file = f"{report_stem}_released_{number}.txt"
+    write_list(released_file, f"Held nets released for round {number} of the ECO route", released)
+    environment["ECO_RELEASED_NETS"] = released_file
+    environment["ECO_END_ITER"] = final_iterations if last else round_iterations
+    environment["ECO_REPORT_STEM"] = f"{report_stem}_{number}"
+    log = f"{log_stem}_{number}.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(route_command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
+    text = open(log).read()
+    by_pass = re.findall(r"Number of violations = (\d+)", text)
+    print(f"eco route round {number}: {len(changed)} changed and {len(released)} released nets, "
+          f"at most {environment['ECO_END_ITER']} passes, exit {result.returncode}")
+    print(f"eco route round {number}: markers by pass {' '.join(by_pass) or 'none'}")
+    for line in text.splitlines():
+        if line.startswith("eco route:"):
+            print(f"eco route round {number}: {line}")
+    if result.returncode == 0:
+        write_list(routed_file, "Nets routed by the ECO: the changed nets, then the released ones",
+                   changed + released)
+        print(f"eco route rounds: clean in round {number}, {len(changed) + len(released)} nets routed")
+        sys.exit(0)
+    report = f"{report_stem}_{number}_drc.rpt"
+    if not os.path.exists(report):
+        raise SystemExit(f"eco route rounds: round {number} failed before the router's report, see {log}")
+    markers = markers_of(report)
+    if not markers:
+        raise SystemExit(f"eco route rounds: round {number} failed with no marker, see {log}")
+    for kind, sources, box in markers:
+        print(f"eco route round {number}: {kind} {' '.join(sources)} {box}")
+    if last:
+        raise SystemExit(f"eco route rounds: {len(markers)} markers left after the last round")
+    routing = set(changed) | set(released)
+    named = []
+    for kind, sources, box in markers:
+        held = [source[4:] for source in sources if source.startswith("net:") and source[4:] not in routing]
+        if not held:
+            raise SystemExit(f"eco route rounds: a marker of round {number} names no held net: "
+                             f"{kind} {' '.join(sources)} {box}")
+        named += [name for name in held if name not in named]
+    released += named
+    if len(released) > max_released:
+        raise SystemExit(f"eco route rounds: {len(released)} nets to release, more than {max_released}")
+    print(f"eco route round {number}: releasing {' '.join(named)}")
