@@ -467,19 +467,21 @@ eco-route: $(STAMPS)/filter_off_route.done
 
 $(STAMPS)/filter_off_route.inputs: $(STAMPS)/filter_off_patch.done FORCE
 	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/filter_off_patch.inputs flow/scripts/eco_route.py \
-		flow/scripts/eco_route_rounds.py flow/scripts/eco_splice.py --setting 'threads=8 $(ECO_ROUND_SETTINGS)'
+		flow/scripts/eco_route_rounds.py flow/scripts/eco_wires.py flow/scripts/eco_check.py flow/scripts/eco_splice.py --setting 'threads=8 $(ECO_ROUND_SETTINGS)'
 
 # The scratch session reads the patched database, so it needs no LEF.
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT, \
 	$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) $(PLATFORM_COPY)/lib/NLDM/fakeregfile_128x64.lib
 # Rounds: a round that ends with markers releases the held nets that they name.
 ECO_ROUND_SETTINGS = ECO_ROUNDS=3 ECO_ROUND_ITER=20 ECO_END_ITER=64 ECO_MAX_RELEASED=10
-ECO_ROUTE_ENV = ECO_PATCHED_ODB=$(ECO_FINAL)/eco_patch.odb ECO_NETS=$(ECO_FINAL)/eco_nets.txt \
+ECO_ROUTE_ENV = ECO_PATCHED_ODB=$(ECO_FINAL)/eco_patch.odb ECO_NETS=$(ECO_FINAL)/eco_nets.txt ECO_CELLS=$(ECO_FINAL)/eco_cells.txt \
 	ECO_ROUTED_NETS=$(ECO_FINAL)/eco_routed_nets.txt ECO_LOG_STEM=$(ECO_LOGS)/7_2_eco_route $(ECO_ROUND_SETTINGS) \
 	ECO_SCRATCH_ODB=$(ECO_FINAL)/eco_scratch.odb ECO_REPORT_STEM=$(ECO_FINAL)/eco_scratch \
 	ECO_ROUTED_ODB=$(ECO_FINAL)/5_route.odb ECO_FILL_CELLS=$(ECO_FINAL)/eco_fill_cells.txt ECO_THREADS=8 \
 	FASTROUTE_TCL=$(PLATFORM_COPY)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	ECO_SDC=$(ECO_FINAL)/eco_patch.sdc ECO_LIBERTY="$(ECO_LIBERTY)"
+	ECO_SDC=$(ECO_FINAL)/eco_patch.sdc ECO_LIBERTY="$(ECO_LIBERTY)" \
+	ECO_SPLICE_CMD="taskset -c $(ROUTE_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_splice.py" \
+	ECO_CHECK_CMD="taskset -c $(ROUTE_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_check.py"
 
 $(STAMPS)/filter_off_route.done: $(STAMPS)/filter_off_route.inputs
 	rm -f $(ECO_FINAL)/eco_scratch* $(ECO_FINAL)/eco_routed_nets.txt $(ECO_FINAL)/5_route.* $(ECO_LOGS)/7_2_*
@@ -488,9 +490,6 @@ $(STAMPS)/filter_off_route.done: $(STAMPS)/filter_off_route.inputs
 	env $(ECO_ROUTE_ENV) $(PYTHON) -u flow/scripts/eco_route_rounds.py \
 		taskset -c $(ROUTE_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_route.py \
 		2>&1 | tee $(ECO_LOGS)/7_2_eco_route.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	env $(ECO_ROUTE_ENV) taskset -c $(FLOW_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_splice.py \
-		> $(ECO_LOGS)/7_3_eco_splice.log 2>&1 || { tail -20 $(ECO_LOGS)/7_3_eco_splice.log; exit 1; }; \
-	grep -e "^eco splice: [0-9]" -e "wrote" -e "DPL-0001" $(ECO_LOGS)/7_3_eco_splice.log; \
 	cp $(ECO_FINAL)/eco_patch.sdc $(ECO_FINAL)/5_route.sdc; \
 	echo "eco route: $$(( $$(date +%s) - start )) s"
 	touch $@

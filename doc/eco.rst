@@ -124,18 +124,32 @@ its database under ``build/flow/results/asap7/bpe/filter_off``:
    scratch session that reads the patched database, in which every other
    net is made special, with its wires as special wiring. The router then
    sees them as fixed shapes that it must keep clear of, but neither checks
-   nor moves them. A held wire can also stand where the only way to a new
-   pin lies, and then the router is left with a short that no pass mends
-   (run r09: three M2 shorts after 53 passes). The route therefore runs in
-   rounds (``flow/scripts/eco_route_rounds.py``): a round that ends with
-   markers after 20 passes releases the held signal nets that they name,
-   and the next round routes those nets again with the changed ones, as an
-   ordinary router session would. The third round has 64 passes. The stage
-   fails if its last round leaves a marker, if a marker names no held net or
-   a supply net, or if more than 10 nets would be released. The routed
-   wires of the changed and released nets are copied back into the patched
-   database (``eco_routed_nets.txt`` lists them), and fill cells go into the
-   gaps left.
+   nor moves them. Two things follow, both met on the released database.
+   A new cell takes sites where untouched wires may cross, and the flop's
+   scan enable pin lies on M2: run r10's first route left ``net7401``
+   across ``u_cfg.ctrl_filter_off_reg/SE``, a short that only sign-off's
+   lvs and routing checks saw, since held wires and pins are both fixed in
+   the scratch session. And where a held wire stands in the only way to a
+   new pin, the router is left with shorts that no pass mends (run r09:
+   three M2 shorts after 53 passes). The route therefore runs in rounds
+   (``flow/scripts/eco_route_rounds.py``). Each round first releases the
+   held nets whose wires lie on or within one spacing of a new cell's pin
+   or obstruction shapes, and routes them again with the changed nets. A
+   round that ends with markers after 20 passes releases the held signal
+   nets that they name. A round that ends clean splices its wires into the
+   patched database, where every net is an ordinary one again, and runs the
+   router's checker in boxes 1 um around the routed nets
+   (``flow/scripts/eco_check.py``), because the scratch router does not
+   check every rule against held shapes (r10's first route left corner
+   spacing and end-of-line markers on M2 and M3 that sign-off's routing
+   check found). A marker there between a routed and a held net releases
+   the held net for the next round; markers among routed nets alone are
+   listed and left to sign-off. The third round has 64 passes. The stage
+   fails if its last round leaves a marker, if a router marker names no
+   held net or a supply net, or if more than 10 nets would be released.
+   The routed wires of the changed and released nets are copied back into
+   the patched database (``eco_routed_nets.txt`` lists them), and fill
+   cells go into the gaps left.
 #. Finish. Extract, report, and write the GDS, as the flow's final stage
    does. The rerouted nets include the clock leaf nets of the two twins and
    their scan enable nets, whose sinks capture AXI inputs with hold margins

@@ -176,7 +176,7 @@ def main():
         (folder / "nets.txt").write_text("changed_a\nchanged_b\n")
         environment = dict(os.environ, ECO_NETS=str(folder / "nets.txt"), ECO_ROUTED_NETS=str(folder / "routed.txt"),
                            ECO_REPORT_STEM=str(folder / "scratch"), ECO_LOG_STEM=str(folder / "route"),
-                           ECO_ROUNDS="2")
+                           ECO_ROUNDS="2", ECO_SPLICE_CMD="false", ECO_CHECK_CMD="false")
         expect_failure(f"ECO route rounds ({mode})",
                        [sys.executable, str(ROOT / "flow" / "scripts" / "eco_route_rounds.py"),
                         sys.executable, str(CASES / "eco_route_marker.py"), mode], text, environment)

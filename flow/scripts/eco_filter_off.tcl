@@ -341,7 +341,9 @@ foreach {flop twin} [list $write_filter_off $write_bit $filter_off_reg $fetch_en
   set index 0
   foreach twin_buffer $twin_buffers {
     set buffer [eco_add [[$twin_buffer getMaster] getName] [$flop getName]_hold_$index]
-    set buffered [eco_net [$flop getName]_hold_$index]
+    # The net's name differs from the buffer's: the netlist writer gives a
+    # net and a cell of one name the same identifier (run r10).
+    set buffered [eco_net [$flop getName]_hold_${index}_y]
     eco_connect $buffer A $net
     eco_connect $buffer Y $buffered
     dict set placed_beside $buffer $twin_buffer

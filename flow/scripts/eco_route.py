@@ -1,14 +1,19 @@
 """ECO routing of the changed nets in a scratch session"""
 
 import os
+import sys
 import time
 
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import layer_boxes, wire_shapes  # noqa: E402
+
 patched_odb = os.environ["ECO_PATCHED_ODB"]
 changed_file = os.environ["ECO_NETS"]
 released_file = os.environ.get("ECO_RELEASED_NETS", "")
+cells_file = os.environ["ECO_CELLS"]
 end_iteration = int(os.environ.get("ECO_END_ITER", "64"))
 scratch_odb = os.environ["ECO_SCRATCH_ODB"]
 report_stem = os.environ["ECO_REPORT_STEM"]
@@ -45,45 +50,56 @@ print(f"eco route: {len(block.getInsts())} instances, {len(changed)} changed and
       f"{len(released)} released nets to route, at most {end_iteration} passes")
 
 
-def wire_shapes(wire):
-    """Segments, vias and patches of a routed wire, as odb reports them"""
+def placed_shapes(inst):
+    """Pin and obstruction shapes of a placed cell on routing and cut layers"""
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    x0, y0 = inst.getLocation()
+    orient = inst.getOrient()
+    if orient not in ("R0", "MX", "MY", "R180"):
+        raise SystemExit(f"eco route: {inst.getName()} has orientation {orient}")
+    boxes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
     shapes = []
-
-    # Take segments and vias from the path iterator
-    path_iterator = odb.dbWirePathItr()
-    path_iterator.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while path_iterator.getNextPath(path):
-        while path_iterator.getNextShape(path_shape):
-            shape = path_shape.shape
-            box = shape.getBox()
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                via_box = via.getBBox()
-                shapes.append(("via", via, box.xMin() - via_box.xMin(), box.yMin() - via_box.yMin()))
-            else:
-                shapes.append(("rect", shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-
-    # Take patches from the decoder, which the path iterator skips
-    # getRect has no Python binding, so the offsets come from the wire's data.
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    x = y = 0
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode == odb.dbWireDecoder.POINT:
-            x, y = decoder.getPoint()
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            x, y, _ = decoder.getPoint_ext()
-        elif opcode == odb.dbWireDecoder.RECT:
-            junction = decoder.getJunctionId()
-            dx1, dy1, dx2, dy2 = (wire.getData(junction + index) for index in range(4))
-            shapes.append(("rect", decoder.getLayer(), x + dx1, y + dy1, x + dx2, y + dy2))
+    for box in boxes + list(master.getObstructions()):
+        layer = box.getTechLayer()
+        if layer is None or layer.getType() not in ("ROUTING", "CUT"):
+            continue
+        x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+        if orient in ("MY", "R180"):
+            x1, x2 = width - x2, width - x1
+        if orient in ("MX", "R180"):
+            y1, y2 = height - y2, height - y1
+        shapes.append((layer.getName(), x0 + x1, y0 + y1, x0 + x2, y0 + y2))
     return shapes
 
+
+# Release the held nets whose wires lie on or beside a new cell's shapes
+# A new cell sits where fill cells were, and wires of untouched nets may
+# cross it. A flop's scan enable pin and obstructions are on M2, so such a
+# wire can short the pin (run r10: net7401 over u_cfg.ctrl_filter_off_reg SE).
+# Held wires and pins are both fixed in the scratch session, and the router
+# checks neither against the other, so these nets are routed again instead.
+added = [line.split()[1] for line in open(cells_file) if line.startswith("added ")]
+cell_shapes = [shape for name in added for shape in placed_shapes(block.findInst(name))]
+spacing = {layer.getName(): layer.getSpacing() for layer in block.getTech().getLayers()}
+covered = []
+for net in block.getNets():
+    if net.getName() in routed or net.isSpecial() or net.getWire() is None:
+        continue
+    for layer, x1, y1, x2, y2 in (box for shape in wire_shapes(net.getWire()) for box in layer_boxes(shape)):
+        gap = spacing[layer]
+        if any(layer == cell_layer and x1 < cx2 + gap and cx1 < x2 + gap and y1 < cy2 + gap and cy1 < y2 + gap
+               for cell_layer, cx1, cy1, cx2, cy2 in cell_shapes):
+            covered.append(net.getName())
+            break
+for name in covered:
+    odb.dbWire_destroy(block.findNet(name).getWire())
+routed |= set(covered)
+with open(f"{report_stem}_covered.txt", "w") as handle:
+    handle.write("# Held nets released for wires on or beside a new cell, written by flow/scripts/eco_route.py\n")
+    handle.write("".join(name + "\n" for name in sorted(covered)))
+print(f"eco route: {len(covered)} held nets released for wires on or beside the {len(added)} new cells: "
+      f"{' '.join(sorted(covered))}")
 
 # Make every other signal net special, with its wires as special wiring
 # The router then keeps clear of those shapes but neither checks nor moves

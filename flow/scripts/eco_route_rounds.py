@@ -1,22 +1,31 @@
 """ECO route in rounds: release the held nets that the router's markers name
 
 Each round is a scratch session of flow/scripts/eco_route.py on the patched
-database. In it, every net but the ones to route is held as special wiring,
-which the router can neither move nor rip up. Where a held wire stands in
-the only way to a new pin, the router is left with a short that no pass
-mends. A round that ends with markers therefore names the held signal nets
-in them, and the next round routes those nets again with the changed ones,
-as the router would in an ordinary session. Every round but the last stops
-after ECO_ROUND_ITER passes; the last has ECO_END_ITER. The stage fails if
-the last round ends with markers, if a marker names no held signal net, or
-if more nets would be released than ECO_MAX_RELEASED allows; a supply net
-named by a marker stops the next round (flow/scripts/eco_route.py).
+database. It holds every net but the ones to route as special wiring, which
+the router can neither move nor rip up, and first releases the held nets
+whose wires lie on or beside a new cell's shapes (listed in its
+_covered.txt). Where a held wire still stands in the only way to a new pin,
+the router is left with a short that no pass mends. A round that ends with
+markers therefore names the held signal nets in them, and the next round
+routes those nets again with the changed ones, as the router would in an
+ordinary session. A round that ends clean splices its wires into the
+patched block (ECO_SPLICE_CMD), where every net is an ordinary one again,
+and runs the router's checker around them (ECO_CHECK_CMD): the scratch
+router does not check every rule against held shapes (run r10). Markers
+between a routed and a held net then release the held net as above;
+markers among routed nets alone are listed and left to sign-off's routing
+check. Every round but the last stops after ECO_ROUND_ITER
+passes; the last has ECO_END_ITER. The stage fails if the last round ends
+with markers, if a marker names no held signal net, or if more nets would
+be released than ECO_MAX_RELEASED allows; a supply net named by a marker
+stops the next round (flow/scripts/eco_route.py).
 
 Writes ECO_ROUTED_NETS: the changed nets, then the released ones.
 """
 
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -32,6 +41,8 @@ max_released = int(environment.get("ECO_MAX_RELEASED", "10"))
 route_command = sys.argv[1:]
 if not route_command:
     raise SystemExit("eco route rounds: no route command given")
+splice_command = shlex.split(environment["ECO_SPLICE_CMD"])
+check_command = shlex.split(environment["ECO_CHECK_CMD"])
 
 
 def net_list(path):
@@ -62,6 +73,21 @@ def markers_of(path):
     return markers
 
 
+def run_logged(command, log, number):
+    """Run one session of a round, its output in a log of its own"""
+    with open(log, "w") as handle:
+        result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
+    for line in open(log).read().splitlines():
+        if re.match(r"eco (route|splice|check):", line) and not line.startswith("eco splice: _") \
+                and not re.match(r"eco splice: [^ ]+ [0-9.]+ um$", line):
+            print(f"eco route round {number}: {line}")
+    return result.returncode
+
+
+def net_names(sources):
+    return [source[4:] for source in sources if source.startswith("net:")]
+
+
 changed = net_list(changed_file)
 released = []
 for number in range(1, rounds + 1):
@@ -72,40 +98,58 @@ for number in range(1, rounds + 1):
     environment["ECO_END_ITER"] = final_iterations if last else round_iterations
     environment["ECO_REPORT_STEM"] = f"{report_stem}_{number}"
     log = f"{log_stem}_{number}.log"
-    with open(log, "w") as handle:
-        result = subprocess.run(route_command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
-    text = open(log).read()
-    by_pass = re.findall(r"Number of violations = (\d+)", text)
     print(f"eco route round {number}: {len(changed)} changed and {len(released)} released nets, "
-          f"at most {environment['ECO_END_ITER']} passes, exit {result.returncode}")
-    print(f"eco route round {number}: markers by pass {' '.join(by_pass) or 'none'}")
-    for line in text.splitlines():
-        if line.startswith("eco route:"):
-            print(f"eco route round {number}: {line}")
-    if result.returncode == 0:
+          f"at most {environment['ECO_END_ITER']} passes")
+    code = run_logged(route_command, log, number)
+    by_pass = re.findall(r"Number of violations = (\d+)", open(log).read())
+    print(f"eco route round {number}: markers by pass {' '.join(by_pass) or 'none'}, exit {code}")
+    covered_file = f"{report_stem}_{number}_covered.txt"
+    if not os.path.exists(covered_file):
+        raise SystemExit(f"eco route rounds: round {number} failed before it chose the nets to route, see {log}")
+    covered = net_list(covered_file)
+    if len(covered) + len(released) > max_released:
+        raise SystemExit(f"eco route rounds: {len(covered) + len(released)} nets released, "
+                         f"more than {max_released}")
+    routing = set(changed) | set(covered) | set(released)
+    if code == 0:
+        # Splice the wires into the patched block and check them there
         write_list(routed_file, "Nets routed by the ECO: the changed nets, then the released ones",
-                   changed + released)
-        print(f"eco route rounds: clean in round {number}, {len(changed) + len(released)} nets routed")
-        sys.exit(0)
-    report = f"{report_stem}_{number}_drc.rpt"
-    if not os.path.exists(report):
-        raise SystemExit(f"eco route rounds: round {number} failed before the router's report, see {log}")
-    markers = markers_of(report)
-    if not markers:
-        raise SystemExit(f"eco route rounds: round {number} failed with no marker, see {log}")
+                   changed + covered + released)
+        if run_logged(splice_command, f"{log_stem}_{number}_splice.log", number):
+            raise SystemExit(f"eco route rounds: the splice of round {number} failed, see {log_stem}_{number}_splice.log")
+        report = f"{report_stem}_{number}_check.rpt"
+        environment["ECO_CHECK_REPORT"] = report
+        if run_logged(check_command, f"{log_stem}_{number}_check.log", number) or not os.path.exists(report):
+            raise SystemExit(f"eco route rounds: the check of round {number} failed, see {log_stem}_{number}_check.log")
+        markers = [marker for marker in markers_of(report) if set(net_names(marker[1])) & routing]
+        own = [marker for marker in markers if set(net_names(marker[1])) <= routing]
+        for kind, sources, box in own:
+            print(f"eco route round {number}: left to sign-off's routing check: {kind} {' '.join(sources)} {box}")
+        markers = [marker for marker in markers if marker not in own]
+        print(f"eco route round {number}: the check found {len(markers)} markers between routed and held nets")
+        if not markers:
+            print(f"eco route rounds: clean in round {number}, {len(routing)} nets routed")
+            sys.exit(0)
+    else:
+        report = f"{report_stem}_{number}_drc.rpt"
+        if not os.path.exists(report):
+            raise SystemExit(f"eco route rounds: round {number} failed before the router's report, see {log}")
+        markers = markers_of(report)
+        if not markers:
+            raise SystemExit(f"eco route rounds: round {number} failed with no marker, see {log}")
     for kind, sources, box in markers:
         print(f"eco route round {number}: {kind} {' '.join(sources)} {box}")
     if last:
         raise SystemExit(f"eco route rounds: {len(markers)} markers left after the last round")
-    routing = set(changed) | set(released)
     named = []
     for kind, sources, box in markers:
-        held = [source[4:] for source in sources if source.startswith("net:") and source[4:] not in routing]
+        held = [name for name in net_names(sources) if name not in routing]
         if not held:
             raise SystemExit(f"eco route rounds: a marker of round {number} names no held net: "
                              f"{kind} {' '.join(sources)} {box}")
         named += [name for name in held if name not in named]
     released += named
-    if len(released) > max_released:
-        raise SystemExit(f"eco route rounds: {len(released)} nets to release, more than {max_released}")
+    if len(covered) + len(released) > max_released:
+        raise SystemExit(f"eco route rounds: {len(covered) + len(released)} nets to release, "
+                         f"more than {max_released}")
     print(f"eco route round {number}: releasing {' '.join(named)}")

@@ -11,6 +11,8 @@ import sys
 changed = [line.strip() for line in open(os.environ["ECO_NETS"]) if line.strip() and not line.startswith("#")]
 other = "held_net" if sys.argv[1] == "held" else changed[1]
 print("[INFO DRT-0199]   Number of violations = 1.")
+with open(os.environ["ECO_REPORT_STEM"] + "_covered.txt", "w") as covered:
+    covered.write("# no held net lies over a new cell in this stand-in\n")
 with open(os.environ["ECO_REPORT_STEM"] + "_drc.rpt", "w") as report:
     report.write("violation type: Short\n")
     report.write(f"\tsrcs: net:{changed[0]} net:{other}\n")
