@@ -108,6 +108,12 @@ extracted timing decides.
 The procedure
 -------------
 
+The route below does not yet close on the released database: run r10's
+third round left three corner spacing markers between new and untouched
+wires after moving 54 nets, above the target of 50
+(``runs/r10_eco_route_rounds.rst``), so ``make eco-route`` fails and no
+release 1.1 database is built.
+
 ``make eco-patch eco-route eco-finish`` runs these stages on
 ``build/flow/results/asap7/bpe/eco/6_final.odb`` (release 1.0), each saving
 its database under ``build/flow/results/asap7/bpe/filter_off``:

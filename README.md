@@ -14,10 +14,12 @@ This is **release 1.0** of the block, signed off, with **release 1.1** in
 progress. Release 1.1 adds `CTRL.FILTER_OFF` (a performance debugging bit
 that decides every hint new) as a functional ECO on release 1.0's routed
 database ([ECO plan](doc/eco.rst)). Release 1.1 is **not signed off**: its
-ECO has been run and checked on trial databases of a release 1.0 rebuild
-(run r08), but not yet on the released database, and `signoff run
-signoff/bpe_eco.toml` has not yet run on it. The picture is the routed block
-of r06, whose database r07 rebuilt bit for bit.
+ECO route on the released database is not closed (run r10), so `make
+eco-route` stops with router markers left, no release 1.1 database is
+built, and `signoff/pending` lists `bpe_eco` with that cause. A clean `make
+signoff` therefore still signs off release 1.0 (`bpe`) and then fails in
+the ECO stages. The picture is the routed block of r06, whose database r07,
+r09 and r10 rebuilt bit for bit.
 
 ## Release 1.1 (in progress)
 
@@ -25,9 +27,9 @@ of r06, whose database r07 rebuilt bit for bit.
 | --- | --- |
 | Change | `CTRL.FILTER_OFF`, bit 1 of CTRL, RW, reset 0 ([specification](doc/interface.rst), "Filter off") |
 | RTL, model and bench | patches in `eco/`, applied to a copy by `make eco-design`; the frozen design's files are release 1.0's |
-| ECO stages | `make eco-patch eco-route eco-finish` on release 1.0's final database: 13 patch cells, the repeated buffers of `axi_wdata[0]`, the changed nets alone routed in a scratch session |
+| ECO stages | `make eco-patch eco-route eco-finish` on release 1.0's final database: 13 patch cells, the repeated buffers of `axi_wdata[0]` and of bit 0's D-pin hold buffer (17 cells), the changed nets routed in rounds in a scratch session; the route does not close yet (r10) |
 | Sign-off | `signoff/bpe_eco.toml`: the locked limits of `bpe`, a `[frozen]` table on release 1.0's database and targets on its figures |
-| Run | r08 ([record](runs/r08_filter_off_eco.rst)), at commit 566531f and later |
+| Runs | r08 ([record](runs/r08_filter_off_eco.rst)) at 566531f and later, r09 ([record](runs/r09_filter_off_on_release.rst)), r10 ([record](runs/r10_eco_route_rounds.rst)) at 6f057b0 |
 
 What r08 measured, on the patched copy and on trial databases of the
 rebuild (the clock tree database with fill cells added, whose nets have no
@@ -49,12 +51,24 @@ of the patch on the trial database (-3.5 ps at FF at the new write data
 flop), which the patch now mends by repeating bit 0's D-pin hold buffer
 (17 cells, 40 nets on the trial).
 
-Open for release 1.1: the ECO on the released database, its timing in both
-modes at every corner (the clock leaf nets of the two bit 0 twins are routed
-again), `signoff run signoff/bpe_eco.toml` with nothing pending, the
-project's scripts on its database, the release 1.1 views in `handoff/`
-(still release 1.0's LEF, Liberty and SDC), and a release run of `make
-signoff` from a clean clone.
+Run r10 ([record](runs/r10_eco_route_rounds.rst)) rebuilt release 1.0
+from nothing on another build machine (routed digest equal to r07's, detailed
+route 9,951 s) and ran the ECO on its database in three attempts, with the
+route in rounds (`flow/scripts/eco_route_rounds.py`):
+
+| Attempt | Commit | Nets routed | Result |
+| --- | --- | --- | --- |
+| r09: every untouched net held as special wiring | 8cf0fbe | 40 | 3 M2 shorts at new pins under held wires, for 53 passes |
+| r10, 1: rounds release the held nets that the router's markers name | a62de73 | 43 | router clean in round 2; sign-off: a held wire across the new flop's M2 scan enable pin (lvs short), 6 corner spacing and 3 end-of-line markers (routing), and a net named like its cell (8 checks stopped in the netlist reader); setup +6.268 ps at SS, hold +5.451 ps at FF |
+| r10, 2 and 3: held nets over new cells released; the spliced wires checked by the router's checker in an ordinary session | 6f057b0 | 45, then 54 | 10, then 3 corner spacing markers between new and held wires: the scratch router does not check corner spacing against special wiring, and releasing neighbours passes the `nets_rerouted` target of 50 |
+
+Open for release 1.1: an ECO route that closes within the plan's targets
+(untried: an incremental route of the real database with the untouched nets
+ordinary, and blocking the offending corners in the scratch session), then
+its timing in both modes at every corner, `signoff run
+signoff/bpe_eco.toml` with nothing pending, the project's scripts on its
+database, the release 1.1 views in `handoff/` (still release 1.0's LEF,
+Liberty and SDC), and a release run of `make signoff` from a clean clone.
 
 ## Release 1.0
 
@@ -122,13 +136,14 @@ Open:
   that the routing session did not (the checker flags same-net spacing
   between vias 36 nm apart that the router and the kit's deck accept), and
   built a stage that routes only the changed nets in a scratch session. It
-  is proved on trial databases, not yet on the released one (release 1.1).
+  closed on trial databases, but not on the released one (runs r09 and r10,
+  release 1.1).
 - No timing at the top was run, and the Liberty views were not timed inside
   a top. The margins are thin (setup +6.3 ps, hold +5.5 ps at FF), and the FF
   view session without input drivers shows +0.9 ps of hold at an input, so
   the top must check hold at the block's ports.
 
-Noted: detailed routing takes 2.1 to 2.3 hours on 12 threads. The cell count
+Noted: detailed routing takes 2.3 to 6.2 hours on 12 threads (runs r07 to r10). The cell count
 is 29% above the plan's estimate (see r01). Flat timing across a hierarchy
 does not apply, because the block has one level. The register-file macros
 are black boxes in drc and lvs, and paths through them use typical-only
@@ -154,8 +169,9 @@ These times vary by half from one build machine of the same kind to
 another. A later rebuild of release 1.0 from a clean clone of 58f6ccb, with
 the locked folder beside it (SIGNOFF PASS, 30 passed, the lock compared,
 every figure and committed view equal), took 4 h 42 min, with detailed
-routing at 12,466 s against r07's 8,178 s, and the detailed route of run r09
-took 22,385 s with the same result. Detailed routing runs on 12
+routing at 12,466 s against r07's 8,178 s; the detailed route took 22,385 s
+in run r09 and 9,951 s in run r10 (27.97 GB peak), each with the same
+routed database. Detailed routing runs on 12
 threads and needs about 28 GB of the machine's 47 GB at its peak (28.4 GB in
 run r08), so nothing else that needs more than a few gigabytes may run beside
 it: in run r08 a second session of 20.8 GB beside it made the kernel stop the
