@@ -14,6 +14,7 @@ patched_odb = os.environ["ECO_PATCHED_ODB"]
 changed_file = os.environ["ECO_NETS"]
 released_file = os.environ.get("ECO_RELEASED_NETS", "")
 cells_file = os.environ["ECO_CELLS"]
+blockage_file = os.environ.get("ECO_BLOCKAGES", "")
 end_iteration = int(os.environ.get("ECO_END_ITER", "64"))
 scratch_odb = os.environ["ECO_SCRATCH_ODB"]
 report_stem = os.environ["ECO_REPORT_STEM"]
@@ -100,6 +101,25 @@ with open(f"{report_stem}_covered.txt", "w") as handle:
     handle.write("".join(name + "\n" for name in sorted(covered)))
 print(f"eco route: {len(covered)} held nets released for wires on or beside the {len(added)} new cells: "
       f"{' '.join(sorted(covered))}")
+
+# Block the places where an earlier round's check found corner spacing
+# between a routed and a held wire, grown by the layer's spacing. The
+# obstructions stand in this session only; the splice copies wires alone.
+blockages = 0
+if blockage_file:
+    dbu = block.getDbUnitsPerMicron()
+    for line in open(blockage_file):
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, *corners = line.split()
+        layer = block.getTech().findLayer(name)
+        if layer is None or len(corners) != 4:
+            raise SystemExit(f"eco route: unreadable blockage line: {line.strip()}")
+        grow = layer.getSpacing()
+        x1, y1, x2, y2 = (round(float(value) * dbu) for value in corners)
+        odb.dbObstruction_create(block, layer, x1 - grow, y1 - grow, x2 + grow, y2 + grow)
+        blockages += 1
+print(f"eco route: {blockages} blockages from earlier checks")
 
 # Make every other signal net special, with its wires as special wiring
 # The router then keeps clear of those shapes but neither checks nor moves

@@ -12,7 +12,9 @@ ordinary session. A round that ends clean splices its wires into the
 patched block (ECO_SPLICE_CMD), where every net is an ordinary one again,
 and runs the router's checker around them (ECO_CHECK_CMD): the scratch
 router does not check every rule against held shapes (run r10). Markers
-between a routed and a held net then release the held net as above;
+between a routed and a held net then become obstructions, grown by the
+layer's spacing, in the next round's scratch session, which keeps the
+routed wire away without moving more nets;
 markers among routed nets alone are listed and left to sign-off's routing
 check. Every round but the last stops after ECO_ROUND_ITER
 passes; the last has ECO_END_ITER. The stage fails if the last round ends
@@ -88,13 +90,26 @@ def net_names(sources):
     return [source[4:] for source in sources if source.startswith("net:")]
 
 
+def marker_box(box):
+    """Layer and corners in um of a marker's box text"""
+    match = re.match(r"\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s+on Layer (\S+)$", box)
+    if match is None:
+        raise SystemExit(f"eco route rounds: unparsed marker box: {box}")
+    return [match.group(5)] + list(match.group(1, 2, 3, 4))
+
+
 changed = net_list(changed_file)
 released = []
+blockages = []
 for number in range(1, rounds + 1):
     last = number == rounds
     released_file = f"{report_stem}_released_{number}.txt"
     write_list(released_file, f"Held nets released for round {number} of the ECO route", released)
     environment["ECO_RELEASED_NETS"] = released_file
+    blockage_file = f"{report_stem}_blockages_{number}.txt"
+    write_list(blockage_file, f"Blockages for round {number} of the ECO route: layer and corners in um",
+               [" ".join(blockage) for blockage in blockages])
+    environment["ECO_BLOCKAGES"] = blockage_file
     environment["ECO_END_ITER"] = final_iterations if last else round_iterations
     environment["ECO_REPORT_STEM"] = f"{report_stem}_{number}"
     log = f"{log_stem}_{number}.log"
@@ -130,6 +145,15 @@ for number in range(1, rounds + 1):
         if not markers:
             print(f"eco route rounds: clean in round {number}, {len(routing)} nets routed")
             sys.exit(0)
+        # The scratch router does not see these rules against held wires:
+        # block the places in the next round rather than move more nets.
+        for kind, sources, box in markers:
+            print(f"eco route round {number}: {kind} {' '.join(sources)} {box}")
+        if last:
+            raise SystemExit(f"eco route rounds: {len(markers)} markers left after the last round")
+        blockages += [marker_box(box) for kind, sources, box in markers]
+        print(f"eco route round {number}: blocking {len(markers)} places for the next round")
+        continue
     else:
         report = f"{report_stem}_{number}_drc.rpt"
         if not os.path.exists(report):
