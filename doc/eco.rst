@@ -108,11 +108,12 @@ extracted timing decides.
 The procedure
 -------------
 
-The route below does not yet close on the released database: run r10's
-third round left three corner spacing markers between new and untouched
-wires after moving 54 nets, above the target of 50
-(``runs/r10_eco_route_rounds.rst``), so ``make eco-route`` fails and no
-release 1.1 database is built.
+The route below does not yet close on the released database
+(``runs/r10_eco_route_rounds.rst``): releasing the neighbours that the
+check names left three corner spacing markers after moving 54 nets, above
+the target of 50, and blocking the marked places in their stead (the
+stage as it stands) left a short against a blockage in round 4. ``make
+eco-route`` fails, and no release 1.1 database is built.
 
 ``make eco-patch eco-route eco-finish`` runs these stages on
 ``build/flow/results/asap7/bpe/eco/6_final.odb`` (release 1.0), each saving
@@ -148,9 +149,11 @@ its database under ``build/flow/results/asap7/bpe/filter_off``:
    (``flow/scripts/eco_check.py``), because the scratch router does not
    check every rule against held shapes (r10's first route left corner
    spacing and end-of-line markers on M2 and M3 that sign-off's routing
-   check found). A marker there between a routed and a held net releases
-   the held net for the next round; markers among routed nets alone are
-   listed and left to sign-off. The third round has 64 passes. The stage
+   check found). A marker there between a routed and a held net becomes an
+   obstruction, grown by the layer's spacing, in the next round's scratch
+   session only (releasing the held net instead moved 54 nets in r10);
+   markers among routed nets alone are listed and left to sign-off. The
+   stage has up to five rounds, the last with 64 passes. The stage
    fails if its last round leaves a marker, if a router marker names no
    held net or a supply net, or if more than 10 nets would be released.
    The routed wires of the changed and released nets are copied back into

@@ -5,7 +5,7 @@ This run began on a new build machine of the same kind, with an empty build
 folder, at commit d8216f0 (``make eco`` and ``make eco-synth``), and ran the
 ``CTRL.FILTER_OFF`` ECO (``doc/eco.rst``) on the rebuilt final database at
 commits a62de73 and 6f057b0, which change only the ECO's route stage and the
-name of one net of the patch. Every figure below comes from this run's logs
+name of one net of the patch, and at c96d330 (the route's blockages). Every figure below comes from this run's logs
 and sign-off reports; nothing here was run on release 1.1's final
 database, because the run did not reach one.
 
@@ -151,6 +151,30 @@ neighbours, as the end of attempt 2 expected. The markers fell from 10 to
 3, but the route now moves 54 nets, above the plan's ``nets_rerouted``
 target of 50, and a fourth round would move at least 57.
 
+Attempt 4: corner spacing places blocked instead of neighbours released (c96d330)
+---------------------------------------------------------------------------------
+
+``make eco-route`` as committed (five rounds, at most 10 released nets). A
+marker of the check between a routed and a held wire now becomes an
+obstruction, grown by the layer's spacing, in the next round's scratch
+session only::
+
+   round 1   as attempt 3, 333 s; releases the same 4 nets
+   round 2   45 nets, 148 s, markers by pass 88 10 15 14 0; check: the same
+             10 corner spacing markers; 10 places blocked
+   round 3   45 nets and 10 blockages, 14 passes, 236 s
+             markers by pass 87 16 17 15 1 1 1 1 1 1 2 2 1 1
+             Short _018388_ / net7401 (94.882, 5.040) M2; releases _018388_
+   round 4   46 nets and 10 blockages, 14 passes, 300 s
+             markers by pass 96 16 20 15 1 1 1 1 1 1 2 2 2 2
+             Short obstruction / net7401 (94.906, 5.004) M2, and its
+             end-of-line keep-out
+   stage     failed: a marker of round 4 names no held net
+
+The blockage at (94.924, 4.986), placed for the corner spacing between
+``net7401`` and ``net7078``, stands where ``net7401``'s own new wire must
+pass, so blocking trades the corner spacing marker for a short.
+
 What stands
 -----------
 
@@ -168,9 +192,13 @@ not signed off. The three routes of ``doc/eco.rst`` so far:
    scratch router does not check corner spacing against held wires, and
    releasing the neighbours converges only past the target (10, then 3
    markers; 54 nets).
+#. The same, with the corner spacing places blocked in the next round in
+   place of releasing neighbours (attempt 4): a blockage stood in the path
+   of a routed net, which ended in a short against it.
 
 The cause that remains is the scratch router's blind spot for corner
 spacing against special wiring. Untried: keeping the held nets as ordinary
 nets in an incremental route of the real database (run r06's trouble with
-the fresh checker's markers on untouched wires), and blocking the offending
-corners in the scratch session in place of releasing the neighbours.
+the fresh checker's markers on untouched wires), and blockages drawn only
+on the held wire's side of a corner spacing marker, so that they cannot
+cover the routed net's own path.

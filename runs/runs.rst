@@ -99,11 +99,11 @@ one whose files made the run.
      - 0 router markers (22,064 / 2,722 / 1,772 / 64 / 4 / 3 / 3 / 0, as r07)
      - routed digest 6fb39e4e7733fcdb15ff, as r07
    * - `r10 <r10_eco_route_rounds.rst>`_
-     - d8216f0 (release 1.0 rebuild), a62de73 and 6f057b0 (ECO route)
+     - d8216f0 (release 1.0 rebuild), a62de73, 6f057b0 and c96d330 (ECO route)
      - release 1.0 rebuilt from nothing; ECO route in rounds on the released database, not closed
      - +6.3 (ECO attempt 1, sign-off, SS)
      - 0
      - +5.5 at FF (ECO attempt 1, sign-off)
      - 0
-     - release 1.0: 0 router markers (as r07); ECO attempt 1: 1 short and 9 spacing markers (sign-off); attempt 3: 3 corner spacing markers, 54 nets
+     - release 1.0: 0 router markers (as r07); ECO attempt 1: 1 short and 9 spacing markers (sign-off); attempt 3: 3 corner spacing markers, 54 nets; attempt 4: a short against a blockage
      - routed digest 6fb39e4e7733fcdb15ff, as r07; 17 cells added

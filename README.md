@@ -61,10 +61,11 @@ route in rounds (`flow/scripts/eco_route_rounds.py`):
 | r09: every untouched net held as special wiring | 8cf0fbe | 40 | 3 M2 shorts at new pins under held wires, for 53 passes |
 | r10, 1: rounds release the held nets that the router's markers name | a62de73 | 43 | router clean in round 2; sign-off: a held wire across the new flop's M2 scan enable pin (lvs short), 6 corner spacing and 3 end-of-line markers (routing), and a net named like its cell (8 checks stopped in the netlist reader); setup +6.268 ps at SS, hold +5.451 ps at FF |
 | r10, 2 and 3: held nets over new cells released; the spliced wires checked by the router's checker in an ordinary session | 6f057b0 | 45, then 54 | 10, then 3 corner spacing markers between new and held wires: the scratch router does not check corner spacing against special wiring, and releasing neighbours passes the `nets_rerouted` target of 50 |
+| r10, 4: as 2, with the corner spacing places blocked in the next round instead of releasing neighbours | c96d330 | 46 | a blockage stood in a routed net's path: a short against it in round 4, and the stage stops |
 
 Open for release 1.1: an ECO route that closes within the plan's targets
 (untried: an incremental route of the real database with the untouched nets
-ordinary, and blocking the offending corners in the scratch session), then
+ordinary, and blockages drawn only on the held wire's side of a marker), then
 its timing in both modes at every corner, `signoff run
 signoff/bpe_eco.toml` with nothing pending, the project's scripts on its
 database, the release 1.1 views in `handoff/` (still release 1.0's LEF,
