@@ -473,7 +473,7 @@ $(STAMPS)/filter_off_route.inputs: $(STAMPS)/filter_off_patch.done FORCE
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT, \
 	$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) $(PLATFORM_COPY)/lib/NLDM/fakeregfile_128x64.lib
 # Rounds: a round that ends with markers releases the held nets that they name.
-ECO_ROUND_SETTINGS = ECO_ROUNDS=5 ECO_ROUND_ITER=20 ECO_END_ITER=64 ECO_MAX_RELEASED=10
+ECO_ROUND_SETTINGS = ECO_ROUNDS=5 ECO_ROUND_ITER=20 ECO_END_ITER=64 ECO_MAX_RELEASED=10 ECO_HOLD_MARGIN=2.0
 ECO_ROUTE_ENV = ECO_PATCHED_ODB=$(ECO_FINAL)/eco_patch.odb ECO_NETS=$(ECO_FINAL)/eco_nets.txt ECO_CELLS=$(ECO_FINAL)/eco_cells.txt \
 	ECO_ROUTED_NETS=$(ECO_FINAL)/eco_routed_nets.txt ECO_LOG_STEM=$(ECO_LOGS)/7_2_eco_route $(ECO_ROUND_SETTINGS) \
 	ECO_SCRATCH_ODB=$(ECO_FINAL)/eco_scratch.odb ECO_REPORT_STEM=$(ECO_FINAL)/eco_scratch \

@@ -169,8 +169,9 @@ def main():
                    "whose outline or pins differ")
 
     # ECO route rounds: a short that releasing held nets cannot mend, and one
-    # that stays after the last round
-    for mode, text in (("changed", "names no held net"), ("held", "markers left after the last round")):
+    # that stays after the last round, named directly or behind an obstruction
+    for mode, text in (("changed", "names no held net"), ("held", "markers left after the last round"),
+                       ("obstruction", "markers left after the last round")):
         folder = args.work / f"eco_route_{mode}"
         folder.mkdir()
         (folder / "nets.txt").write_text("changed_a\nchanged_b\n")

@@ -1,6 +1,7 @@
 """ECO routing of the changed nets in a scratch session"""
 
 import os
+import re
 import sys
 import time
 
@@ -121,12 +122,37 @@ if blockage_file:
         blockages += 1
 print(f"eco route: {blockages} blockages from earlier checks")
 
-# Make every other signal net special, with its wires as special wiring
-# The router then keeps clear of those shapes but neither checks nor moves
-# them. Their guides go too, or the router stops on them (DRT-0218).
+# Windows around the nets to route: each net's pins, grown by ECO_HOLD_MARGIN
+hold_margin = round(float(os.environ.get("ECO_HOLD_MARGIN", "2.0")) * block.getDbUnitsPerMicron())
+windows = []
+for name in sorted(routed):
+    net = block.findNet(name)
+    pins = [iterm.getBBox() for iterm in net.getITerms()]
+    pins += [box for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    if pins:
+        windows.append((min(box.xMin() for box in pins) - hold_margin, min(box.yMin() for box in pins) - hold_margin,
+                        max(box.xMax() for box in pins) + hold_margin, max(box.yMax() for box in pins) + hold_margin))
+
+
+def in_window(x1, y1, x2, y2):
+    return any(x1 <= wx2 and wx1 <= x2 and y1 <= wy2 and wy1 <= y2 for wx1, wy1, wx2, wy2 in windows)
+
+
+# Make every other signal net special, holding its wires
+# A special net's wiring is neither checked nor moved by the router, and its
+# guides go too, or the router stops on them (DRT-0218). Special wiring is
+# also blind: the router checks no corner spacing against it (run r10), and
+# a fresh checker on such a block reports none where the ordinary block has
+# ten (run r11). Inside the windows around the nets to route, the held shapes
+# therefore become obstructions of their own size, which the router checks
+# as it checks any fixed shape; elsewhere they stay special wiring. The
+# splice copies the routed nets' wires alone, so neither form reaches the
+# block.
 start = time.time()
 converted = 0
 shape_count = 0
+obstructions = 0
+held_boxes = []
 for net in block.getNets():
     if net.getName() in routed or net.isSpecial():
         continue
@@ -134,6 +160,13 @@ for net in block.getNets():
     if wire is not None:
         special_wire = odb.dbSWire_create(net, "ROUTED")
         for shape in wire_shapes(wire):
+            boxes = layer_boxes(shape)
+            if any(in_window(*box[1:]) for box in boxes):
+                for layer_name, x1, y1, x2, y2 in boxes:
+                    odb.dbObstruction_create(block, block.getTech().findLayer(layer_name), x1, y1, x2, y2)
+                    held_boxes.append((layer_name, x1, y1, x2, y2, net.getName()))
+                    obstructions += 1
+                continue
             if shape[0] == "via":
                 odb.dbSBox_create(special_wire, shape[1], shape[2], shape[3], "NONE")
             else:
@@ -143,7 +176,8 @@ for net in block.getNets():
         converted += 1
     net.clearGuides()
     net.setSpecial()
-print(f"eco route: {converted} routed nets made special with {shape_count} shapes in {time.time() - start:.0f} s")
+print(f"eco route: {converted} routed nets held, {shape_count} shapes as special wiring and "
+      f"{obstructions} as obstructions in {len(windows)} windows, in {time.time() - start:.0f} s")
 
 # Drop the stored pin access points, on which pin_access crashes once nets are special
 for iterm in block.getITerms():
@@ -174,6 +208,33 @@ print(f"eco route: detailed route {time.time() - start:.0f} s")
 # router accepts and the kit's rules pass (run r08 record).
 report = open(f"{report_stem}_drc.rpt").read()
 markers = report.count("violation type:")
+
+# Name the held nets behind each marker that names an obstruction
+# The router names an obstruction, not its net, so the held nets whose
+# obstruction shapes lie on the marker's layer within one spacing of its box
+# are written for the round driver, one marker a line, in the report's order.
+dbu = block.getDbUnitsPerMicron()
+with open(f"{report_stem}_held.txt", "w") as handle:
+    handle.write("# Marker index and the held nets of the obstructions at it, written by flow/scripts/eco_route.py\n")
+    lines = report.splitlines()
+    index = -1
+    for number, line in enumerate(lines):
+        if not line.strip().startswith("violation type:"):
+            continue
+        index += 1
+        if "obstruction:" not in lines[number + 1]:
+            continue
+        match = re.match(r"\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)"
+                         r"\s+on Layer (\S+)$", lines[number + 2])
+        if match is None:
+            raise SystemExit(f"eco route: unparsed marker box at line {number + 3} of {report_stem}_drc.rpt")
+        x1, y1, x2, y2 = (round(float(value) * dbu) for value in match.group(1, 2, 3, 4))
+        layer = match.group(5)
+        gap = spacing[layer]
+        names = sorted({name for box_layer, bx1, by1, bx2, by2, name in held_boxes
+                        if box_layer == layer and bx1 <= x2 + gap and x1 - gap <= bx2
+                        and by1 <= y2 + gap and y1 - gap <= by2})
+        handle.write(f"{index} {' '.join(names)}\n")
 print(f"eco route: {markers} markers left by the router")
 if markers:
     raise SystemExit(f"eco route: the router left {markers} markers, see {report_stem}_drc.rpt")

@@ -165,9 +165,18 @@ for number in range(1, rounds + 1):
         print(f"eco route round {number}: {kind} {' '.join(sources)} {box}")
     if last:
         raise SystemExit(f"eco route rounds: {len(markers)} markers left after the last round")
+    # The route session names the held nets behind obstructions (_held.txt)
+    behind = {}
+    held_file = f"{report_stem}_{number}_held.txt"
+    if code != 0:
+        if not os.path.exists(held_file):
+            raise SystemExit(f"eco route rounds: round {number} wrote no {held_file}")
+        for line in net_list(held_file):
+            index, *names = line.split()
+            behind[int(index)] = names
     named = []
-    for kind, sources, box in markers:
-        held = [name for name in net_names(sources) if name not in routing]
+    for index, (kind, sources, box) in enumerate(markers):
+        held = [name for name in net_names(sources) + behind.get(index, []) if name not in routing]
         if not held:
             raise SystemExit(f"eco route rounds: a marker of round {number} names no held net: "
                              f"{kind} {' '.join(sources)} {box}")
