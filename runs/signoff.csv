@@ -19,3 +19,23 @@ bpe,setup_slack_ns,0.006268
 bpe,synth_cells,60598
 bpe,timed_endpoints,52642
 bpe,wire_length_um,457277
+bpe_eco,bench_entries_per_kcycle,2000
+bpe_eco,bench_filter_latency,4
+bpe_eco,bench_hints_per_kcycle,1000
+bpe_eco,bench_insert_latency,2
+bpe_eco,bench_lines_per_kcycle,1000
+bpe_eco,bench_lines_with_records_per_kcycle,889
+bpe_eco,bench_predecode_slots,16
+bpe_eco,cell_area_um2,10153.6
+bpe_eco,core_area_um2,21835
+bpe_eco,die_area_um2,23322.2
+bpe_eco,excepted_endpoints,0
+bpe_eco,exceptions,1
+bpe_eco,hold_slack_ns,0.005147
+bpe_eco,line_rate_per_kcycle,1000
+bpe_eco,period_ns,1.176
+bpe_eco,power_mw,76.7354
+bpe_eco,setup_slack_ns,0.006268
+bpe_eco,synth_cells,60499
+bpe_eco,timed_endpoints,52650
+bpe_eco,wire_length_um,457528

@@ -1,22 +1,22 @@
 """ECO route in rounds: release the held nets that the router's markers name
 
 Each round is a scratch session of flow/scripts/eco_route.py on the patched
-database. It holds every net but the ones to route as special wiring, which
-the router can neither move nor rip up, and first releases the held nets
-whose wires lie on or beside a new cell's shapes (listed in its
-_covered.txt). Where a held wire still stands in the only way to a new pin,
-the router is left with a short that no pass mends. A round that ends with
-markers therefore names the held signal nets in them, and the next round
-routes those nets again with the changed ones, as the router would in an
-ordinary session. A round that ends clean splices its wires into the
-patched block (ECO_SPLICE_CMD), where every net is an ordinary one again,
-and runs the router's checker around them (ECO_CHECK_CMD): the scratch
-router does not check every rule against held shapes (run r10). Markers
-between a routed and a held net then become obstructions, grown by the
-layer's spacing, in the next round's scratch session, which keeps the
-routed wire away without moving more nets;
-markers among routed nets alone are listed and left to sign-off's routing
-check. Every round but the last stops after ECO_ROUND_ITER
+database. It holds every net but the ones to route, which the router can
+then neither move nor rip up: as obstructions near the nets to route, and
+as special wiring elsewhere. It first releases the held nets whose wires
+lie on or beside a new cell's shapes (listed in its _covered.txt). Where a
+held wire still stands in the only way to a new pin, the router is left
+with a short that no pass mends. A round that ends with markers therefore
+names the held signal nets in them, directly or behind an obstruction (the
+session's _held.txt), and the next round routes those nets again with the
+changed ones, as the router would in an ordinary session. A round that
+ends clean splices its wires into the patched block (ECO_SPLICE_CMD),
+where every net is an ordinary one again, and runs the router's checker
+around them (ECO_CHECK_CMD), in case a rule was not checked against a held
+shape (run r10, with every held shape special wiring). Markers between a
+routed and a held net then become obstructions, grown by the layer's
+spacing, in the next round's scratch session; markers among routed nets
+alone are listed and left to sign-off's routing check. Every round but the last stops after ECO_ROUND_ITER
 passes; the last has ECO_END_ITER. The stage fails if the last round ends
 with markers, if a marker names no held signal net, or if more nets would
 be released than ECO_MAX_RELEASED allows; a supply net named by a marker
@@ -145,7 +145,7 @@ for number in range(1, rounds + 1):
         if not markers:
             print(f"eco route rounds: clean in round {number}, {len(routing)} nets routed")
             sys.exit(0)
-        # The scratch router does not see these rules against held wires:
+        # The scratch router did not see these rules against held shapes:
         # block the places in the next round rather than move more nets.
         for kind, sources, box in markers:
             print(f"eco route round {number}: {kind} {' '.join(sources)} {box}")
