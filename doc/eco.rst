@@ -108,12 +108,9 @@ extracted timing decides.
 The procedure
 -------------
 
-The route below does not yet close on the released database
-(``runs/r10_eco_route_rounds.rst``): releasing the neighbours that the
-check names left three corner spacing markers after moving 54 nets, above
-the target of 50, and blocking the marked places in their stead (the
-stage as it stands) left a short against a blockage in round 4. ``make
-eco-route`` fails, and no release 1.1 database is built.
+The route below closed on the released database in run r11
+(``runs/r11_release_1_1.rst``): two rounds, 48 nets, and ``signoff run
+signoff/bpe_eco.toml`` passed on the result.
 
 ``make eco-patch eco-route eco-finish`` runs these stages on
 ``build/flow/results/asap7/bpe/eco/6_final.odb`` (release 1.0), each saving
@@ -129,9 +126,13 @@ its database under ``build/flow/results/asap7/bpe/filter_off``:
    untouched wires that the routing session did not report (run r06), and
    repairing them reroutes untouched nets. So the listed nets are routed in a
    scratch session that reads the patched database, in which every other
-   net is made special, with its wires as special wiring. The router then
-   sees them as fixed shapes that it must keep clear of, but neither checks
-   nor moves them. Two things follow, both met on the released database.
+   net is made special. Its shapes within 2 um of the pins of a net to
+   route become obstructions of their own size, and the rest special
+   wiring. The router then keeps clear of them but moves none. Special
+   wiring alone is not enough: the router's corner spacing check finds no
+   corner on it (run r11's probe: 0 markers as special wiring, 37 as
+   obstructions, where the ordinary block has 10), which left corner
+   spacing markers in run r10. Two things follow, both met on the released database.
    A new cell takes sites where untouched wires may cross, and the flop's
    scan enable pin lies on M2: run r10's first route left ``net7401``
    across ``u_cfg.ctrl_filter_off_reg/SE``, a short that only sign-off's
@@ -143,7 +144,8 @@ its database under ``build/flow/results/asap7/bpe/filter_off``:
    held nets whose wires lie on or within one spacing of a new cell's pin
    or obstruction shapes, and routes them again with the changed nets. A
    round that ends with markers after 20 passes releases the held signal
-   nets that they name. A round that ends clean splices its wires into the
+   nets that they name, or whose obstruction shapes lie within one spacing
+   of a marker that names an obstruction. A round that ends clean splices its wires into the
    patched database, where every net is an ordinary one again, and runs the
    router's checker in boxes 1 um around the routed nets
    (``flow/scripts/eco_check.py``), because the scratch router does not

@@ -107,3 +107,12 @@ one whose files made the run.
      - 0
      - release 1.0: 0 router markers (as r07); ECO attempt 1: 1 short and 9 spacing markers (sign-off); attempt 3: 3 corner spacing markers, 54 nets; attempt 4: a short against a blockage
      - routed digest 6fb39e4e7733fcdb15ff, as r07; 17 cells added
+   * - `r11 <r11_release_1_1.rst>`_
+     - edb6f39 (ECO route), 371eed4 (views and figures)
+     - ECO route closed on the released database; release 1.1 signed off (SIGNOFF PASS bpe_eco)
+     - +6.3 (sign-off, SS)
+     - 0
+     - +5.1 at FF (sign-off)
+     - 0
+     - 0 routing violations (sign-off); router clean in round 2, 48 nets
+     - 17 cells added, 10,153.6 um2 cell area

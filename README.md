@@ -10,26 +10,28 @@ block is implemented flat on the ASAP7 PDK at 850 MHz with seven
 
 <img src="runs/images/r06_routed.png" width="300" alt="Routed block">
 
-This is **release 1.0** of the block, signed off, with **release 1.1** in
-progress. Release 1.1 adds `CTRL.FILTER_OFF` (a performance debugging bit
-that decides every hint new) as a functional ECO on release 1.0's routed
-database ([ECO plan](doc/eco.rst)). Release 1.1 is **not signed off**: its
-ECO route on the released database is not closed (run r10), so `make
-eco-route` stops with router markers left, no release 1.1 database is
-built, and `signoff/pending` lists `bpe_eco` with that cause. A clean `make
-signoff` therefore still signs off release 1.0 (`bpe`) and then fails in
-the ECO stages. The picture is the routed block of r06, whose database r07,
-r09 and r10 rebuilt bit for bit.
+This is **release 1.1** of the block: release 1.0 (signed off, run r07)
+with `CTRL.FILTER_OFF` (a performance debugging bit that decides every hint
+new) added as a functional ECO on release 1.0's routed database ([ECO
+plan](doc/eco.rst)). Release 1.1 is **signed off** in run r11 ([record](runs/r11_release_1_1.rst)):
+`signoff run signoff/bpe_eco.toml --record` ended in SIGNOFF PASS (31
+passed; antenna, levels and record not applicable) with nothing pending, on
+the ECO database built at commit edb6f39; `handoff/` holds release 1.1's
+views. Open: the release run of `make signoff SIGNOFF_ARGS=--release` from
+a clean clone (started at 371eed4, no result yet), and one listed miss of
+the project's view comparison (below). The picture is the routed block of
+r06, whose database r07, r09 and r10 rebuilt bit for bit; release 1.1's is
+[runs/images/r11_eco_routed.png](runs/images/r11_eco_routed.png).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 | | |
 | --- | --- |
 | Change | `CTRL.FILTER_OFF`, bit 1 of CTRL, RW, reset 0 ([specification](doc/interface.rst), "Filter off") |
 | RTL, model and bench | patches in `eco/`, applied to a copy by `make eco-design`; the frozen design's files are release 1.0's |
-| ECO stages | `make eco-patch eco-route eco-finish` on release 1.0's final database: 13 patch cells, the repeated buffers of `axi_wdata[0]` and of bit 0's D-pin hold buffer (17 cells), the changed nets routed in rounds in a scratch session; the route does not close yet (r10) |
+| ECO stages | `make eco-patch eco-route eco-finish` on release 1.0's final database: 13 patch cells, the repeated buffers of `axi_wdata[0]` and of bit 0's D-pin hold buffer (17 cells), the changed nets routed in rounds in a scratch session, untouched wires near them held as obstructions; closed in r11 in two rounds with 48 nets |
 | Sign-off | `signoff/bpe_eco.toml`: the locked limits of `bpe`, a `[frozen]` table on release 1.0's database and targets on its figures |
-| Runs | r08 ([record](runs/r08_filter_off_eco.rst)) at 566531f and later, r09 ([record](runs/r09_filter_off_on_release.rst)), r10 ([record](runs/r10_eco_route_rounds.rst)) at 6f057b0 |
+| Runs | r08 ([record](runs/r08_filter_off_eco.rst)) at 566531f and later, r09 ([record](runs/r09_filter_off_on_release.rst)), r10 ([record](runs/r10_eco_route_rounds.rst)) at 6f057b0, r11 ([record](runs/r11_release_1_1.rst)) at edb6f39 |
 
 What r08 measured, on the patched copy and on trial databases of the
 rebuild (the clock tree database with fill cells added, whose nets have no
@@ -63,13 +65,29 @@ route in rounds (`flow/scripts/eco_route_rounds.py`):
 | r10, 2 and 3: held nets over new cells released; the spliced wires checked by the router's checker in an ordinary session | 6f057b0 | 45, then 54 | 10, then 3 corner spacing markers between new and held wires: the scratch router does not check corner spacing against special wiring, and releasing neighbours passes the `nets_rerouted` target of 50 |
 | r10, 4: as 2, with the corner spacing places blocked in the next round instead of releasing neighbours | c96d330 | 46 | a blockage stood in a routed net's path: a short against it in round 4, and the stage stops |
 
-Open for release 1.1: an ECO route that closes within the plan's targets
-(untried: an incremental route of the real database with the untouched nets
-ordinary, and blockages drawn only on the held wire's side of a marker), then
-its timing in both modes at every corner, `signoff run
-signoff/bpe_eco.toml` with nothing pending, the project's scripts on its
-database, the release 1.1 views in `handoff/` (still release 1.0's LEF,
-Liberty and SDC), and a release run of `make signoff` from a clean clone.
+Run r11 ([record](runs/r11_release_1_1.rst)) found why: the router's
+corner spacing check finds no corner on a special net's wiring (a probe on
+r10's spliced block: 0 markers with the untouched nets as special wiring,
+37 corner spacing markers with them as obstructions). The scratch session
+now holds untouched shapes within 2 um of the routed nets' pins as
+obstructions (edb6f39), and the route closed:
+
+| Check (run r11, ECO database of edb6f39) | Result |
+| --- | --- |
+| `make eco-route` | round 1: 17 markers at two new pins, 7 held nets released; round 2 clean in 5 passes; 48 nets, 680 um; no marker between routed and held nets in the spliced check |
+| `signoff run signoff/bpe_eco.toml --record` | SIGNOFF PASS: 31 passed; not applicable: antenna (no rules in the kit), levels, record |
+| Setup (func) | +6.268 ps SS, +202.2 ps TT, +268.7 ps FF; shift +1993.8 ps at SS |
+| Hold (func and shift) | +5.147 ps FF, +14.509 ps TT, +20.531 ps SS |
+| Frozen figures | 17 cells added (target 24), 48 nets rerouted (50), 0 moved, resized or removed; ports, pins, pin order, outline, placement, clock tree kept |
+| equiv, gatesim, lvs, routing, drc | pass (drc on sign-off's draw of 51 of 252 windows) |
+| Project scripts on the ECO database | four-state reset run, scan shift (15 x 842 and 69), project checks, withdrawn macro (271 files), Vt mix (8.0% SLVT), abstract check: pass |
+| View comparison (`make eco-handoff-check`) | **listed miss**: 2 of 72 paths over 1.0 ps; SS hold of `l2_req_credit` reads 18.313 ps from the views against sign-off's 20.531 ps, because the views' SDC names one reference register for all corners and sign-off picks one at each corner (their SS clock arrivals differ by 2.22 ps) |
+
+Open for release 1.1: the release run from a clean clone (`make signoff
+SIGNOFF_ARGS=--release`, started at 371eed4 in r11; not finished); the view
+comparison miss above; the drc deck on the ECO windows that sign-off did not
+draw; `make check-cases` on this build (not run in r11; its changed ECO
+route case was run by hand and fails as it should).
 
 ## Release 1.0
 
@@ -137,8 +155,8 @@ Open:
   that the routing session did not (the checker flags same-net spacing
   between vias 36 nm apart that the router and the kit's deck accept), and
   built a stage that routes only the changed nets in a scratch session. It
-  closed on trial databases, but not on the released one (runs r09 and r10,
-  release 1.1).
+  closed on trial databases, and on the released one once untouched wires
+  near the routed nets were held as obstructions (run r11, release 1.1).
 - No timing at the top was run, and the Liberty views were not timed inside
   a top. The margins are thin (setup +6.3 ps, hold +5.5 ps at FF), and the FF
   view session without input drivers shows +0.9 ps of hold at an input, so
