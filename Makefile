@@ -29,10 +29,10 @@ ORFS_ON = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 ORFS = $(call ORFS_ON,$(FLOW_CPUS),8)
 
 # Detailed routing takes up to 25 GB, so only one runs at a time, and it gets
-# 12 of the 15 cores, leaving three for other work. Its result depends on the
+# 14 of the 15 cores, leaving one for other work. Its result depends on the
 # thread count, which is therefore part of the stage's inputs.
-ROUTE_CPUS  ?= 0-11
-ROUTE_CORES := 12
+ROUTE_CPUS  ?= 0-13
+ROUTE_CORES := 14
 ORFS_ROUTE = $(call ORFS_ON,$(ROUTE_CPUS),$(ROUTE_CORES))
 
 # Fail a stage whose SDC names something that the design lacks
@@ -45,8 +45,8 @@ FLOW_CHECKS = FLOW_CHECK_ODB=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_STAGE=$(3) \
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-eco ci-reset ci-formal ci-flow early bumps image picture clean FORCE
-all: handoff eco-handoff
+.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-formal ci-flow early bumps image picture clean FORCE
+all: handoff
 
 # Technology
 tech: $(STAMPS)/tech.done
@@ -127,7 +127,7 @@ CHECK_ARGUMENTS = --floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED) --ch
 
 checks:
 	openroad -python -exit flow/scripts/check_targets.py $(CHECK_ARGUMENTS)
-	$(PYTHON) flow/scripts/check_withdrawn.py $(PLATFORM_COPY) $(RESULTS) $(wildcard $(FINAL) $(HANDOFF) $(ECO_FINAL) $(ECO_HANDOFF))
+	$(PYTHON) flow/scripts/check_withdrawn.py $(PLATFORM_COPY) $(RESULTS) $(wildcard $(FINAL) $(HANDOFF))
 
 # Show that each project check fails on its bad input
 check-cases:
@@ -153,7 +153,7 @@ image:
 
 # Continuous integration
 # Runs every step and fails at the end if any step failed.
-CI_STEPS = ci-function ci-eco ci-reset ci-formal ci-flow
+CI_STEPS = ci-function ci-reset ci-formal ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -167,11 +167,6 @@ ci:
 # Bench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-
-# Bench of the ECO's patched copy
-ci-eco:
-	$(MAKE) eco-design
-	signoff run signoff/bpe_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 
 # Proof that the surviving record unpacker mutant changes no output
 ci-formal:
@@ -200,13 +195,13 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 clean:
-	rm -rf $(WORK) $(PLATFORM_COPY) $(BUILD_DIR)/checks $(BUILD_DIR)/eco
+	rm -rf $(WORK) $(PLATFORM_COPY) $(BUILD_DIR)/checks $(BUILD_DIR)/handoff
 
 FORCE:
 
 # Back end
 # Each stage below restarts from the database of the stage before it.
-.PHONY: cts grt route finish handoff eco-handoff handoff-check eco-handoff-check measure-clocks views eco signoff signoff-checks
+.PHONY: cts grt route finish handoff handoff-check measure-clocks views eco signoff signoff-checks
 
 # Clock trees and their timing repair
 cts: $(STAMPS)/cts.done
@@ -267,10 +262,8 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.inputs
 # Hand-off views
 # GDS, abstract, netlist, Liberty and SPEF for each corner, constraints for
 # each mode. Each corner's timing view comes from a session of its own.
-# make handoff writes release 1.0's from the timing ECO's final database,
-# make eco-handoff release 1.1's from the functional ECO's.
+# make handoff writes them from the timing ECO's final database.
 HANDOFF     := $(BUILD_DIR)/handoff
-ECO_HANDOFF := $(BUILD_DIR)/eco/handoff
 HANDOFF_RUN = HANDOFF_DIR=$(2) $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3) RUN_LOG_NAME_STEM=$(4)
 
 # Arguments: flow variant of the final database, folder of the views
@@ -291,9 +284,6 @@ endef
 
 handoff: $(STAMPS)/eco.done
 	$(call HANDOFF_VIEWS,eco,$(HANDOFF))
-
-eco-handoff: $(STAMPS)/filter_off_finish.done
-	$(call HANDOFF_VIEWS,filter_off,$(ECO_HANDOFF))
 
 # Hand-off views against sign-off
 # The abstract's pins and keep-out are checked. A session of its own then
@@ -319,11 +309,8 @@ endef
 handoff-check:
 	$(call HANDOFF_CHECK,$(HANDOFF),$(BUILD_DIR)/signoff/bpe)
 
-eco-handoff-check:
-	$(call HANDOFF_CHECK,$(ECO_HANDOFF),$(BUILD_DIR)/signoff/bpe_eco)
-
 # Clock trees and scan enable of the hand-off views, at each corner
-MEASURED ?= $(ECO_HANDOFF)
+MEASURED ?= $(HANDOFF)
 
 measure-clocks:
 	for corner in slow typical fast; do \
@@ -335,14 +322,14 @@ measure-clocks:
 	cat $(MEASURED)/clocks_*.tsv
 
 # Copy the hand-off views that are committed under handoff/
-# They are release 1.1's. GDS, SPEF and the netlist stay in the build folder:
-# make eco-handoff writes them again. Sign-off's rebuilt check compares the
-# committed copies with a new build.
+# GDS, SPEF and the netlist stay in the build folder: make handoff writes them
+# again. Sign-off's rebuilt check compares the committed copies with a new
+# build.
 VIEWS := bpe.lef bpe_slow.lib bpe_typical.lib bpe_fast.lib bpe_func.sdc bpe_shift.sdc
 
 views:
-	for view in $(VIEWS); do test -s $(ECO_HANDOFF)/$$view || { echo "error: no $(ECO_HANDOFF)/$$view"; exit 1; }; done
-	cp $(addprefix $(ECO_HANDOFF)/,$(VIEWS)) handoff/
+	for view in $(VIEWS); do test -s $(HANDOFF)/$$view || { echo "error: no $(HANDOFF)/$$view"; exit 1; }; done
+	cp $(addprefix $(HANDOFF)/,$(VIEWS)) handoff/
 
 # Timing ECO on the routed block
 # Vt swaps chosen on the extracted wires and applied to the routed database
@@ -369,13 +356,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	touch $@
 
 # Sign-off from a clean checkout
-# Release 1.0 and its sign-off first, then the functional ECO on its
-# database and the ECO's sign-off. Every step runs, and the target fails at
-# the end if any of them failed. signoff-checks does the same on the build
-# as it stands; SIGNOFF_ARGS can add --record or --release to both sign-off
-# runs.
+# The layout, its hand-off views and sign-off, then the project's own scripts
+# on the final database. Every step runs, and the target fails at the end if
+# any of them failed. signoff-checks does the same on the build as it stands;
+# SIGNOFF_ARGS can add --record or --release to the sign-off run.
 SIGNOFF_ARGS ?=
-ECO_CHAINS := $(ECO_FINAL)/scan_chains.txt
 
 signoff:
 	$(MAKE) clean
@@ -388,121 +373,8 @@ signoff-checks:
 	$(MAKE) handoff-check || status=1; \
 	tests/reset_x/run_reset_x.sh || status=1; \
 	tests/scan_shift/run_scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt || status=1; \
-	$(MAKE) checks PLACED=$(FINAL)/6_final.odb || status=1; \
+	$(MAKE) checks PLACED=$(FINAL)/6_final.odb CHAINS=$(FINAL)/scan_chains.txt || status=1; \
 	$(MAKE) check-cases PLACED=$(FINAL)/6_final.odb || status=1; \
 	$(PYTHON) flow/scripts/check_vt_mix.py $(FINAL)/6_final.v || status=1; \
 	tests/formal/record_unpack_offer_last/run_offer_last.sh || status=1; \
-	$(MAKE) eco-design eco-synth eco-handoff || status=1; \
-	signoff run signoff/bpe_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-handoff-check || status=1; \
-	DESIGN_JSON=build/eco/design/design.json tests/reset_x/run_reset_x.sh || status=1; \
-	tests/scan_shift/run_scan_shift.sh $(ECO_FINAL)/6_final.odb $(ECO_CHAINS) || status=1; \
-	$(MAKE) checks PLACED=$(ECO_FINAL)/6_final.odb CHAINS=$(ECO_CHAINS) || status=1; \
-	$(PYTHON) flow/scripts/check_vt_mix.py $(ECO_FINAL)/6_final.v || status=1; \
 	exit $$status
-
-# Functional ECO: CTRL.FILTER_OFF
-# The frozen design above stays as it is. The ECO's RTL, model and bench are
-# a copy of it with the patches in eco/ applied, and its synthesis and layout
-# have a build folder of their own.
-ECO_DIR      := $(BUILD_DIR)/eco
-ECO_DESIGN   := $(ECO_DIR)/design
-ECO_WORK     := $(ECO_DIR)/flow
-ECO_STAMPS   := $(ECO_WORK)/stamps
-ECO_PATCHES  := eco/filter_off_rtl.patch $(wildcard eco/filter_off_bench.patch)
-ECO_SYNTH    := $(ECO_WORK)/results/asap7/bpe/base
-ECO_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(ECO_DESIGN)/design.json"))["files"] if "/models/" not in f))')
-ORFS_ECO      = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) NUM_CORES=8 \
-	DONT_USE_CELLS='$(DONT_USE)'
-
-.PHONY: eco-design eco-synth
-eco-design: $(ECO_STAMPS)/design.done
-
-$(ECO_STAMPS)/design.inputs: FORCE
-	@mkdir -p $(ECO_STAMPS)
-	@$(PYTHON) flow/scripts/stage_hash.py $@ design.json $(RTL_FILES) model/bpe_model.sv tb/bpe_tb.sv \
-		eco/make_design.py $(ECO_PATCHES)
-
-$(ECO_STAMPS)/design.done: $(ECO_STAMPS)/design.inputs
-	$(PYTHON) eco/make_design.py --dest build/eco/design $(ECO_PATCHES)
-	touch $@
-
-# Synthesis of the patched RTL, with the frozen design's script and settings
-eco-synth: $(ECO_STAMPS)/synth.done
-
-$(ECO_STAMPS)/synth.inputs: $(ECO_STAMPS)/design.done $(STAMPS)/synth.done FORCE
-	@$(PYTHON) flow/scripts/stage_hash.py $@ $(ECO_STAMPS)/design.inputs $(STAMPS)/synth.inputs
-
-$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.inputs
-	rm -rf $(ECO_SYNTH)
-	@start=$$(date +%s); $(ORFS_ECO) VERILOG_FILES='$(addprefix $(CURDIR)/,$(ECO_FILES))' do-yosys do-1_synth && \
-		echo "eco synth: $$(( $$(date +%s) - start )) s"
-	$(CHECK_LOGS) $(ECO_WORK)/logs/asap7/bpe/base/1_*.log
-	touch $@
-
-# ECO on the released database
-# Patch: new cells placed with every released cell locked, wires of the
-# changed nets removed. Route: those nets alone, in a scratch session.
-# Finish: fill, final report and GDS of the variant.
-ECO_FINAL := $(WORK)/results/asap7/bpe/filter_off
-ECO_LOGS  := $(WORK)/logs/asap7/bpe/filter_off
-ECO_RUN    = ECO_SOURCE=$(FINAL) $(ORFS) FLOW_VARIANT=filter_off run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
-
-.PHONY: eco-patch eco-route eco-finish
-eco-patch: $(STAMPS)/filter_off_patch.done
-
-$(STAMPS)/filter_off_patch.inputs: $(STAMPS)/eco.done FORCE
-	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/eco.inputs eco/filter_off_rtl.patch flow/scripts/eco_filter_off.tcl
-
-$(STAMPS)/filter_off_patch.done: $(STAMPS)/filter_off_patch.inputs
-	rm -rf $(ECO_FINAL) $(ECO_LOGS)
-	mkdir -p $(ECO_FINAL)
-	cp $(FINAL)/scan_chains.txt $(ECO_FINAL)/
-	@start=$$(date +%s); $(call ECO_RUN,eco_filter_off.tcl,7_1_eco_patch) && \
-		echo "eco patch: $$(( $$(date +%s) - start )) s"
-	touch $@
-
-eco-route: $(STAMPS)/filter_off_route.done
-
-$(STAMPS)/filter_off_route.inputs: $(STAMPS)/filter_off_patch.done FORCE
-	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/filter_off_patch.inputs flow/scripts/eco_route.py \
-		flow/scripts/eco_route_rounds.py flow/scripts/eco_wires.py flow/scripts/eco_check.py flow/scripts/eco_splice.py --setting 'threads=8 $(ECO_ROUND_SETTINGS)'
-
-# The scratch session reads the patched database, so it needs no LEF.
-ECO_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT, \
-	$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) $(PLATFORM_COPY)/lib/NLDM/fakeregfile_128x64.lib
-# Rounds: a round that ends with markers releases the held nets that they name.
-ECO_ROUND_SETTINGS = ECO_ROUNDS=5 ECO_ROUND_ITER=20 ECO_END_ITER=64 ECO_MAX_RELEASED=10 ECO_HOLD_MARGIN=2.0
-ECO_ROUTE_ENV = ECO_PATCHED_ODB=$(ECO_FINAL)/eco_patch.odb ECO_NETS=$(ECO_FINAL)/eco_nets.txt ECO_CELLS=$(ECO_FINAL)/eco_cells.txt \
-	ECO_ROUTED_NETS=$(ECO_FINAL)/eco_routed_nets.txt ECO_LOG_STEM=$(ECO_LOGS)/7_2_eco_route $(ECO_ROUND_SETTINGS) \
-	ECO_SCRATCH_ODB=$(ECO_FINAL)/eco_scratch.odb ECO_REPORT_STEM=$(ECO_FINAL)/eco_scratch \
-	ECO_ROUTED_ODB=$(ECO_FINAL)/5_route.odb ECO_FILL_CELLS=$(ECO_FINAL)/eco_fill_cells.txt ECO_THREADS=8 \
-	FASTROUTE_TCL=$(PLATFORM_COPY)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	ECO_SDC=$(ECO_FINAL)/eco_patch.sdc ECO_LIBERTY="$(ECO_LIBERTY)" \
-	ECO_SPLICE_CMD="taskset -c $(ROUTE_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_splice.py" \
-	ECO_CHECK_CMD="taskset -c $(ROUTE_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_check.py"
-
-$(STAMPS)/filter_off_route.done: $(STAMPS)/filter_off_route.inputs
-	rm -f $(ECO_FINAL)/eco_scratch* $(ECO_FINAL)/eco_routed_nets.txt $(ECO_FINAL)/5_route.* $(ECO_LOGS)/7_2_*
-	mkdir -p $(ECO_LOGS)
-	@start=$$(date +%s); \
-	env $(ECO_ROUTE_ENV) $(PYTHON) -u flow/scripts/eco_route_rounds.py \
-		taskset -c $(ROUTE_CPUS) openroad -python -no_init -threads 8 flow/scripts/eco_route.py \
-		2>&1 | tee $(ECO_LOGS)/7_2_eco_route.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	cp $(ECO_FINAL)/eco_patch.sdc $(ECO_FINAL)/5_route.sdc; \
-	echo "eco route: $$(( $$(date +%s) - start )) s"
-	touch $@
-
-eco-finish: $(STAMPS)/filter_off_finish.done
-
-$(STAMPS)/filter_off_finish.inputs: $(STAMPS)/filter_off_route.done FORCE
-	@$(PYTHON) flow/scripts/stage_hash.py $@ $(STAMPS)/filter_off_route.inputs flow/settings/finish.mk \
-		flow/scripts/final_setup.tcl flow/scripts/final_report.tcl flow/scripts/stage_report.tcl
-
-$(STAMPS)/filter_off_finish.done: $(STAMPS)/filter_off_finish.inputs
-	rm -f $(ECO_FINAL)/6_* $(ECO_LOGS)/6_*
-	@start=$$(date +%s); $(ORFS) FLOW_VARIANT=filter_off do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-		echo "eco finish: $$(( $$(date +%s) - start )) s"
-	$(call FLOW_CHECKS,6_final.odb,6_final.sdc,legal,6_flow_checks) FLOW_VARIANT=filter_off
-	touch $@

@@ -65,7 +65,7 @@
       "+test=dense_lines",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=axi_regs",
+      "+test=axi_regs_filter_off",
       "+test=random +seed=7",
       "+test=random +seed=23"
     ]

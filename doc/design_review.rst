@@ -172,12 +172,14 @@ described in ``doc/verification.rst``.
        locked every released cell, so the legalizer had no site for a new
        cell. Clearing a window round each cell took 13 to 32 fill cells each
        (220 for the patch on a filled clock tree database), far above the
-       ``cells_removed`` target, and refilling the windows would have added
-       as many.
+       plan's target for removed fill cells, and refilling the windows would
+       have added as many.
      - Moderate
      - Each new cell takes the nearest run of adjacent fill cells whose width
-       is the cell's or just above, and only that run is removed. The targets
-       count fill cells and are set from a trial of the patch stage.
+       is the cell's or just above, and only that run is removed (25 fill
+       cells for 17 cells in the trial). The frozen figures and targets do not
+       count fill cells, and the targets are set from a trial of the patch
+       stage.
      - ``eco_cells.txt`` of the patch stage; ``frozen`` and ``goals`` of
        ``signoff/bpe_eco.toml``
    * - R19

@@ -6,8 +6,10 @@ each core. These notes give what you need to place it in the core, to connect
 its clocks, resets, scan and supplies, and to time it at the top. The ports
 and their behaviour are specified in ``doc/interface.rst``, and the floorplan
 and budgets in ``doc/plan.rst``. Every measured figure names its run, whose
-record is in ``runs/``. Run r07, the release, rebuilt the routed database of
-r06 bit for bit, so the figures of either run hold for the release.
+record is in ``runs/``. The delivered release is 1.1 (run r11), which is
+release 1.0's routed database (run r06, rebuilt bit for bit by r07) with the
+functional ECO of ``doc/eco.rst``. A figure named r06 or r07 was measured on
+release 1.0 and not again on release 1.1.
 
 Views
 -----
@@ -65,19 +67,22 @@ block's 153 clock gates would have no clock. ``make handoff`` writes the
 corrected copies to ``build/handoff/liberty/``. Sign-off reads them the same
 way.
 
-The margins are thin. In run r06 the worst setup slack is +6.3 ps (SS,
-``func``) and the worst hold slack +5.5 ps (FF). Check hold at the block's
-ports in your own timing, with your drivers and wires. The FF view session,
-which times the block without input drivers as the Liberty view is written,
-gives +0.9 ps of hold at an input.
+The margins are thin. In run r11 the worst setup slack is +6.3 ps (SS,
+``func``) and the worst hold slack +5.1 ps (FF). Check hold at the block's
+ports in your own timing, with your drivers and wires. In run r07 the FF
+view session, which times the block without input drivers as the Liberty
+view is written, gave +0.9 ps of hold at an input.
 
-``make handoff-check`` reads the netlist, the SDC of each mode and the SPEF
-of each corner into an OpenROAD session with only the kit's views, and
-compares its worst paths with sign-off's. In run r06 every one of the 12
-mode and corner pairs is within 1 ps (``runs/``). The largest difference is
-at FF, because each SDC names one reference register per clock, chosen
-nearest the mean arrival at every corner, while sign-off picks one for each
-corner.
+The view comparison reads the netlist, the SDC of each mode and the SPEF of
+each corner into an OpenROAD session with only the kit's views, and compares
+its worst paths with sign-off's. Each SDC names one reference register per
+clock, chosen nearest the mean arrival over the three corners, while
+sign-off picks one for each corner. In run r11, 70 of the 72 paths are
+within 1 ps. The other two are the SS hold of ``l2_req_credit`` in both
+modes, which reads 18.313 ps from the views against sign-off's 20.531 ps. At
+SS sign-off takes the ``clk_core`` budgets from
+``u_ctrl.u_insert_arb.skid_count[0]_reg``, whose early arrival differs from
+that of the SDC's register by 2.22 ps, so the views are the more pessimistic.
 
 Pins
 ----
@@ -97,7 +102,7 @@ South     M5     ``axi_`` (106), ``scan_`` (33),     145     x 4.332 to 129.612
                  each)
 ========  =====  ==================================  ======  ===========================
 
-The 974 signal pins were counted in the LEF of run r06. Buses run in bit
+The 974 signal pins were counted in the LEF of release 1.1. Buses run in bit
 order, from south to north on the west and east edges and from west to east
 on the north edge. No pin lies beside the keep-out (north edge east of
 107.136 um, east edge north of 139.320 um).
@@ -143,7 +148,7 @@ it from a register: decode takes ``dec_hint_ready`` into a flop, the
 performance monitor registers the event pulses, the reset controller drives
 the resets from flops, and the chip's scan routing gets the other half. The
 reference registers are ``u_compact.g_entry[6].stored[22]_reg`` for
-``clk_core`` and ``u_cfg.axi_rdata[30]_reg`` for ``clk_cfg``. The register-file
+``clk_core`` and ``u_cfg.write_word[3]_reg`` for ``clk_cfg``. The register-file
 macros need no budget from you, because none of their pins is a port.
 
 Clocks
@@ -160,8 +165,9 @@ the clocks, for setup and for hold. Both clocks enter on the south edge. In
 shift mode you drive both clocks at 5000 ps (200 MHz), in phase.
 
 The block's own trees were measured in run r06 (propagated clocks, extracted
-parasitics). Insertion delay is from the clock port to a register's clock
-pin.
+parasitics). Release 1.1 adds two ``clk_cfg`` sinks on existing leaf nets
+(run r11), whose arrivals were not measured. Insertion delay is from the
+clock port to a register's clock pin.
 
 ==========  ======  =========  ===============  ===============  ===========  ===========
 Clock       Corner  Sinks      Late (ps)        Early (ps)       Mean (ps)    Port skew
@@ -170,9 +176,9 @@ Clock       Corner  Sinks      Late (ps)        Early (ps)       Mean (ps)    Po
 clk_core    SS      12,637     291.5 to 392.2   252.9 to 334.0   300.2        27.7
 clk_core    TT      12,637     220.3 to 308.5   191.2 to 263.4   227.1        21.1
 clk_core    FF      12,637     180.9 to 262.5   157.4 to 225.1   186.8        17.2
-clk_cfg     SS      67         334.9 to 341.4   294.2 to 297.4   317.1        2.6
-clk_cfg     TT      67         247.6 to 251.9   218.1 to 220.2   234.6        1.7
-clk_cfg     FF      67         196.9 to 200.2   173.7 to 175.5   186.7        1.4
+clk_cfg     SS      69         334.9 to 341.4   294.2 to 297.4   317.1        2.6
+clk_cfg     TT      69         247.6 to 251.9   218.1 to 220.2   234.6        1.7
+clk_cfg     FF      69         196.9 to 200.2   173.7 to 175.5   186.7        1.4
 macros      SS      14 pins    290.5 to 319.7   252.6 to 278.2
 ==========  ======  =========  ===============  ===============  ===========  ===========
 
@@ -240,13 +246,13 @@ edge of their clock.
 =======  ================  ==========  ======  ========================
 Chains   Ports             Clock       Flops   Scan budget at the port
 =======  ================  ==========  ======  ========================
-0 to 14  ``scan_in[i]``,   clk_core    842     588 ps
+0 to 14  ``scan_in[i]``,   clk_core    842     588 ps, 2500 ps in shift mode
          ``scan_out[i]``               each
-15       ``scan_in[15]``,  clk_cfg     67      588 ps
+15       ``scan_in[15]``,  clk_cfg     69      588 ps, 2500 ps in shift mode
          ``scan_out[15]``
 =======  ================  ==========  ======  ========================
 
-The 12,697 flops are every flop of the block, and the chain order is written
+The 12,699 flops are every flop of the block, and the chain order is written
 with the final database (``scan_chains.txt``). ``tests/scan_shift`` shifts a
 pattern through every chain of the final netlist.
 
@@ -257,7 +263,7 @@ func    0                   ``clk_core`` 1176 ps, ``clk_cfg`` 2352 ps
 shift   1                   both 5000 ps (200 MHz), in phase
 ======  ==================  ====================================================
 
-``scan_en`` reaches 12,850 pins (the SE pin of every flop and of the 153 clock
+``scan_en`` reaches 12,852 pins (the SE pin of every flop and of the 153 clock
 gates) through a buffer tree two to seven cells deep. Its arrival after the
 port, with ``scan_en`` released and launched at a ``clk_core`` edge on the
 hand-off views of run r06, is:
@@ -327,7 +333,8 @@ cell. Package drop lies outside this static budget.
 
 The analysis uses the block's power in the workload run at TT, with the
 specification's 2.5 mW added for each of the seven macros (17.5 mW in all).
-In run r06 the block drew 76.7 mW, and the drops at 0.7 V were:
+In run r11 the block drew 76.7 mW, and the drops at 0.7 V were as below (the
+places are from run r06):
 
 ====  ================  =======================================  ================
 Rail  Worst drop        Where                                    Margin to 3%

@@ -312,12 +312,18 @@ queue, is at the head from edge d+1. If a credit, a free tag and a free
 record buffer are held after edge d+1 and FETCH_EN is 1, its record request
 is on the port after edge d+2, unless a site request takes the port at that
 edge, in which case it follows at the next edge the port is free.
+A record buffer is free again after the edge after which the last site
+request of its record is on the port. A record that lists no site frees its
+buffer after edge r+2 when its response is sampled at edge r, or later if
+the records before it are still being unpacked.
 
 L2 requests and credits
 -----------------------
 
 ``l2_req_valid`` is high for one cycle for each request. There is no ready
 signal. The L2 samples the request at the edge that ends that cycle.
+``l2_req_kind``, ``l2_req_tag`` and ``l2_req_addr`` are undefined when
+``l2_req_valid`` is low.
 
 * Credits. A cycle with ``l2_req_credit`` high gives the engine one credit.
   Every request uses one. The engine holds none after a core reset and counts
@@ -326,19 +332,22 @@ signal. The L2 samples the request at the edge that ends that cycle.
   edge k can be used by a request that appears after edge k+1 at the
   earliest.
 * Tags. The engine has 16 tags, shared by both kinds. A tag is held from its
-  request until the edge that samples its response. A tag whose response is
-  sampled at edge r is free after edge r+1, so a request on the port after
-  edge r+2 is the first that can use it again. Which free tag is chosen is
-  free.
+  request until the edge that samples its response, and the tag of a dropped
+  site line until the edge that samples the response of its refetch. A tag
+  whose response is sampled at edge r, and not dropped, is free after edge
+  r+1, so a request on the port after edge r+2 is the first that can use it
+  again. Which free tag is chosen is free.
 * Kinds. Record and site requests share the port. Each kind leaves in its own
   order (record requests in hint queue order, site requests in descriptor
   order); how the two kinds interleave is free. Site requests of one record
-  are never overtaken by those of a later record.
+  are never overtaken by those of a later record. A refetch repeats an
+  earlier site request and can follow later ones.
 * Responses. The L2 answers each request once, in any order, with a
   ``l2_rsp_valid`` cycle carrying the request's tag. Responses are never
-  back-pressured. The engine holds room for every response when it issues
-  the request. A response with a tag that is not held is a protocol error,
-  and the engine's behaviour is then undefined.
+  back-pressured, and none is lost: a record request holds its record buffer
+  from issue, and a site line that finds no room in the compaction queue is
+  dropped and fetched again. A response with a tag that is not held is a
+  protocol error, and the engine's behaviour is then undefined.
 * A record response fills the record buffer reserved for it. Records are
   unpacked in the order of their requests, whatever order their responses
   arrive in, and the descriptors of a record are handled in index order, one
@@ -347,11 +356,25 @@ signal. The L2 samples the request at the edge that ends that cycle.
   no request. Every other descriptor gives one site request, with
   ``l2_req_kind`` 1 and ``l2_req_addr`` equal to the descriptor's line
   address.
-* A site request is issued only when the engine holds a credit, a free tag
-  and room for popcount(mask) entries in the compaction queue (64 entries),
-  and ``CTRL.FETCH_EN`` is 1. The reservation is returned entry by entry as
-  the line's kept branches leave the compaction queue, and the unkept part
-  when the line is predecoded.
+* A site request is issued when the engine holds a credit and a free tag and
+  ``CTRL.FETCH_EN`` is 1. It reserves no room.
+* Compaction room. A site line sampled at edge r is taken into predecode
+  when popcount(mask) entries fit in the compaction queue's 64 beside: the
+  kept branches of lines sampled at edge r-1 or earlier that are not written
+  into the staging buffer at edge r or earlier; popcount(mask) of every
+  refetch in flight; and popcount(mask) of the dropped line that waits for
+  its refetch, if any (the one with the lowest tag). The unkept slots of a
+  line sampled at edge r-1 are thus free for the line sampled at edge r, and
+  an entry written into the staging buffer at edge w for a line sampled at
+  edge w or later. A refetch's response is always taken.
+* Refetch. A site line that is not taken is dropped: none of its slots is
+  kept, and its tag stays held. A refetch is a site request with that tag
+  and the line's address. It is issued before any new request when the
+  engine holds a credit, ``CTRL.FETCH_EN`` is 1 and popcount(mask) entries
+  fit as above, with the room returned in that cycle; a line dropped at edge
+  r can be refetched by a request on the port after edge r+2 at the
+  earliest. Dropped lines are refetched lowest tag first. A refetch reserves
+  popcount(mask) entries until its response is sampled.
 
 Throughput bounds:
 
@@ -361,21 +384,34 @@ Throughput bounds:
   is on the port to the edge that samples its response, of at most 14
   cycles. Longer round trips limit the rate to 16 / (round trip + 2) lines a
   cycle.
+* The mask does not limit the rate. A line is dropped only when kept
+  branches wait in the compaction queue, which they do only while lines keep
+  more than four branches a cycle or the staging buffer has no room. With at
+  most two kept branches a line on average and staging room, site lines
+  enter predecode at one a cycle for any mask and any tag round trip of up
+  to 14 cycles. Lines with k kept branches, k more than four, pass at 4/k
+  lines a cycle at most, and those that find no room are fetched again.
 * The engine has three record buffers, so record fetches run ahead of site
   fetches by up to two records.
 
 Predecode and insertion order
 -----------------------------
 
-Every site line response is taken into predecode in the cycle after the edge
-that samples it. The kept slots of a line become BTB entries, and entries
-leave in the order their site lines were sampled from the L2, and in slot
-order within a line. Record lines are never predecoded.
+A site line response that is taken (see the compaction room rule of the L2
+ports) enters predecode in the cycle after the edge that samples it. The
+kept slots of a line become BTB entries, and entries leave in the order
+their site lines were taken, and in slot order within a line; a dropped
+line's entries come from its refetch. Record lines are never predecoded.
 
 Up to four entries a cycle move from the compaction queue into the staging
-buffer, two rows of two entries, one row to each bank. Lines with more than
+buffer, two rows of two entries, one row to each bank. At an edge, four
+entries move when four or more wait and the staging buffer has room for two
+rows, else two when two or more wait and it has room for one row. A single
+entry moves only as the timing paragraph below says. Lines with more than
 four kept branches therefore pass at 4/k lines a cycle; the compaction queue
-holds the excess. The staging buffer holds 256 rows, 512 entries.
+holds the excess. The staging buffer holds 256 rows, 512 entries, and the
+read path behind it (bank mux register, skid and output register) holds up
+to nine entries more.
 
 Timing. An entry written into the staging buffer at edge w is *staged*
 after edge w. The first entry of a site line sampled at edge r, when no
@@ -396,7 +432,8 @@ together. The engine yields in every cycle that the BTB is busy.
 * Until it is taken, ``btb_valid[0]`` and ``btb_entry0`` hold. A valid
   ``btb_entry1`` also holds. ``btb_valid[1]`` can rise while lane 0 waits,
   when the next entry reaches the output; lane 1 then carries that entry.
-* ``btb_entry1`` is undefined when ``btb_valid[1]`` is low.
+* ``btb_entry0`` is undefined when ``btb_valid[0]`` is low, and
+  ``btb_entry1`` when ``btb_valid[1]`` is low.
 
 Rate and latency:
 
@@ -428,8 +465,9 @@ The slave handles one write and one read at a time, each independently.
 * A write to CTRL takes effect at a ``clk_cfg`` edge W, which is also a
   ``clk_core`` edge. The core follows from edge W+1, so a request on the L2
   port after edge W+1 or later obeys the new FETCH_EN, and a hint decision
-  registered at edge W+1 or later obeys the new FILTER_OFF. A decision
-  registered at edge W or earlier obeys the old value.
+  registered at edge W+1 or later obeys the new FILTER_OFF. A request on the
+  L2 port after edge W or earlier obeys the old FETCH_EN, and a decision
+  registered at edge W or earlier the old FILTER_OFF.
 * Address bits 1:0 are ignored. ``axi_wstrb`` selects bytes of a write.
 * Unmapped addresses read 0 and answer SLVERR (2'b10). A write to an unmapped
   or read-only register answers SLVERR and changes nothing. Other accesses
@@ -490,7 +528,7 @@ The slave handles one write and one read at a time, each independently.
      - CNT_SITE_REQ
      - RO, core
      - 0
-     - Site requests issued
+     - Site requests issued, refetches included
    * - 0x030
      - CNT_ENTRIES
      - RO, core
@@ -522,15 +560,22 @@ Once the bit is 0 again, every hint is decided by the rule above, on the
 filter and CAM contents that these writes left. With the bit at 0 the engine
 behaves exactly as without it.
 
-Counters are 32 bits, wrap, and run on ``clk_core``. An event is counted
-within two ``clk_core`` edges of the cycle in which it shows at the ports,
-and a read returns the value at the ``clk_cfg`` edge that registers the data.
-STATUS counts a held hint queue entry from its decision edge until its record
-request. An access to a register marked core, a SLVERR write to one
-included, waits while the registered core reset is active and completes after
-the reset ends. An access that completes at the first edge that samples
-``rst_core_n`` low returns the values from before the reset. A counter clear takes effect within four ``clk_core`` cycles of the
-write's response; events in those cycles may or may not be counted.
+Counters are 32 bits, wrap, and run on ``clk_core``. An event in the cycle
+after edge c is in its counter after edge c+2 at the latest. A read of a
+counter, STATUS or CREDITS returns the fields as they stand after the
+``clk_core`` edge before the ``clk_cfg`` edge that registers the data.
+STATUS counts a held hint queue entry from its decision edge until the edge
+after which its record request is on the port, and a tag from the edge after
+which its request is on the port until edge r+1, when its response is sampled
+at edge r (for a dropped site line, the response of its refetch). CREDITS counts a credit sampled at edge k from edge k+1 until the
+edge after which the request that uses it is on the port. An access to a
+register marked core, a SLVERR write to one included, waits while the
+registered core reset is active (see `Resets`_). An access that completes at
+the first edge that samples ``rst_core_n`` low returns the values from before
+the reset. A counter clear takes effect within four ``clk_core`` cycles of
+the ``clk_cfg`` edge after which ``axi_bvalid`` rises for the write, even if a
+configuration reset follows; events in those cycles may or may not be
+counted.
 
 Clocks
 ------
@@ -562,7 +607,7 @@ Core reset alone (``rst_core_n`` low for at least two ``clk_core`` edges):
   R. ``dec_hint_ready`` is first high after edge R+128, so the first beat
   can be taken at edge R+129.
 * Configuration registers keep their values. A core register access waiting
-  for the reset completes after it.
+  for the reset completes at the first ``clk_cfg`` edge after R.
 
 Configuration reset alone (``rst_cfg_n`` low for at least two ``clk_cfg``
 edges):

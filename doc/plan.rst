@@ -35,7 +35,7 @@ Unit               Module                     Function                          
 =================  =========================  ==================================================  ==========
 Control            ``bpe_ctrl`` with          Fetch tracker: 16 tags shared by record and site    Flops
                    ``bpe_fetch_track`` and    fetches with a kind bit per tag, L2 credits,
-                   ``bpe_insert_arb``         compaction reservations, request arbitration.
+                   ``bpe_insert_arb``         compaction room and refetches, request arbitration.
                                               Insertion arbiter: staging read, bank select,
                                               output skid, BTB handshake and yield.
 Decode intake      ``bpe_hint_intake``        Takes up to two hints a beat, issues one a cycle    Flops
@@ -135,12 +135,22 @@ give 16 site lines in 20 cycles (0.80 a cycle), below the bus bound of 0.89.
 Three buffers cover a hold time of up to 27 cycles, so they keep up for every
 round trip at which the tags allow full rate.
 
-*Compaction queue.* A site fetch reserves one entry per set mask bit at
-issue, and holds that reservation for at least its round trip. All 16 tags can
-carry site fetches at once if each line reserves up to four entries, which is
-also the most that the queue writes into staging in one cycle. The queue
-therefore has 16 x 4 = 64 entries. Lines with more than four kept branches are
-limited by the staging write ports in any case.
+*Compaction queue.* The queue has 64 entries and writes up to four into
+staging a cycle. Room is not reserved
+at issue, because a mask selects slots whether they hold branches or not: a
+reservation of popcount(mask) for each site fetch in flight would need 16 x
+16 entries at full rate with masks of 16 slots. Instead a site line is taken
+into predecode when its mask fits beside the kept branches that still wait
+in the queue. The unkept slots of a line are free for the next line, and the
+room of an entry written into staging for the line sampled at that edge
+(``doc/interface.rst``, compaction room). Lines of at most four kept
+branches leave the queue as fast as they arrive while staging has room, so
+the queue then holds a few entries and no line is dropped, whatever its
+mask. A line that does not fit, which happens only while lines keep more
+than four branches a cycle or staging is full, is dropped and fetched again
+under its tag; the refetch reserves its mask's entries at issue and is
+always taken, and the room that it waits for is kept from new lines, so no
+entry is lost and every dropped line is fetched again.
 
 Throughput
 ----------
@@ -156,8 +166,9 @@ Site lines over the response bus  8/9 of the bus cycles             A record of 
                                                                     response cycle in nine
 Site lines, long round trips      16 / (round trip + 2) a cycle     16 tags, binding above a 14-cycle
                                                                     round trip
-Lines with k > 4 kept branches    4/k a cycle                       Four macro write ports, with the
-                                                                    compaction queue taking bursts
+Lines with k > 4 kept branches    4/k a cycle at most               Four macro write ports, with the
+                                                                    compaction queue taking bursts and
+                                                                    lines that find no room refetched
 Entries to the BTB                2 per free cycle                  Two lanes, one row read a cycle
 ================================  ================================  =======================================
 
@@ -208,28 +219,31 @@ r+4    Staging write, after which the first entry is staged
 =====  =============================================================
 
 *Insertion, at most five cycles.* The insertion arbiter keeps its read
-pipeline (macro read, bank mux register, skid of three rows, output register)
-full whenever the staging buffer holds rows. When ``btb_ready`` is high and
-``btb_busy`` is low at an edge, the pair at the output is taken at that edge and
-the next pair is there after it. From an empty output:
+pipeline (macro read, bank mux register, skid of seven entries, output
+register) full whenever the staging buffer holds rows. When ``btb_ready`` is
+high and ``btb_busy`` is low at an edge, the pair at the output is taken at
+that edge and the next pair is there after it. For an entry written at edge w
+while the read pipeline and the output are empty:
 
 =====  ========================================================================
 Edge   Event
 =====  ========================================================================
-0      The BTB is sampled free, with entries staged and the output empty. The
-       read address of the oldest row is set up.
-1      The macros of the bank that row bit 0 selects sample the read address.
-2      The bank mux register samples the row.
-3      The output register is loaded, and ``btb_valid[0]`` is high after this
+w      The compaction queue writes the entry's row, whole or half. The entry
+       is staged after this edge, and the read address of its row is set up.
+w+1    The macros of the bank that row bit 0 selects sample the read address.
+       This is the first edge that can sample the BTB free with the entry
+       staged and the output empty.
+w+2    The bank mux register samples the row.
+w+3    The output register is loaded, and ``btb_valid[0]`` is high after this
        edge.
 =====  ========================================================================
 
-The design gives three edges. A half row written into empty macros adds its
-write edge in front, which gives four. The fifth edge is the one stage that
-is left to absorb the wire from the staging channel to the east pins, if
-placement needs it. The bank select is pipelined with the address, and
-consecutive rows alternate banks, so no row change costs a cycle, including
-the change from row 255 to row 0.
+Counted as ``doc/interface.rst`` counts, from the edge after the write, the
+design gives two edges, for whole and half rows alike. The rest of the limit
+of five leaves room for a stage on the wire from the staging channel to the
+east pins, if placement needs it. The bank select is pipelined with the
+address, and consecutive rows alternate banks, so no row change costs a
+cycle, including the change from row 255 to row 0.
 
 Clocks, resets and modes
 ------------------------
@@ -308,8 +322,10 @@ Resets      South             Half the period of their  About 530 ps (``rst_core
                                                         registered at the pin.
 Scan        South             ``scan_in`` and           About 2440 ps in shift mode, where the chip's
                               ``scan_out`` half the     scan routing takes the other half. The
-                              period of their chain's   sign-off constraints give ``scan_en`` a case
-                              clock, each way           value in both modes.
+                              ``clk_core`` period on    sign-off constraints give ``scan_en`` a case
+                              every chain, each way     value in both modes.
+                              (588 ps in ``func``,
+                              2500 ps in ``shift``)
 ==========  ================  ========================  ==============================================
 
 A transfer to the BTB happens at an edge where ``btb_valid[0]`` and

@@ -39,9 +39,11 @@ it, so a read and a write of one row never share an edge.
 Why the latencies are unchanged
 -------------------------------
 
-From an empty output with rows staged, an entry reaches the BTB port after
-three edges: read address, bank mux register and output register, and four
-when a half row is written into empty macros. Consecutive rows alternate
+An entry written at edge w while the read path and the output are empty,
+whole row or half row, is at the BTB port after edge w+3. The macros sample
+the read address at w+1, the bank mux register samples the row at w+2, and
+the output register is loaded at w+3. Counted from the edge after the write,
+as the specification counts, that is two edges. Consecutive rows alternate
 banks, so no change of row costs a cycle, including row 255 to row 0. The
 insertion limit of five cycles therefore holds, and the filter path (limit
 four cycles) does not pass through the staging buffer.

@@ -90,10 +90,26 @@ entry, which the model never writes alone while the oldest is waiting. The
 insertion latency is measured only from an entry written with the next
 entry, or written alone when no later line had been sampled by then.
 
-The compaction reservation is checked from below. At every edge the model
-adds the mask bits of every site request still open to the entries whose
-line arrived less than four edges before, and fails the run if the sum
-exceeds 64.
+Compaction room and refetches. The model cannot see the design's compaction
+queue, so it bounds it: an entry whose line was sampled less than four edges
+before is surely in the queue, and so is every entry behind the first 521
+not yet taken at the BTB port (the staging buffer and its read path hold no
+more); any entry not yet taken may be. With refetches in flight counted in
+full, and the waiting refetches counted from none to all, a site line whose
+mask fits beside the upper bound must be taken, and one whose mask does not
+fit beside the lower bound must be dropped. A line between the bounds is
+open: its entries are expected but not yet required, and the design's port
+shows the outcome. A request with the line's tag and address is its refetch,
+an entry at the output other than the line's next entry shows it dropped,
+its next entry shows it taken, and three edges with an empty queue, a credit
+and ``FETCH_EN`` 1 and no refetch show it taken. A request that matches an
+open line and is also the next descriptor's request could be either, so the
+model then follows both readings in two copies and goes on with the one that
+stays free of mismatches (after 4000 edges without a mismatch in either, the
+refetch reading). STATUS may show fewer tags held than the model by the
+number of open lines. The sum of refetch reservations and the entries surely
+in the queue must never exceed 64. Site lines in the rate figures are counted
+when the model sees them taken.
 
 The checks on the BTB port timing are these:
 
@@ -288,7 +304,7 @@ draining all work, checking that no hint, record, site line or entry is left.
        with 48 credits and shuffled responses, until all 16 tags are held by
        site fetches with a record waiting, and STATUS with responses frozen.
        Then lines of four kept branches with the BTB busy, until site
-       fetches stall on the compaction reservation while all three record
+       fetches stall on dropped lines and refetches while all three record
        buffers stay filled for 200 edges, released in short free runs.
        Then records without valid descriptors answered in one or two edges,
        with 20% to 90% new hints and decode gaps, so that the hint queue is

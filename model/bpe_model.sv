@@ -14,6 +14,7 @@ package bpe_model_pkg;
   localparam int StageDelay = 4;
   localparam int StageWritesPerEdge = 4;
   localparam int StageModelLimit = 480;
+  localparam int StagedMost = 521;
   localparam int InsertLatencyLimit = 5;
   localparam int WrittenEdges = 4;
   localparam int ReadEdges = 3;
@@ -72,7 +73,15 @@ package bpe_model_pkg;
     longint    avail;
     longint    staged;
     bit        known;
+    bit        tentative;
+    int        line_tag;
   } staged_entry_t;
+
+  // Site tag states after the response
+  // Open: a site line answered but not yet known to be taken or dropped.
+  // Dropped: the line waits for its refetch. Refetched: the refetch is in
+  // flight with its entries reserved.
+  typedef enum int {TagNormal, TagOpen, TagDropped, TagRefetched} tag_state_t;
 
   // Hint key and filter hash
   function automatic bit [41:0] hint_key(bit [63:0] hint);
@@ -175,6 +184,15 @@ package bpe_model_pkg;
     bit [41:0]   queue_keys[$];
     longint      queue_decided[$];
 
+    // CTRL.FILTER_OFF as the decisions see it
+    bit          filter_off;
+    longint      filter_off_edges[$];
+    bit          filter_off_values[$];
+    longint      filter_switch_edge;
+    int unsigned switch_hits [2][2];
+    int unsigned forced_new;
+    int          filter_off_latency_max;
+
     // L2 port
     int          credits_usable;
     int          credits_new;
@@ -183,6 +201,24 @@ package bpe_model_pkg;
     bit          tag_kind [TagCount];
     bit [41:0]   tag_addr [TagCount];
     bit [15:0]   tag_mask [TagCount];
+    tag_state_t  tag_state [TagCount];
+    int          open_popped [TagCount];
+    int          open_clear [TagCount];
+
+    // Second reading of an ambiguous request
+    // A site request with the tag and line address of an open line, when the
+    // next descriptor has the same line address, is either that line's refetch
+    // or the next descriptor's request. The model follows both readings in two
+    // copies from that edge on, keeps the messages of each back, and goes on
+    // with the copy that stays free of mismatches.
+    bpe_model    twin;
+    bit          pick_new;
+    bit          quiet;
+    string       held_messages[$];
+    longint      twin_from;
+    int unsigned refetches;
+    int unsigned lines_taken;
+    int unsigned drops;
     record_slot_t records[$];
     longint      fetch_stop_from;
     longint      request_edges[$];
@@ -234,6 +270,9 @@ package bpe_model_pkg;
     function new();
       edge_no = 0;
       errors = 0;
+      refetches = 0;
+      lines_taken = 0;
+      drops = 0;
       printed = 0;
       active = 0;
       reset_low_prev = 0;
@@ -256,6 +295,11 @@ package bpe_model_pkg;
       record_latency_deferred = 0;
       for (int i = 0; i < HistoryDepth; i++) history[i] = '{default: 0};
       reserve_most = 0;
+      filter_off = 0;
+      filter_switch_edge = -1;
+      switch_hits = '{default: '{default: 0}};
+      forced_new = 0;
+      filter_off_latency_max = -1;
       burst_armed = 0;
       burst_open = 0;
       burst_figure = -1;
@@ -264,6 +308,10 @@ package bpe_model_pkg;
 
     function void fail(string message);
       errors++;
+      if (quiet) begin
+        held_messages.push_back($sformatf("MISMATCH edge %0d: %s", edge_no, message));
+        return;
+      end
       if (printed < 40) begin
         $display("MISMATCH edge %0d: %s", edge_no, message);
         printed++;
@@ -296,6 +344,9 @@ package bpe_model_pkg;
         tag_kind[t] = 0;
         tag_addr[t] = 0;
         tag_mask[t] = 0;
+        tag_state[t] = TagNormal;
+        open_popped[t] = 0;
+        open_clear[t] = 0;
       end
       records.delete();
       record_retired.delete();
@@ -323,6 +374,12 @@ package bpe_model_pkg;
       return n;
     endfunction
 
+    function int tags_open();
+      int n = 0;
+      for (int t = 0; t < TagCount; t++) n += tag_state[t] == TagOpen;
+      return n;
+    endfunction
+
     function int credits_held();
       return credits_usable + credits_new;
     endfunction
@@ -345,6 +402,7 @@ package bpe_model_pkg;
 
     // Record a counter clear
     function void counter_clear(longint at);
+      if (twin != null) twin.counter_clear(at);
       clear_low = counts_at(at - 2);
       clear_high = counts;
       clear_pending_edge = at + ClearSettleEdges;
@@ -352,12 +410,14 @@ package bpe_model_pkg;
 
     // Stop requests after FETCH_EN clears
     function void fetch_disable(longint from);
+      if (twin != null) twin.fetch_disable(from);
       fetch_stop_from = from;
       foreach (request_edges[i])
         if (request_edges[i] >= from) fail($sformatf("L2 request after edge %0d with FETCH_EN 0", request_edges[i]));
     endfunction
 
     function void fetch_enable();
+      if (twin != null) twin.fetch_enable();
       fetch_stop_from = Never;
     endfunction
 
@@ -366,11 +426,52 @@ package bpe_model_pkg;
     // FETCH_EN set, and around a cfg reset. A request on the port after edge
     // from, or after any later edge, sees FETCH_EN 1.
     function void fetch_unknown();
+      if (twin != null) twin.fetch_unknown();
       fetch_known_from = Never;
     endfunction
 
     function void fetch_known_on(longint from);
+      if (twin != null) twin.fetch_known_on(from);
       fetch_known_from = from;
+    endfunction
+
+    // Follow CTRL.FILTER_OFF
+    // The bench calls filter_off_from when a CTRL write is complete or a cfg
+    // reset restores CTRL, with the first decision edge that obeys the value.
+    // A write dropped by a cfg reset at its own edge is withdrawn again.
+    function void filter_off_from(longint from, bit value);
+      int index = filter_off_edges.size();
+
+      if (twin != null) twin.filter_off_from(from, value);
+
+      while (index > 0 && filter_off_edges[index - 1] > from) index--;
+      filter_off_edges.insert(index, from);
+      filter_off_values.insert(index, value);
+    endfunction
+
+    function void filter_off_drop(longint from);
+      if (twin != null) twin.filter_off_drop(from);
+      for (int i = filter_off_edges.size() - 1; i >= 0; i--) begin
+        if (filter_off_edges[i] == from) begin
+          filter_off_edges.delete(i);
+          filter_off_values.delete(i);
+        end
+      end
+    endfunction
+
+    // Apply the changes due at this decision edge
+    function void follow_filter_off();
+      while (filter_off_edges.size() > 0 && filter_off_edges[0] <= edge_no) begin
+        if (filter_off_values[0] != filter_off) filter_switch_edge = filter_off_edges[0];
+        filter_off = filter_off_values[0];
+        void'(filter_off_edges.pop_front());
+        void'(filter_off_values.pop_front());
+      end
+    endfunction
+
+    // Check whether the value changes for the decisions after this edge
+    function bit filter_off_switching();
+      return filter_off_edges.size() > 0 && filter_off_edges[0] == edge_no + 1 && filter_off_values[0] != filter_off;
     endfunction
 
     // Next expected site descriptor
@@ -401,6 +502,161 @@ package bpe_model_pkg;
       void'(next_site(addr, mask));
     endfunction
 
+    // Check whether a request is the refetch of a dropped or open site line
+    // A site request with the tag and line address of such a line is its
+    // refetch, but for an ambiguous request in the copy that reads it as new.
+    function bit is_refetch(port_sample_t s);
+      bit pick = pick_new;
+
+      pick_new = 0;
+      if (!s.req_kind) return 0;
+      if (tag_state[s.req_tag] != TagOpen && tag_state[s.req_tag] != TagDropped) return 0;
+      if (s.req_addr != tag_addr[s.req_tag]) return 0;
+      return !(pick && ambiguous(s));
+    endfunction
+
+    function bit ambiguous(port_sample_t s);
+      bit [41:0] addr;
+      bit [15:0] mask;
+
+      if (!s.req_valid || !s.req_kind || tag_state[s.req_tag] != TagOpen || s.req_addr != tag_addr[s.req_tag]) return 0;
+      return next_site(addr, mask) && addr == s.req_addr;
+    endfunction
+
+    // The copy to go on with after a step
+    function bpe_model survivor();
+      bpe_model next;
+
+      if (twin == null || !twin_wins) return this;
+      next = twin;
+      next.twin = null;
+      next.quiet = 0;
+      foreach (next.held_messages[i]) if (next.printed < 40) begin
+        $display("%s", next.held_messages[i]);
+        next.printed++;
+      end
+      next.held_messages.delete();
+      return next;
+    endfunction
+
+    bit twin_wins;
+
+    // End the second reading and show the messages held back
+    function void drop_twin();
+      twin = null;
+      quiet = 0;
+      foreach (held_messages[i]) if (printed < 40) begin
+        $display("%s", held_messages[i]);
+        printed++;
+      end
+      held_messages.delete();
+    endfunction
+
+    // Settle an open site line as dropped: its entries are not expected
+    // Entries of the line already taken at the output matched those of the
+    // line after it, which the design sent in their place.
+    function void resolve_drop(int t);
+      int removed_written = 0;
+      int written = int'(write_index - head_index);
+
+      for (int i = entries.size() - 1; i >= 0; i--) begin
+        if (entries[i].tentative && entries[i].line_tag == t) begin
+          if (i < written) removed_written++;
+          entries.delete(i);
+        end
+      end
+      write_index -= removed_written;
+      for (int i = 0; i < open_popped[t]; i++)
+        if (entries.size() > 0) pop_entry();
+      open_popped[t] = 0;
+      tag_state[t] = TagDropped;
+      drops++;
+    endfunction
+
+    // Settle an open site line as taken: its tag was free after the response
+    function void resolve_take(int t);
+      foreach (entries[i])
+        if (entries[i].tentative && entries[i].line_tag == t) entries[i].tentative = 0;
+      tag_state[t] = TagNormal;
+      tag_held[t] = 0;
+      open_popped[t] = 0;
+      open_clear[t] = 0;
+      lines_taken++;
+    endfunction
+
+    // Settle open lines that no refetch follows
+    // With no entry and no refetch in flight the compaction queue is empty, so
+    // a dropped line's refetch fits and goes out at the first edge with a
+    // credit and FETCH_EN 1. An open line that three such edges pass without
+    // its refetch was taken.
+    function void settle_idle();
+      bit clear = entries.size() == 0 && credits_held() > 0 && fetch_known_from <= edge_no - 1
+                  && fetch_stop_from == Never;
+
+      for (int t = 0; t < TagCount; t++) begin
+        if (tag_state[t] == TagRefetched) clear = 0;
+      end
+      for (int t = 0; t < TagCount; t++) begin
+        if (tag_state[t] != TagOpen) continue;
+        open_clear[t] = clear ? open_clear[t] + 1 : 0;
+        if (open_clear[t] >= 3) resolve_take(t);
+      end
+    endfunction
+
+    // Settle open lines at the output
+    // An open line whose next entry is not the one at the output was dropped.
+    // One whose next entry is, was taken, unless the entry after its own equals
+    // it too; it then stays open.
+    function void settle_output(bit [63:0] entry, int lane);
+      int t;
+      int after;
+
+      while (entries.size() > lane && entries[lane].tentative) begin
+        t = entries[lane].line_tag;
+        if (entries[lane].entry != entry) begin
+          resolve_drop(t);
+          continue;
+        end
+        after = lane;
+        while (after < entries.size() && entries[after].tentative && entries[after].line_tag == t) after++;
+        if (after < entries.size() && entries[after].entry == entry) break;
+        resolve_take(t);
+      end
+    endfunction
+
+    // Compaction room bounds for a site line sampled at this edge
+    // The design takes the line when popcount(mask) fits in 64 entries less the
+    // kept entries of earlier lines still in the compaction queue, the entries
+    // reserved by refetches in flight and those of the refetch that waits. An entry sampled less than
+    // StageDelay edges ago is surely in the queue, and so is every entry
+    // behind the first StagedMost not yet taken at the BTB port, since the
+    // staging buffer and its read path hold no more. Any entry not yet taken
+    // may be in the queue.
+    function int site_fate(int t);
+      int count = $countones(tag_mask[t]);
+      int queue_low = 0;
+      int queue_high = 0;
+      int refetch_low = 0;
+      int refetch_high = 0;
+      int firm = 0;
+
+      foreach (entries[i]) begin
+        if (!entries[i].tentative) begin
+          if (entries[i].avail > edge_no || firm >= StagedMost) queue_low++;
+          firm++;
+        end
+        queue_high++;
+      end
+      for (int u = 0; u < TagCount; u++) begin
+        if (tag_state[u] == TagRefetched && u != t) refetch_low += $countones(tag_mask[u]);
+        if ((tag_state[u] == TagDropped || tag_state[u] == TagOpen) && u != t) refetch_high += $countones(tag_mask[u]);
+      end
+      refetch_high += refetch_low;
+      if (count <= CompactionEntries - queue_high - refetch_high) return 1;
+      if (count > CompactionEntries - queue_low - refetch_low) return 0;
+      return 2;
+    endfunction
+
     // Checks of the cycle after edge k-1
     function void check_request(port_sample_t s);
       bit [41:0] addr;
@@ -413,6 +669,19 @@ package bpe_model_pkg;
       if (edge_no - 1 >= fetch_stop_from) fail("L2 request with FETCH_EN 0");
       if (credits_usable <= 0) fail("L2 request without a usable credit");
       credits_usable--;
+
+      // A refetch repeats the request of a dropped site line with its tag
+      if (is_refetch(s)) begin
+        if (tag_state[s.req_tag] == TagOpen) resolve_drop(s.req_tag);
+        tag_state[s.req_tag] = TagRefetched;
+        counts.site_req++;
+        refetches++;
+        return;
+      end
+      if (tag_state[s.req_tag] == TagOpen) resolve_take(s.req_tag);
+      if (tag_state[s.req_tag] != TagNormal)
+        fail($sformatf("L2 request %h with tag %0d, whose dropped line %h waits for its refetch", s.req_addr, s.req_tag,
+                       tag_addr[s.req_tag]));
       if (tag_held[s.req_tag]) fail($sformatf("L2 request reuses held tag %0d", s.req_tag));
       tag_held[s.req_tag] = 1;
       tag_kind[s.req_tag] = s.req_kind;
@@ -546,6 +815,8 @@ package bpe_model_pkg;
         end
       end
       if (s.btb_valid[0]) begin
+        settle_output(s.btb_entry0, 0);
+        if (s.btb_valid[1]) settle_output(s.btb_entry1, 1);
         if (entries.size() == 0) begin
           fail($sformatf("btb entry %h with none expected", s.btb_entry0));
         end else if (s.btb_entry0 != entries[0].entry) begin
@@ -588,6 +859,7 @@ package bpe_model_pkg;
       bit        dup;
       int        latency;
 
+      follow_filter_off();
       if (!issue_pending) return;
       issue_pending = 0;
       key = issued.key;
@@ -596,6 +868,16 @@ package bpe_model_pkg;
       dup = (way0[set] == tag) || (way1[set] == tag);
       for (int i = 0; i < CamEntries; i++)
         if (cam_valid[i] && cam_key[i] == key) dup = 1;
+
+      // Count duplicates decided on both sides of a FILTER_OFF change
+      // The first index is the value after the change. The second is 0 for a
+      // decision at the change's own edge W and 1 for one at edge W+1.
+      if (dup && filter_off_switching()) switch_hits[!filter_off][0]++;
+      if (dup && edge_no == filter_switch_edge) switch_hits[filter_off][1]++;
+
+      // Decide every hint new while FILTER_OFF is 1
+      if (filter_off && dup) forced_new++;
+      if (filter_off) dup = 0;
 
       reserved--;
       if (dup) begin
@@ -614,6 +896,7 @@ package bpe_model_pkg;
       decisions++;
       latency = int'(edge_no - issued.taken);
       if (latency > filter_latency_max) filter_latency_max = latency;
+      if (filter_off && latency > filter_off_latency_max) filter_off_latency_max = latency;
     endfunction
 
     function void issue();
@@ -636,6 +919,7 @@ package bpe_model_pkg;
     endfunction
 
     function void pop_entry();
+      if (entries[0].tentative) open_popped[entries[0].line_tag]++;
       void'(entries.pop_front());
       head_index++;
       if (write_index < head_index) write_index = head_index;
@@ -645,7 +929,8 @@ package bpe_model_pkg;
     // Its modelled write edge is the latest allowed, and entries are written in
     // order, so the oldest entry was written by then too.
     function bit pair_written();
-      return entries.size() >= 2 && entries[1].staged >= 0 && entries[1].staged <= edge_no - WrittenEdges;
+      return entries.size() >= 2 && !entries[0].tentative && !entries[1].tentative && entries[1].staged >= 0
+             && entries[1].staged <= edge_no - WrittenEdges;
     endfunction
 
     function void take_entries(port_sample_t s);
@@ -678,14 +963,17 @@ package bpe_model_pkg;
       bit [63:0] kept[$];
       int        index;
 
+      int        fate;
+      bit        tentative;
+
       if (!s.rsp_valid) return;
-      if (!tag_held[s.rsp_tag]) begin
+      if (!tag_held[s.rsp_tag] || tag_state[s.rsp_tag] == TagOpen || tag_state[s.rsp_tag] == TagDropped) begin
         fail($sformatf("L2 response with tag %0d not held", s.rsp_tag));
         return;
       end
-      tag_held[s.rsp_tag] = 0;
       tag_response_edge[s.rsp_tag] = edge_no;
       if (tag_kind[s.rsp_tag] == 0) begin
+        tag_held[s.rsp_tag] = 0;
         index = -1;
         foreach (records[i])
           if (index < 0 && !records[i].arrived && records[i].tag == s.rsp_tag) index = i;
@@ -697,8 +985,23 @@ package bpe_model_pkg;
         records[index].line = s.rsp_data;
         retire_records();
       end else begin
+        // A refetch's response is always taken; another site line by the room
+        fate = (tag_state[s.rsp_tag] == TagRefetched) ? 1 : site_fate(s.rsp_tag);
+        if (fate == 0) begin
+          drops++;
+          tag_state[s.rsp_tag] = TagDropped;
+          return;
+        end
+        tentative = (fate == 2);
+        tag_state[s.rsp_tag] = tentative ? TagOpen : TagNormal;
+        if (!tentative) begin
+          tag_held[s.rsp_tag] = 0;
+          lines_taken++;
+        end
         predecode_line(tag_addr[s.rsp_tag], tag_mask[s.rsp_tag], s.rsp_data, kept);
-        foreach (kept[i]) entries.push_back('{entry: kept[i], avail: edge_no + StageDelay, staged: -1, known: 0});
+        foreach (kept[i])
+          entries.push_back('{entry: kept[i], avail: edge_no + StageDelay, staged: -1, known: 0, tentative: tentative,
+                              line_tag: s.rsp_tag});
       end
     endfunction
 
@@ -731,7 +1034,8 @@ package bpe_model_pkg;
     endfunction
 
     function bit staged_at_least(int n);
-      return entries.size() >= n && entries[n-1].staged >= 0 && entries[n-1].staged <= edge_no - 1;
+      return entries.size() >= n && !entries[0].tentative && !entries[n-1].tentative && entries[n-1].staged >= 0
+             && entries[n-1].staged <= edge_no - 1;
     endfunction
 
     // Start the latency only from a write edge that the design cannot pass
@@ -764,6 +1068,7 @@ package bpe_model_pkg;
 
     // Open the entry figure window at the next free edge
     function void arm_burst();
+      if (twin != null) twin.arm_burst();
       burst_armed = 1;
       burst_open = 0;
       burst_edges = 0;
@@ -782,14 +1087,12 @@ package bpe_model_pkg;
       int held = 0;
 
       for (int t = 0; t < TagCount; t++)
-        if (tag_held[t] && tag_kind[t]) held += $countones(tag_mask[t]);
-      for (int i = entries.size() - 1; i >= 0; i--) begin
-        if (entries[i].avail <= edge_no) break;
-        held++;
-      end
+        if (tag_state[t] == TagRefetched) held += $countones(tag_mask[t]);
+      foreach (entries[i])
+        if (!entries[i].tentative && entries[i].avail > edge_no) held++;
       if (held > reserve_most) reserve_most = held;
       if (held > CompactionEntries)
-        fail($sformatf("site requests reserve at least %0d compaction entries", held));
+        fail($sformatf("site lines and refetches reserve at least %0d compaction entries", held));
     endfunction
 
     function void track_coverage();
@@ -817,6 +1120,40 @@ package bpe_model_pkg;
 
     // Advance one clk_core edge
     function void step(port_sample_t s, longint at_edge);
+      int unsigned own_before = errors;
+      int unsigned twin_before;
+      bit          own_bad;
+      bit          twin_bad;
+
+      // Start the second reading at an ambiguous request
+      if (twin == null && active && !reset_low_prev && ambiguous(s)) begin
+        twin = new this;
+        twin.twin = null;
+        twin.pick_new = 1;
+        twin.quiet = 1;
+        twin.held_messages.delete();
+        quiet = 1;
+        twin_from = at_edge;
+      end
+      twin_wins = 0;
+      if (twin != null) begin
+        twin_before = twin.errors;
+        twin.step_one(s, at_edge);
+      end
+      step_one(s, at_edge);
+      if (twin == null) return;
+
+      // Keep the reading that stays free of mismatches
+      own_bad = errors > own_before;
+      twin_bad = twin.errors > twin_before;
+      if (own_bad && !twin_bad) begin
+        twin_wins = 1;
+      end else if (twin_bad || at_edge - twin_from > 4000) begin
+        drop_twin();
+      end
+    endfunction
+
+    function void step_one(port_sample_t s, longint at_edge);
       edge_no = at_edge;
 
       // Cycle after edge k-1
@@ -862,6 +1199,7 @@ package bpe_model_pkg;
       take_entries(s);
       take_response(s);
       take_credit(s);
+      settle_idle();
       check_reservation();
       write_staging();
       track_latency(s);

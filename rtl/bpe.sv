@@ -121,6 +121,7 @@ module bpe #(
   logic [41:0] hq_head_key;
   logic        hq_pop;
   logic        fetch_enable;
+  logic        filter_off;
   logic [7:0]  status_hq_count;
   logic        status_sweep;
   logic [4:0]  status_tags_held;
@@ -167,6 +168,7 @@ module bpe #(
     .hint_valid          (filter_hint_valid),
     .hint_key            (filter_hint_key),
     .cam_hit             (cam_decide_hit),
+    .filter_off          (filter_off),
     .decision_dup        (filter_decision_dup),
     .insert_valid        (filter_insert_valid),
     .insert_key          (filter_insert_key),
@@ -224,7 +226,8 @@ module bpe #(
     .event_site_request   (event_site_request),
     .event_entries_taken  (event_entries_taken),
     .event_yield          (event_yield),
-    .fetch_enable         (fetch_enable)
+    .fetch_enable         (fetch_enable),
+    .filter_off           (filter_off)
   );
 
   // Fetch and insertion control

@@ -50,7 +50,8 @@ module bpe_cfg (
   input  logic        event_yield,
 
   // control to the core
-  output logic        fetch_enable
+  output logic        fetch_enable,
+  output logic        filter_off
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4250_4501;
@@ -62,6 +63,7 @@ module bpe_cfg (
   logic        write_address_held_next;
   logic [9:0]  write_word;
   logic        write_bit;
+  logic        write_filter_off;
   logic        write_bit_enable;
   logic        write_data_held;
   logic        write_data_held_next;
@@ -82,6 +84,7 @@ module bpe_cfg (
   logic        read_error;
 
   logic        ctrl_fetch_enable;
+  logic        ctrl_filter_off;
   logic        clear_toggle;
   logic        clear_seen;
   logic        reset_recent;
@@ -114,8 +117,8 @@ module bpe_cfg (
   end
 
   // Hold the write data
-  // Bit 0 is the only writable bit of any register, so only it and its byte
-  // strobe are kept.
+  // Bits 1:0 are the only writable bits of any register, so only they and
+  // their byte strobe are kept.
   assign write_data_held_next = (write_data_held & ~write_done) | (axi_wvalid & axi_wready);
 
   always_ff @(posedge clk_cfg) begin
@@ -129,6 +132,7 @@ module bpe_cfg (
   always_ff @(posedge clk_cfg) begin
     if (axi_wvalid & axi_wready) begin
       write_bit <= axi_wdata[0];
+      write_filter_off <= axi_wdata[1];
       write_bit_enable <= axi_wstrb[0];
     end
   end
@@ -150,10 +154,12 @@ module bpe_cfg (
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       ctrl_fetch_enable <= 1'b1;
+      ctrl_filter_off <= 1'b0;
       clear_toggle <= 1'b0;
     end else if (write_go) begin
       if (write_ctrl & write_bit_enable) begin
         ctrl_fetch_enable <= write_bit;
+        ctrl_filter_off <= write_filter_off;
       end
       if (write_clear & write_bit_enable & write_bit) begin
         clear_toggle <= ~clear_toggle;
@@ -200,7 +206,7 @@ module bpe_cfg (
     read_error = 1'b0;
     case (read_word)
       10'h000: read_value = BLOCK_ID;
-      10'h001: read_value = {31'd0, ctrl_fetch_enable};
+      10'h001: read_value = {30'd0, ctrl_filter_off, ctrl_fetch_enable};
       10'h002: read_value = {18'd0, status_sweep, status_tags_held, status_hq_count};
       10'h003: read_value = {26'd0, status_credits};
       10'h004: read_value = 32'd0;
@@ -239,6 +245,7 @@ module bpe_cfg (
 
   // Follow CTRL in the core from its next edge
   assign fetch_enable = ctrl_fetch_enable;
+  assign filter_off = ctrl_filter_off;
 
   // Detect a counter clear in the core
   // The core copy always loads the live toggle. Detection stays off while

@@ -12,6 +12,7 @@ module bpe_dup_filter (
 
   // hint being decided
   input  logic        cam_hit,
+  input  logic        filter_off,
   output logic        decision_dup,
 
   // new hint written at the next edge
@@ -121,7 +122,8 @@ module bpe_dup_filter (
   assign tag_hit = decide_meets_insert ? insert_hit : (decide_forward ? prior_hit : bank_hit);
 
   // Decide
-  assign duplicate = tag_hit | cam_hit;
+  // With the filter off every hint is new, and is written as any new hint.
+  assign duplicate = (tag_hit | cam_hit) & ~filter_off;
   assign decision_dup = decide_valid & duplicate;
   assign decision_new = decide_valid & ~duplicate;
 

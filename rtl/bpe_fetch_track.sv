@@ -39,26 +39,40 @@ module bpe_fetch_track (
 );
 
   localparam int TAGS = 16;
-  localparam logic [6:0] QUEUE_ENTRIES = 7'd64;
+  localparam logic [7:0] QUEUE_ENTRIES = 8'd64;
 
   logic [TAGS-1:0] held;
   logic [TAGS-1:0] site_kind;
+  logic [TAGS-1:0] refetch;
+  logic [TAGS-1:0] refetch_reserved;
+  logic [TAGS-1:0] tag_fits;
   logic [1:0]      tag_buffer [TAGS];
   logic [41:0]     tag_address [TAGS];
   logic [15:0]     tag_mask [TAGS];
+  logic [4:0]      tag_count [TAGS];
   logic [5:0]      credits;
   logic [6:0]      reserved;
   logic            prefer_record;
   logic            credit_ready;
   logic            tag_ready;
   logic [3:0]      free_tag;
+  logic            refetch_due;
+  logic [3:0]      refetch_tag;
+  logic            refetch_fits;
   logic            record_ready;
   logic            site_ready;
+  logic            issue_refetch;
+  logic            issue_new;
   logic            issue_record;
   logic            issue_site;
   logic            issue;
   logic            response_site;
+  logic            response_taken;
+  logic            response_done;
   logic [4:0]      returned;
+  logic [7:0]      room;
+  logic [7:0]      refetch_room;
+  logic [7:0]      line_room;
 
   // Find the lowest free tag
   always_comb begin
@@ -70,17 +84,43 @@ module bpe_fetch_track (
     end
   end
 
+  // Find the lowest tag whose site line waits to be fetched again
+  always_comb begin
+    refetch_tag = 4'd0;
+    for (int tag = TAGS - 1; tag >= 0; tag--) begin
+      if (refetch[tag]) begin
+        refetch_tag = 4'(tag);
+      end
+    end
+  end
+
+  // Compaction room, with the room returned in this cycle
+  // The reservation counts the entries of every site line taken into
+  // predecode until its unkept part is returned and its kept entries leave the
+  // compaction queue, and the entries of every refetch in flight. While a
+  // refetch waits, the room that it needs is kept from new site lines, so that
+  // it is issued once the queue has drained that far.
+  assign returned     = (decoded_valid ? unkept_count : 5'd0) + 5'(released_count);
+  assign room         = QUEUE_ENTRIES + 8'(returned) - 8'(reserved);
+  assign refetch_room = refetch_due ? 8'(tag_count[refetch_tag]) : 8'd0;
+  assign line_room    = room >= refetch_room ? room - refetch_room : 8'd0;
+
   // Check what each kind of request needs
   // A credit pulse registered at the last edge is usable now, before the counter holds it.
+  // A refetch reserves its line's entries at issue, so that its response is always taken.
   assign credit_ready = credits != 6'd0 || credit_pulse;
   assign tag_ready    = held != '1;
+  assign refetch_due  = refetch != '0;
+  assign refetch_fits = refetch_room <= room;
   assign record_ready = hq_head_valid && record_buffer_free;
-  assign site_ready   = site_valid && 7'(site_count) + reserved <= QUEUE_ENTRIES;
+  assign site_ready   = site_valid;
 
-  // Alternate between the kinds when both are ready
-  assign issue        = fetch_enable && credit_ready && tag_ready && (record_ready || site_ready);
-  assign issue_record = issue && record_ready && (prefer_record || !site_ready);
-  assign issue_site   = issue && !issue_record;
+  // A refetch goes first; new requests alternate between the kinds when both are ready
+  assign issue_refetch = fetch_enable && credit_ready && refetch_due && refetch_fits;
+  assign issue_new     = fetch_enable && credit_ready && tag_ready && (record_ready || site_ready) && !issue_refetch;
+  assign issue_record  = issue_new && record_ready && (prefer_record || !site_ready);
+  assign issue_site    = issue_new && !issue_record;
+  assign issue         = issue_refetch || issue_new;
 
   assign hq_pop         = issue_record;
   assign record_reserve = issue_record;
@@ -96,9 +136,9 @@ module bpe_fetch_track (
   end
 
   always_ff @(posedge clk) begin
-    l2_req_kind <= issue_site;
-    l2_req_tag  <= free_tag;
-    l2_req_addr <= issue_site ? site_address : hq_head_key;
+    l2_req_kind <= issue_refetch || issue_site;
+    l2_req_tag  <= issue_refetch ? refetch_tag : free_tag;
+    l2_req_addr <= issue_refetch ? tag_address[refetch_tag] : (issue_site ? site_address : hq_head_key);
   end
 
   assign event_record_request = l2_req_valid && !l2_req_kind;
@@ -110,10 +150,11 @@ module bpe_fetch_track (
     logic [1:0]  stored_buffer;
     logic [41:0] stored_address;
     logic [15:0] stored_mask;
+    logic [4:0]  stored_count;
 
     bpe_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (issue && free_tag == 4'(tag)),
+      .enable      (issue_new && free_tag == 4'(tag)),
       .test_enable (scan_en),
       .clk_gated   (tag_clk)
     );
@@ -122,42 +163,59 @@ module bpe_fetch_track (
       stored_buffer  <= record_buffer_next;
       stored_address <= site_address;
       stored_mask    <= site_mask;
+      stored_count   <= site_count;
     end
 
     assign tag_buffer[tag]  = stored_buffer;
     assign tag_address[tag] = stored_address;
     assign tag_mask[tag]    = stored_mask;
+    assign tag_count[tag]   = stored_count;
+    assign tag_fits[tag]    = 8'(stored_count) <= line_room;
   end
 
   // Route each response by the kind of its tag
+  // A site line is taken into predecode when the compaction queue has room for
+  // every slot of its mask beside the room kept for a waiting refetch, or when
+  // its room was reserved by its refetch.
+  // Otherwise it is dropped, its tag stays held, and the line is fetched again.
   assign response_site      = site_kind[response_tag];
-  assign site_line_valid    = response_valid && response_site;
+  assign response_taken     = refetch_reserved[response_tag] || tag_fits[response_tag];
+  assign response_done      = response_valid && (!response_site || response_taken);
+  assign site_line_valid    = response_valid && response_site && response_taken;
   assign site_line_address  = tag_address[response_tag];
   assign site_line_mask     = tag_mask[response_tag];
   assign record_fill        = response_valid && !response_site;
   assign record_fill_buffer = tag_buffer[response_tag];
 
-  // Hold a tag from its request to its response
+  // Hold a tag from its request to the response that is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held             <= '0;
       site_kind        <= '0;
+      refetch          <= '0;
+      refetch_reserved <= '0;
       status_tags_held <= 5'd0;
     end else begin
-      if (response_valid) begin
-        held[response_tag] <= 1'b0;
+      if (response_done) begin
+        held[response_tag]             <= 1'b0;
+        refetch_reserved[response_tag] <= 1'b0;
       end
-      if (issue) begin
+      if (response_valid && !response_done) begin
+        refetch[response_tag] <= 1'b1;
+      end
+      if (issue_refetch) begin
+        refetch[refetch_tag]          <= 1'b0;
+        refetch_reserved[refetch_tag] <= 1'b1;
+      end
+      if (issue_new) begin
         held[free_tag]      <= 1'b1;
         site_kind[free_tag] <= issue_site;
       end
-      status_tags_held <= status_tags_held + 5'(issue) - 5'(response_valid);
+      status_tags_held <= status_tags_held + 5'(issue_new) - 5'(response_done);
     end
   end
 
   // Count credits and the compaction queue reservation
-  assign returned = (decoded_valid ? unkept_count : 5'd0) + 5'(released_count);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits       <= 6'd0;
@@ -165,8 +223,11 @@ module bpe_fetch_track (
       prefer_record <= 1'b1;
     end else begin
       credits  <= credits + 6'(credit_pulse) - 6'(issue);
-      reserved <= reserved + (issue_site ? 7'(site_count) : 7'd0) - 7'(returned);
-      if (issue) begin
+      reserved <= reserved
+                + (site_line_valid && !refetch_reserved[response_tag] ? 7'(tag_count[response_tag]) : 7'd0)
+                + (issue_refetch ? 7'(tag_count[refetch_tag]) : 7'd0)
+                - 7'(returned);
+      if (issue_new) begin
         prefer_record <= issue_site;
       end
     end

@@ -173,15 +173,46 @@ module bpe_tb;
 
   // Site line content
   int site_dense;
+  int rate_mask_bits;
+
+  // Pick the first count slots of a random order of the sixteen
+  // A line's first two picks hold its branches and its first rate_mask_bits
+  // picks form its mask, so both branches are always masked.
+  function automatic bit [15:0] rate_slots(bit [41:0] line_addr, int count);
+    longint unsigned state;
+    bit [15:0] slots;
+    int order[16];
+    int pick;
+    int slot;
+
+    state = mix64({22'b0, line_addr} ^ content_salt ^ 64'h7A7E_0000_0000_0000);
+    foreach (order[i]) order[i] = i;
+    slots = 0;
+    for (int i = 0; i < count; i++) begin
+      pick = i + below(state, 16 - i);
+      slot = order[pick];
+      order[pick] = order[i];
+      order[i] = slot;
+      slots[slot] = 1;
+    end
+    return slots;
+  endfunction
 
   function automatic bit [31:0] site_word(bit [41:0] line_addr, int slot);
     longint unsigned h;
     bit [31:0] r;
+    bit [15:0] branches;
     int kind;
 
     h = mix64({22'b0, line_addr} ^ (longint'(slot + 1) << 44) ^ content_salt);
     r = h[63:32];
     kind = site_dense ? int'(h[15:0] % 12) : int'(h[3:0]);
+
+    // Kinds 0 to 11 are branches, 12 to 15 decode to no branch
+    if (rate_mask_bits > 0) begin
+      branches = rate_slots(line_addr, 2);
+      kind = branches[slot] ? int'(h[15:0] % 12) : 12 + int'(h[1:0]);
+    end
     case (kind)
       0, 10:   return {6'b000101, r[25:0]};
       1:       return {6'b100101, r[25:0]};
@@ -208,6 +239,25 @@ module bpe_tb;
 
   function automatic bit slot_is_branch(bit [41:0] line_addr, int slot);
     return predecode_slot(site_word(line_addr, slot), {line_addr, slot[3:0], 2'b00}) != 0;
+  endfunction
+
+  // Check that a site line of the rate profile holds two branches, both masked
+  function automatic void line_kept_check(bit [41:0] line_addr);
+    bit [15:0] mask;
+    int held;
+    int kept;
+
+    mask = rate_slots(line_addr, rate_mask_bits);
+    held = 0;
+    kept = 0;
+    for (int s = 0; s < 16; s++) begin
+      if (slot_is_branch(line_addr, s)) begin
+        held++;
+        kept += mask[s];
+      end
+    end
+    if ($countones(mask) != rate_mask_bits || held != 2 || kept != 2)
+      tb_fail($sformatf("site line %h has mask %h and %0d branches, %0d of them masked", line_addr, mask, held, kept));
   endfunction
 
   // Record line content
@@ -242,16 +292,20 @@ module bpe_tb;
       extra = below(state, extra_max + 1);
       start = below(state, 16);
       mask = 0;
-      for (int i = 0; i < 16; i++) begin
-        s = (start + i) % 16;
-        if (slot_is_branch(site, s)) begin
-          if (want > 0) begin
+      if (rate_mask_bits > 0) begin
+        mask = rate_slots(site, rate_mask_bits);
+      end else begin
+        for (int i = 0; i < 16; i++) begin
+          s = (start + i) % 16;
+          if (slot_is_branch(site, s)) begin
+            if (want > 0) begin
+              mask[s] = 1;
+              want--;
+            end
+          end else if (extra > 0) begin
             mask[s] = 1;
-            want--;
+            extra--;
           end
-        end else if (extra > 0) begin
-          mask[s] = 1;
-          extra--;
         end
       end
       valid = d < record_sites && below(state, 100) >= invalid_percent;
@@ -529,6 +583,7 @@ module bpe_tb;
   int unsigned window_edges;
   int unsigned window_events;
   int unsigned window_sites;
+  int unsigned taken_before;
   int unsigned window_records;
   bit          window_open;
   int          window_free_min;
@@ -561,15 +616,17 @@ module bpe_tb;
     s.btb_busy = btb_busy;
     s.evt_new = evt_hint_new;
     s.evt_dup = evt_hint_dup;
+    taken_before = model.lines_taken;
     model.step(s, core_edge);
+    model = model.survivor();
 
+    // Site lines are counted as the model learns that they were taken into
+    // predecode; a dropped line is counted when its refetch is taken.
     if (window_open) begin
       window_edges++;
       window_events += evt_hint_new + evt_hint_dup;
-      if (rst_core_n && l2_rsp_valid) begin
-        if (l2_rsp_site) window_sites++;
-        else window_records++;
-      end
+      if (model.lines_taken > taken_before) window_sites += model.lines_taken - taken_before;
+      if (rst_core_n && l2_rsp_valid && !l2_rsp_site) window_records++;
       if (model.free_entries() < window_free_min) window_free_min = model.free_entries();
     end
 
@@ -635,12 +692,17 @@ module bpe_tb;
 
   // Write channel
   bit fetch_reset_seen;
+  int cfg_low_edges;
 
-  initial fetch_reset_seen = 0;
+  initial begin
+    fetch_reset_seen = 0;
+    cfg_low_edges = 0;
+  end
 
   always @(posedge clk_cfg) begin
     bit aw_go;
     bit w_go;
+    bit write_held;
 
     // Follow FETCH_EN through a cfg reset
     // CTRL holds its reset value from the edges that sample the reset low, so
@@ -653,13 +715,32 @@ module bpe_tb;
       model.fetch_known_on(core_edge + 2);
     end
 
+    // Follow FILTER_OFF through a cfg reset
+    // A CTRL write due at an edge that samples the reset low is dropped, and
+    // CTRL takes its reset value at the second such edge.
+    if (!rst_cfg_n) begin
+      cfg_low_edges++;
+      model.filter_off_drop(core_edge + 1);
+      if (cfg_low_edges == 2) model.filter_off_from(core_edge + 1, 1'b0);
+    end else begin
+      cfg_low_edges = 0;
+    end
+
     if (write_active) begin
       if (!rst_cfg_n) begin
         write_discarded[write_op.id] = 1;
         write_active = 0;
       end else begin
+        write_held = write_aw_done && write_w_done;
         if (axi_awvalid && axi_awready) write_aw_done = 1;
         if (axi_wvalid && axi_wready) write_w_done = 1;
+
+        // Apply FILTER_OFF to the decisions after the write's edge
+        // Both channels are held after this edge, so the write takes effect at
+        // the next clk_cfg edge W, two clk_core edges on.
+        if (!write_held && write_aw_done && write_w_done && write_op.addr[11:2] == RegCtrl[11:2] && write_op.strb[0])
+          model.filter_off_from(core_edge + 3, write_op.data[1]);
+
         if (axi_bvalid && !write_b_seen) begin
           write_b_seen = 1;
           write_wait = 0;
@@ -932,8 +1013,7 @@ module bpe_tb;
   endtask
 
   // Check one counter
-  task automatic check_counter(bit [11:0] addr, int hold = 0);
-    bit [31:0] data;
+  task automatic read_counter(bit [11:0] addr, output bit [31:0] data, input int hold = 0);
     bit [1:0]  resp;
     longint    at;
     longint    low;
@@ -947,6 +1027,11 @@ module bpe_tb;
       tb_fail($sformatf("counter %h reads %0d, bench counted %0d to %0d", addr, data, low, high));
   endtask
 
+  task automatic check_counter(bit [11:0] addr, int hold = 0);
+    bit [31:0] data;
+    read_counter(addr, data, hold);
+  endtask
+
   task automatic check_all_counters();
     for (bit [11:0] addr = RegHintNew; addr <= RegYield; addr += 4) check_counter(addr);
   endtask
@@ -954,9 +1039,12 @@ module bpe_tb;
   task automatic check_status();
     bit [31:0] data;
     cfg_read(RegStatus, data);
-    if (data[7:0] != model.queue_keys.size() || data[12:8] != model.tags_held() || data[13] != model.sweep_active())
-      tb_fail($sformatf("STATUS %h, expected held %0d tags %0d sweep %0d", data, model.queue_keys.size(),
-                        model.tags_held(), model.sweep_active()));
+    // A site line that the model has not yet seen taken or dropped holds its
+    // tag if it was dropped, so the tag count may be lower by those lines.
+    if (data[7:0] != model.queue_keys.size() || data[12:8] > model.tags_held()
+        || data[12:8] < model.tags_held() - model.tags_open() || data[13] != model.sweep_active())
+      tb_fail($sformatf("STATUS %h, expected held %0d tags %0d (%0d of them open) sweep %0d", data, model.queue_keys.size(),
+                        model.tags_held(), model.tags_open(), model.sweep_active()));
     if (data[31:14] != 0) tb_fail($sformatf("STATUS %h has reserved bits set", data));
     cfg_read(RegCredits, data);
     if (data != model.credits_held())
@@ -1033,6 +1121,18 @@ module bpe_tb;
     $display("[%0d] bring-up: sweep done, dec_hint_ready high", core_edge);
   endtask
 
+  // Count events, site lines taken and record responses over a window
+  task automatic measure_window(int edges);
+    window_edges = 0;
+    window_events = 0;
+    window_sites = 0;
+    window_records = 0;
+    window_free_min = HintQueueDepth;
+    window_open = 1;
+    wait_core(edges);
+    window_open = 0;
+  endtask
+
   // Short traffic for both latencies
   task automatic baseline(int hints);
     bit [41:0] keys[$];
@@ -1056,14 +1156,7 @@ module bpe_tb;
     $display("[%0d] workload: full beats, one hint in %0d%% new, L2 latency 10, 16 credits", core_edge, stream_new_percent);
     dec_stream = 1;
     wait_core(400);
-    window_edges = 0;
-    window_events = 0;
-    window_sites = 0;
-    window_records = 0;
-    window_free_min = HintQueueDepth;
-    window_open = 1;
-    wait_core(4000);
-    window_open = 0;
+    measure_window(4000);
     hint_figure = window_events * 1000 / window_edges;
     line_figure = window_sites * 1000 / (window_edges - window_records);
     mixed_figure = window_sites * 1000 / window_edges;
@@ -1097,7 +1190,7 @@ module bpe_tb;
     check_all_counters();
 
     $display("FIGURE hints_per_kcycle %0d", hint_figure);
-    $display("FIGURE lines_per_kcycle %0d", line_figure);
+    workload_line_figure = line_figure;
     $display("FIGURE lines_with_records_per_kcycle %0d", mixed_figure);
     $display("FIGURE entries_per_kcycle %0d", model.burst_figure);
     $display("FIGURE predecode_slots 16");
@@ -1552,12 +1645,7 @@ module bpe_tb;
       waited++;
     end
     wait_core(20);
-    window_edges = 0;
-    window_sites = 0;
-    window_records = 0;
-    window_open = 1;
-    wait_core(edges);
-    window_open = 0;
+    measure_window(edges);
     rate = real'(window_sites) / real'(window_edges - window_records);
     $display("[%0d] compact: %0d kept a line, %0d site lines in %0d edges without a record line, %0d entries waiting",
              core_edge, kept, window_sites, window_edges - window_records, model.entries.size());
@@ -1577,6 +1665,84 @@ module bpe_tb;
     line_rate(8, 60, rate);
     if (rate < 0.45 || rate > 0.55) tb_fail($sformatf("eight kept a line gave %.3f lines an edge, not 4/8", rate));
     site_dense = 0;
+  endtask
+
+  // Site line rate into predecode with wide masks
+  // Each case brings the engine up, streams full beats of new hints and answers
+  // every request in order after a fixed tag round trip, with credits topped up
+  // to 63 and the BTB free. The rate counts site lines per 1000 cycles without
+  // a record response.
+  task automatic line_rate_case(int bits, int round_trip, output int rate);
+    int lines;
+    int cycles;
+    int records;
+
+    rate_mask_bits = bits;
+    for (int i = 0; i < 64; i++) line_kept_check(42'(next_random(rng_test)));
+
+    // Set the responder one edge short of the round trip
+    // Its latency counts from the edge that samples the request, one edge after
+    // the request is on the port.
+    l2_latency_min = round_trip - 1;
+    l2_latency_max = round_trip - 1;
+    bring_up();
+    wait_core(500);
+    measure_window(3000);
+    lines = window_sites;
+    cycles = window_edges;
+    records = window_records;
+    rate = lines * 1000 / (cycles - records);
+    $display("[%0d] line rate: mask bits %0d, round trip %0d, %0d cycles, %0d site lines, %0d record response cycles, %0d lines per 1000 cycles (%.2f)",
+             core_edge, bits, round_trip, cycles, lines, records, rate, 1000.0 * lines / (cycles - records));
+    if (lines < cycles - records)
+      tb_fail($sformatf("line rate %.2f per 1000 cycles with %0d mask bits at round trip %0d, below 1000", 1000.0 * lines / (cycles - records),
+                        bits, round_trip));
+  endtask
+
+  // Line rate of the workload's window, when the run had one
+  int workload_line_figure = -1;
+
+  task automatic run_line_rate();
+    int mask_bits[8] = '{2, 3, 4, 5, 6, 8, 12, 16};
+    int round_trips[2] = '{10, 14};
+    int rate;
+    int lowest;
+
+    // Allow sixteen cases of about 3700 cycles and the drain of the last
+    watchdog_edges = core_edge + 16 * 4000 + 20000;
+    set_profile(8, 0, 0, 0, 0, 0);
+    l2_record_latency = -1;
+    l2_shuffle = 0;
+    l2_gap = 0;
+    l2_credit_hold = 0;
+
+    // Give a backlog that never runs out, so a credit goes out in every cycle
+    // with fewer than 63 given and unused
+    l2_credit_initial = 1 << 30;
+    btb_mode = BtbFree;
+    stream_new_percent = 100;
+    dec_gap_percent = 0;
+    dec_stream = 1;
+    lowest = 1 << 30;
+    foreach (round_trips[t]) begin
+      foreach (mask_bits[n]) begin
+        line_rate_case(mask_bits[n], round_trips[t], rate);
+        if (rate < lowest) lowest = rate;
+      end
+    end
+
+    // Drain the last case, then return to the usual content
+    $display("[%0d] line rate: decode stopped, draining", core_edge);
+    dec_stream = 0;
+    drain();
+    check_all_counters();
+    rate_mask_bits = 0;
+    l2_credit_initial = 16;
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    // The figure is the lowest over these cases and the workload's window
+    if (workload_line_figure >= 0 && workload_line_figure < lowest) lowest = workload_line_figure;
+    $display("FIGURE lines_per_kcycle %0d", lowest);
   endtask
 
   task automatic run_reset_core();
@@ -1823,11 +1989,11 @@ module bpe_tb;
     // Writes
     $display("[%0d] axi: writes, strobes, read-only and unmapped", core_edge);
     cfg_write(RegCtrl, 32'hFFFF_FFFE);
-    expect_read(RegCtrl, 0);
+    expect_read(RegCtrl, 2);
     cfg_write(RegCtrl, 32'h1, RespOkay, 4'b1110);
-    expect_read(RegCtrl, 0);
+    expect_read(RegCtrl, 2);
     cfg_write(RegCtrl, 32'hFFFF_FFFF, RespOkay, 4'b0001, 1, 3);
-    expect_read(RegCtrl, 1);
+    expect_read(RegCtrl, 3);
     cfg_write(RegCtrl | 12'h2, 32'h0, RespOkay, 4'hF, 2, 3);
     expect_read(RegCtrl, 0);
     cfg_write(RegCtrl, 32'h1, RespOkay, 4'hF, 0, 0, 5);
@@ -1882,6 +2048,151 @@ module bpe_tb;
     check_status();
   endtask
 
+  task automatic run_filter_off();
+    bit [41:0] keys[$];
+    bit [41:0] a;
+    bit [41:0] b;
+    bit [41:0] c;
+    bit [7:0]  set;
+    bit [31:0] data;
+    bit [31:0] dup_first;
+    bit [31:0] dup_last;
+    bit [1:0]  resp;
+    longint    at;
+    int        read_id;
+    int unsigned forced;
+    int unsigned dups;
+    int unsigned hits;
+    int unsigned latencies;
+
+    set_profile(2, 1, 2, 0, 10, 10);
+    l2_latency_min = 4;
+    l2_latency_max = 12;
+    l2_shuffle = 1;
+    l2_gap = 0;
+    btb_mode = BtbFree;
+    dec_gap_percent = 0;
+    latencies = model.insert_latency_count;
+
+    // Send equal hints in one beat and back to back
+    // Every hint falls in one set, so the set ends with the last tag in both ways.
+    $display("[%0d] filter off: equal hints in one beat and back to back in one set", core_edge);
+    set = 8'h6B;
+    a = key_for(set, 32'h0F0F_0001, 0);
+    b = key_for(set, 32'h0F0F_0002, 0);
+    c = key_for(set, 32'h0F0F_0003, 0);
+    keys = '{a, b};
+    push_keys(keys);
+    drain();
+    cfg_write(RegCtrl, 3);
+    expect_read(RegCtrl, 3);
+    forced = model.forced_new;
+    beats.push_back(beat_of(2'b11, a, a));
+    beats.push_back(beat_of(2'b11, b, a));
+    beats.push_back(beat_of(2'b01, b, 0));
+    beats.push_back(beat_of(2'b10, 0, c));
+    beats.push_back(beat_of(2'b11, c, c));
+    drain();
+    if (model.forced_new - forced != 7)
+      tb_fail($sformatf("%0d hints forced new in the directed beats, expected 7", model.forced_new - forced));
+    check_counter(RegHintNew);
+    check_counter(RegHintDup);
+
+    // Clear the bit, move the CAM past the set's keys, then repeat them
+    // The set holds c in both ways, so c outlives one replacement and b does not.
+    $display("[%0d] filter off: bit cleared, 48 other keys, then the set's keys again", core_edge);
+    cfg_write(RegCtrl, 1);
+    expect_read(RegCtrl, 1);
+    keys.delete();
+    for (int i = 0; i < 48; i++) keys.push_back(key_for(8'(set + 1 + i), 32'h5000 + i, 0));
+    push_keys(keys);
+    drain();
+    dups = model.counts.hint_dup;
+    keys = '{c, b, c, a, c};
+    push_keys(keys);
+    drain();
+    $display("[%0d] filter off: %0d of 5 decided duplicate", core_edge, model.counts.hint_dup - dups);
+    check_counter(RegHintNew);
+    check_counter(RegHintDup);
+
+    // Switch both ways in a stream of mostly duplicates
+    $display("[%0d] filter off: switched both ways in a stream of mostly duplicates", core_edge);
+    set_profile(1, 1, 2, 0, 0, 0);
+    l2_latency_min = 2;
+    l2_latency_max = 6;
+    stream_new_percent = 10;
+    dec_stream = 1;
+    wait_core(200);
+    for (int i = 0; i < 10; i++) begin
+      cfg_write(RegCtrl, 3, RespOkay, 4'hF, i % 3, i % 4);
+      wait_core(6);
+      read_counter(RegHintDup, dup_first);
+      wait_core(10 + below(rng_test, 40));
+      read_counter(RegHintDup, dup_last);
+      if (dup_last != dup_first) tb_fail($sformatf("CNT_HINT_DUP moved from %0d to %0d with FILTER_OFF 1", dup_first, dup_last));
+      cfg_write(RegCtrl, 1, RespOkay, 4'hF, (i + 1) % 3, (i + 2) % 4);
+      wait_core(150 + below(rng_test, 100));
+      check_counter(RegHintNew);
+      check_counter(RegHintDup);
+      $display("[%0d] filter off: switch %0d, %0d hints held, %0d forced new so far", core_edge, i,
+               model.queue_keys.size(), model.forced_new);
+    end
+    $display("[%0d] filter off: duplicates decided at W and W+1, %0d %0d for writes that set the bit, %0d %0d for writes that clear it",
+             core_edge, model.switch_hits[1][0], model.switch_hits[1][1], model.switch_hits[0][0], model.switch_hits[0][1]);
+    if (model.switch_hits[1][0] == 0) tb_fail("no duplicate decided at the edge of a write that sets FILTER_OFF");
+    if (model.switch_hits[1][1] == 0) tb_fail("no duplicate decided at the edge after a write that sets FILTER_OFF");
+    if (model.switch_hits[0][0] == 0) tb_fail("no duplicate decided at the edge of a write that clears FILTER_OFF");
+    if (model.switch_hits[0][1] == 0) tb_fail("no duplicate decided at the edge after a write that clears FILTER_OFF");
+
+    // Reset cfg alone in the stream with the bit set
+    // The CTRL read is offered from the first cycle after the reset.
+    $display("[%0d] filter off: cfg reset alone in the stream, CTRL read in the first cycle after it", core_edge);
+    cfg_write(RegCtrl, 3);
+    expect_read(RegCtrl, 3);
+    wait_core(20);
+    hits = model.switch_hits[0][1];
+    forced = model.forced_new;
+    wait_cfg(1);
+    cfg_reset_hold = 1;
+    model.fetch_enable();
+    wait_cfg(3);
+    read_id = submit_read(RegCtrl);
+    cfg_reset_hold = 0;
+    wait_cfg(1);
+    dups = model.counts.hint_dup;
+    await_read(read_id, data, resp, at);
+    if (data !== 32'h1 || resp !== RespOkay)
+      tb_fail($sformatf("CTRL read in the first cycle after cfg reset gave %h %b, expected 00000001 00", data, resp));
+    wait_core(100);
+    $display("[%0d] filter off: %0d forced new before the reset took effect, %0d duplicates after it", core_edge,
+             model.forced_new - forced, model.counts.hint_dup - dups);
+    if (model.forced_new == forced) tb_fail("no hint forced new in the stream before the cfg reset");
+    if (model.switch_hits[0][1] == hits) tb_fail("no duplicate decided at the edge after the cfg reset restored CTRL");
+    if (model.counts.hint_dup == dups) tb_fail("no duplicate decided after the cfg reset");
+    dec_stream = 0;
+    drain();
+
+    // Check that repeated hints are dropped again
+    a = fresh_key();
+    dups = model.counts.hint_dup;
+    beats.push_back(beat_of(2'b11, a, a));
+    beats.push_back(beat_of(2'b01, a, 0));
+    drain();
+    if (model.counts.hint_dup - dups != 2)
+      tb_fail($sformatf("%0d of 2 repeated hints decided duplicate after the cfg reset", model.counts.hint_dup - dups));
+    check_all_counters();
+    check_status();
+
+    $display("[%0d] filter off: %0d hints forced new in all, most filter latency with the bit set %0d, %0d insertion latencies",
+             core_edge, model.forced_new, model.filter_off_latency_max, model.insert_latency_count - latencies);
+    if (model.filter_off_latency_max < 0 || model.filter_off_latency_max > 4)
+      tb_fail($sformatf("filter latency %0d with FILTER_OFF 1", model.filter_off_latency_max));
+    if (model.insert_latency_count == latencies) tb_fail("no insertion latency measured in the FILTER_OFF phases");
+    l2_shuffle = 0;
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+  endtask
+
   task automatic run_random();
     $display("[%0d] random: every stimulus knob varied in phases", core_edge);
     bring_up();
@@ -1918,6 +2229,7 @@ module bpe_tb;
     tb_printed = 0;
     seed = 1;
     site_dense = 0;
+    rate_mask_bits = 0;
     set_profile(8, 1, 3, 1, 0, 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
@@ -1932,7 +2244,10 @@ module bpe_tb;
 
     known = 1;
     case (test_name)
-      "workload":       run_workload();
+      "workload": begin
+        run_workload();
+        run_line_rate();
+      end
       "filter_hazards": run_filter();
       "l2_stress": begin
         run_credits();
@@ -1948,9 +2263,18 @@ module bpe_tb;
       "btb_stress":     run_btb();
       "sparse_lines":   run_sparse();
       "dense_lines":    run_compact();
+      "line_rate":      run_line_rate();
       "reset_core":     run_reset_core();
       "reset_cfg":      run_reset_cfg();
       "axi_regs":       run_axi();
+      "axi_regs_filter_off": begin
+        run_axi();
+        run_filter_off();
+      end
+      "filter_off": begin
+        bring_up();
+        run_filter_off();
+      end
       "random":         run_random();
       "tag_reuse":      run_tag_reuse();
       default: begin

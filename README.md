@@ -10,6 +10,20 @@ block is implemented flat on the ASAP7 PDK at 850 MHz with seven
 
 <img src="runs/images/r06_routed.png" width="300" alt="Routed block">
 
+**State of main.** The RTL now holds `CTRL.FILTER_OFF` (release 1.1's ECO
+patches, applied to the source) and a change to site fetches: a site line is
+taken into predecode when its mask fits in the compaction queue beside the
+entries still waiting there, and is otherwise dropped and fetched again
+([specification](doc/interface.rst), "Compaction room" and "Refetch").
+Before the change the line rate fell to 205 per 1000 cycles with masks of
+16 slots at a tag round trip of 14 cycles; the bench's `workload` run now
+measures it for masks of 2 to 16 slots at round trips of 10 and 14 cycles,
+and every case gives 1000. The layout of this RTL (release 1.2) is not yet
+signed off: the figures below are those of release 1.1 and 1.0, and
+`handoff/` holds release 1.1's views. The FILTER_OFF ECO stages, scripts and
+patches (`eco/`, `flow/scripts/eco_*`, `signoff/bpe_eco.toml`) stay in the
+tree outside the build and CI; they run at commit 609a479.
+
 This is **release 1.1** of the block: release 1.0 (signed off, run r07)
 with `CTRL.FILTER_OFF` (a performance debugging bit that decides every hint
 new) added as a functional ECO on release 1.0's routed database ([ECO
