@@ -45,7 +45,7 @@ FLOW_CHECKS = FLOW_CHECK_ODB=$(1) FLOW_CHECK_SDC=$(2) FLOW_CHECK_STAGE=$(3) \
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-function ci-reset ci-formal ci-flow early bumps image picture clean FORCE
+.PHONY: all tech synth floorplan global_place place checks check-cases ci ci-makefile ci-function ci-reset ci-formal ci-flow early bumps image picture clean FORCE
 all: handoff
 
 # Technology
@@ -153,7 +153,7 @@ image:
 
 # Continuous integration
 # Runs every step and fails at the end if any step failed.
-CI_STEPS = ci-function ci-reset ci-formal ci-flow
+CI_STEPS = ci-makefile ci-function ci-reset ci-formal ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -163,6 +163,11 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# No variable expanded before its definition, here and in the bad input
+ci-makefile:
+	flow/scripts/check_makefile.sh Makefile
+	! flow/scripts/check_makefile.sh tests/cases/makefile_late_variable.mk
 
 # Bench, coverage and mutants on the RTL
 ci-function:

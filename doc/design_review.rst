@@ -8,7 +8,10 @@ the plan. Rows R1 to R11 came from the first review. Rows R12 to R16 came from a
 second review of the corrected plan. Row R17 came from checking the frozen
 RTL against its committed tests. Rows R18 to R21 came from a review of the
 FILTER_OFF ECO plan (``doc/eco.rst``) by working cases through the patched
-RTL, the patch script and the released databases. No requirement was eased.
+RTL, the patch script and the released databases. Rows R22 to R25 came from
+a review of the site fetch change (compaction room checked when a line
+arrives, dropped lines refetched), by a cycle model of the specification's
+rules and a port-level bench of the RTL. No requirement was eased.
 
 The bench runs are named by their plus-arguments (``+test=NAME``) and are
 described in ``doc/verification.rst``.
@@ -213,3 +216,47 @@ described in ``doc/verification.rst``.
        the clock tree stage), and each new flop joins its bit 0 twin's leaf
        and scan enable.
      - ``slack``, ``clocks`` and ``equiv`` of ``signoff/bpe_eco.toml``
+   * - R22
+     - Dropped lines were refetched lowest tag first while new site requests
+       went on. Each freed lower tag carried a new line that was dropped in
+       turn and went ahead, so a line with a high tag waited as long as the
+       stream lasted (20,282 cycles in a stream of masks of 16 slots after
+       four lines of 16 branches).
+     - Serious
+     - No new site request is made while a dropped line waits for its
+       refetch; record requests go on. The waiting lines are refetched
+       before any new line can be dropped, so a wait is bounded by the
+       queue's drain and the refetches ahead (146 cycles at most in the same
+       case on the changed RTL).
+     - ``+test=workload`` (the line rate after a BTB stall); the model fails
+       a new site request while a line it knows dropped waits
+   * - R23
+     - With new site requests going on, each refetch reserved popcount(mask)
+       entries for its round trip, three or four refetches of masks of 16
+       slots held the queue while it was nearly empty, and every new line
+       was dropped: after a 400-cycle BTB stall the line rate stayed at 0.21
+       a cycle.
+     - Serious
+     - The fix of R22: once the dropped lines are refetched, new lines find
+       the queue empty. The rate after the same stall is 1000 lines per 1000
+       non-record cycles.
+     - ``+test=workload`` (stall case, which gives 432 without the fix)
+   * - R24
+     - The specification released a refetch's reservation at the edge that
+       samples its response, one cycle before the RTL returns its unkept
+       part, so a second refetch could be predicted to fit where the RTL
+       keeps it waiting.
+     - Minor
+     - The rule counts popcount(mask) of every refetch on the port and not
+       yet sampled before the current edge, and counts a refetch sampled at
+       edge r-1 or earlier by its kept branches, as the RTL does.
+     - ``doc/interface.rst``, compaction room
+   * - R25
+     - Refetches waited for ``CTRL.FETCH_EN``, so with FETCH_EN 0 a dropped
+       line kept its tag and its entries never reached the BTB: a drain by
+       software never ended.
+     - Moderate
+     - A refetch completes a request already made and does not wait for
+       FETCH_EN; CTRL says so.
+     - ``+test=axi_regs_filter_off``, ``+test=l2_stress`` (FETCH_EN 0 phases);
+       the model accepts refetches with FETCH_EN 0 and no other request

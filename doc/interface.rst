@@ -356,25 +356,30 @@ signal. The L2 samples the request at the edge that ends that cycle.
   no request. Every other descriptor gives one site request, with
   ``l2_req_kind`` 1 and ``l2_req_addr`` equal to the descriptor's line
   address.
-* A site request is issued when the engine holds a credit and a free tag and
-  ``CTRL.FETCH_EN`` is 1. It reserves no room.
+* A site request is issued when the engine holds a credit and a free tag,
+  ``CTRL.FETCH_EN`` is 1 and no dropped line waits for its refetch. It
+  reserves no room.
 * Compaction room. A site line sampled at edge r is taken into predecode
   when popcount(mask) entries fit in the compaction queue's 64 beside: the
-  kept branches of lines sampled at edge r-1 or earlier that are not written
-  into the staging buffer at edge r or earlier; popcount(mask) of every
-  refetch in flight; and popcount(mask) of the dropped line that waits for
-  its refetch, if any (the one with the lowest tag). The unkept slots of a
-  line sampled at edge r-1 are thus free for the line sampled at edge r, and
-  an entry written into the staging buffer at edge w for a line sampled at
-  edge w or later. A refetch's response is always taken.
+  kept branches of lines sampled at edge r-1 or earlier, refetches included,
+  that are not written into the staging buffer at edge r or earlier;
+  popcount(mask) of every refetch that is on the port after edge r or
+  earlier and sampled at edge r or later; and popcount(mask) of the dropped
+  line that waits for its refetch, if any (the one with the lowest tag). The
+  unkept slots of a line sampled at edge r-1 are thus free for the line
+  sampled at edge r, and an entry written into the staging buffer at edge w
+  for a line sampled at edge w or later. A refetch's response is always
+  taken.
 * Refetch. A site line that is not taken is dropped: none of its slots is
   kept, and its tag stays held. A refetch is a site request with that tag
-  and the line's address. It is issued before any new request when the
-  engine holds a credit, ``CTRL.FETCH_EN`` is 1 and popcount(mask) entries
-  fit as above, with the room returned in that cycle; a line dropped at edge
-  r can be refetched by a request on the port after edge r+2 at the
-  earliest. Dropped lines are refetched lowest tag first. A refetch reserves
-  popcount(mask) entries until its response is sampled.
+  and the line's address. The dropped line with the lowest tag is refetched
+  first, ahead of any new request, when the engine holds a credit and its
+  popcount(mask) entries fit beside the other counts above, with the room
+  returned in that cycle. A refetch completes a request already made, so it
+  does not wait for ``CTRL.FETCH_EN``. A line dropped at edge r can be
+  refetched by a request on the port after edge r+2 at the earliest, and no
+  new site request is on the port after edge r+2 or later until every
+  dropped line is refetched; record requests go on.
 
 Throughput bounds:
 
@@ -385,12 +390,13 @@ Throughput bounds:
   cycles. Longer round trips limit the rate to 16 / (round trip + 2) lines a
   cycle.
 * The mask does not limit the rate. A line is dropped only when kept
-  branches wait in the compaction queue, which they do only while lines keep
-  more than four branches a cycle or the staging buffer has no room. With at
-  most two kept branches a line on average and staging room, site lines
-  enter predecode at one a cycle for any mask and any tag round trip of up
-  to 14 cycles. Lines with k kept branches, k more than four, pass at 4/k
-  lines a cycle at most, and those that find no room are fetched again.
+  branches or refetches fill the compaction queue, which happens only while
+  lines keep more than four branches a cycle or the staging buffer has no
+  room. With at most two kept branches a line on average and staging room,
+  site lines enter predecode at one a cycle for any mask and any tag round
+  trip of up to 14 cycles. Lines with k kept branches, k more than four,
+  pass at 4/k lines a cycle at most. After drops, new site requests wait
+  until every dropped line is refetched.
 * The engine has three record buffers, so record fetches run ahead of site
   fetches by up to two records.
 
@@ -407,9 +413,10 @@ Up to four entries a cycle move from the compaction queue into the staging
 buffer, two rows of two entries, one row to each bank. At an edge, four
 entries move when four or more wait and the staging buffer has room for two
 rows, else two when two or more wait and it has room for one row. A single
-entry moves only as the timing paragraph below says. Lines with more than
-four kept branches therefore pass at 4/k lines a cycle; the compaction queue
-holds the excess. The staging buffer holds 256 rows, 512 entries, and the
+entry moves only as the timing paragraph below says. Lines with k kept
+branches, k more than four, therefore pass at 4/k lines a cycle at most;
+the compaction queue holds bursts, and a line that finds no room is dropped
+and refetched. The staging buffer holds 256 rows, 512 entries, and the
 read path behind it (bank mux register, skid and output register) holds up
 to nine entries more.
 
@@ -490,7 +497,8 @@ The slave handles one write and one read at a time, each independently.
      - CTRL
      - RW
      - 0x00000001
-     - Bit 0 FETCH_EN: when 0, no new L2 request is issued. Bit 1
+     - Bit 0 FETCH_EN: when 0, no new L2 request is issued (refetches of
+       dropped site lines go on). Bit 1
        FILTER_OFF: when 1, every hint is decided new (see `Filter off`_).
        Other bits read 0
    * - 0x008

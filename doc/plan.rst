@@ -62,8 +62,10 @@ Wrappers           ``bpe_sram_2p_128x64``,    Macro wrapper and clock gate wrapp
                    ``bpe_clock_gate``
 =================  =========================  ==================================================  ==========
 
-Insertion order is the order in which site lines arrive from L2, and slot
-order within a line. Lines are never reordered.
+Insertion order is the order in which site lines are taken into predecode,
+and slot order within a line. A line that finds no room in the compaction
+queue is dropped and fetched again, and its entries follow those of the
+lines taken before its refetch.
 
 Memories
 --------
@@ -119,10 +121,10 @@ The bench never ran that configuration, so it was taken out of the RTL again
 elaboration, and the synthesized 16-slot netlist is identical, byte for byte,
 to the one before the change.
 
-The L2 round trip sets the two other sizes. Each tag is busy for the round
-trip plus two cycles, so with 16 tags and one request a cycle the full line
-rate holds for a round trip of up to 14 cycles, as ``doc/interface.rst``
-states.
+The L2 round trip sets the tags and the record buffers. Each tag is busy for
+the round trip plus two cycles, so with 16 tags and one request a cycle the
+full line rate holds for a round trip of up to 14 cycles, as
+``doc/interface.rst`` states.
 
 *Record buffers.* A record buffer is reserved when the record request is
 issued and is freed when its last descriptor has been handed on. It is held
@@ -135,8 +137,10 @@ give 16 site lines in 20 cycles (0.80 a cycle), below the bus bound of 0.89.
 Three buffers cover a hold time of up to 27 cycles, so they keep up for every
 round trip at which the tags allow full rate.
 
-*Compaction queue.* The queue has 64 entries and writes up to four into
-staging a cycle. Room is not reserved
+*Compaction queue.* The queue writes up to four entries into staging a
+cycle. Its 64 entries hold a burst of five lines of 16 kept branches in five
+cycles (5 x 16 - 4 x 4 = 64) before a line must be dropped. Room is not
+reserved
 at issue, because a mask selects slots whether they hold branches or not: a
 reservation of popcount(mask) for each site fetch in flight would need 16 x
 16 entries at full rate with masks of 16 slots. Instead a site line is taken
@@ -149,8 +153,10 @@ the queue then holds a few entries and no line is dropped, whatever its
 mask. A line that does not fit, which happens only while lines keep more
 than four branches a cycle or staging is full, is dropped and fetched again
 under its tag; the refetch reserves its mask's entries at issue and is
-always taken, and the room that it waits for is kept from new lines, so no
-entry is lost and every dropped line is fetched again.
+always taken, the room that it waits for is kept from new lines, and no new
+site request is made until every dropped line is refetched, so no entry is
+lost, every dropped line is fetched again, and the rate returns to one line a
+cycle once the queue has drained.
 
 Throughput
 ----------

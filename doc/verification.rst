@@ -101,8 +101,11 @@ fit beside the lower bound must be dropped. A line between the bounds is
 open: its entries are expected but not yet required, and the design's port
 shows the outcome. A request with the line's tag and address is its refetch,
 an entry at the output other than the line's next entry shows it dropped,
-its next entry shows it taken, and three edges with an empty queue, a credit
-and ``FETCH_EN`` 1 and no refetch show it taken. A request that matches an
+its next entry shows it taken, a new site request on the port two edges or
+more after its response shows it taken (no new site request is made while a
+dropped line waits), and three edges with an empty queue, a credit and no
+refetch show it taken. A new site request while a line that the model knows
+dropped waits fails the run, and refetches are accepted with ``FETCH_EN`` 0. A request that matches an
 open line and is also the next descriptor's request could be either, so the
 model then follows both readings in two copies and goes on with the one that
 stays free of mismatches (after 4000 edges without a mismatch in either, the
@@ -286,8 +289,16 @@ draining all work, checking that no hint, record, site line or entry is left.
      - Covers
    * - ``workload``
      - The sustained stream of the figures above, then the BTB burst, then the
-       event counters against the bench's counts.
-     - Throughput, R8 (both line windows), R14, activity for power
+       event counters against the bench's counts. Then the line rate with
+       wide masks: for masks of 2, 3, 4, 5, 6, 8, 12 and 16 random slots, of
+       which exactly two hold branches, at tag round trips of 10 and 14
+       cycles, with a credit in every cycle that fewer than 63 are unused,
+       full decode beats and the BTB free, the site lines taken over 3000
+       cycles after 500 must be one per cycle without a record response; and
+       the same with masks of 16 slots at a round trip of 14 after a 400-cycle
+       BTB stall that drops lines. The run's ``lines_per_kcycle`` figure is
+       the lowest of the workload's window and these cases.
+     - Throughput, R8 (both line windows), R14, R22, R23, activity for power
    * - ``filter_hazards``
      - A hint whose raw tag is 0 first after reset and again after a core
        reset in mid-stream; a partial-tag alias of it; one set back to back;

@@ -202,6 +202,7 @@ package bpe_model_pkg;
     bit [41:0]   tag_addr [TagCount];
     bit [15:0]   tag_mask [TagCount];
     tag_state_t  tag_state [TagCount];
+    longint      tag_drop_edge [TagCount];
     int          open_popped [TagCount];
     int          open_clear [TagCount];
 
@@ -345,6 +346,7 @@ package bpe_model_pkg;
         tag_addr[t] = 0;
         tag_mask[t] = 0;
         tag_state[t] = TagNormal;
+        tag_drop_edge[t] = Never;
         open_popped[t] = 0;
         open_clear[t] = 0;
       end
@@ -570,6 +572,7 @@ package bpe_model_pkg;
         if (entries.size() > 0) pop_entry();
       open_popped[t] = 0;
       tag_state[t] = TagDropped;
+      tag_drop_edge[t] = tag_response_edge[t] + 1;
       drops++;
     endfunction
 
@@ -587,11 +590,10 @@ package bpe_model_pkg;
     // Settle open lines that no refetch follows
     // With no entry and no refetch in flight the compaction queue is empty, so
     // a dropped line's refetch fits and goes out at the first edge with a
-    // credit and FETCH_EN 1. An open line that three such edges pass without
-    // its refetch was taken.
+    // credit. An open line that three such edges pass without its refetch was
+    // taken.
     function void settle_idle();
-      bit clear = entries.size() == 0 && credits_held() > 0 && fetch_known_from <= edge_no - 1
-                  && fetch_stop_from == Never;
+      bit clear = entries.size() == 0 && credits_held() > 0;
 
       for (int t = 0; t < TagCount; t++) begin
         if (tag_state[t] == TagRefetched) clear = 0;
@@ -664,19 +666,29 @@ package bpe_model_pkg;
       bit        due;
 
       if (!s.req_valid) return;
-      request_edges.push_back(edge_no - 1);
-      if (request_edges.size() > 16) void'(request_edges.pop_front());
-      if (edge_no - 1 >= fetch_stop_from) fail("L2 request with FETCH_EN 0");
       if (credits_usable <= 0) fail("L2 request without a usable credit");
       credits_usable--;
 
-      // A refetch repeats the request of a dropped site line with its tag
+      // A refetch repeats the request of a dropped site line with its tag, and
+      // does not wait for FETCH_EN
       if (is_refetch(s)) begin
         if (tag_state[s.req_tag] == TagOpen) resolve_drop(s.req_tag);
         tag_state[s.req_tag] = TagRefetched;
         counts.site_req++;
         refetches++;
         return;
+      end
+      request_edges.push_back(edge_no - 1);
+      if (request_edges.size() > 16) void'(request_edges.pop_front());
+      if (edge_no - 1 >= fetch_stop_from) fail("L2 request with FETCH_EN 0");
+      // No new site request follows a drop until the refetch is out, so one on
+      // the port after edge r+2 or later shows an open line sampled at edge r
+      // taken.
+      for (int t = 0; t < TagCount; t++) begin
+        if (s.req_kind && tag_state[t] == TagOpen && tag_response_edge[t] + 2 <= edge_no - 1) resolve_take(t);
+        if (s.req_kind && tag_state[t] == TagDropped && edge_no - 1 >= tag_drop_edge[t] + 1)
+          fail($sformatf("site request %h while the line %h of tag %0d, dropped at edge %0d, waits for its refetch",
+                         s.req_addr, tag_addr[t], t, tag_drop_edge[t]));
       end
       if (tag_state[s.req_tag] == TagOpen) resolve_take(s.req_tag);
       if (tag_state[s.req_tag] != TagNormal)
@@ -990,6 +1002,7 @@ package bpe_model_pkg;
         if (fate == 0) begin
           drops++;
           tag_state[s.rsp_tag] = TagDropped;
+          tag_drop_edge[s.rsp_tag] = edge_no + 1;
           return;
         end
         tentative = (fate == 2);

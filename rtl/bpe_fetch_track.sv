@@ -108,15 +108,18 @@ module bpe_fetch_track (
   // Check what each kind of request needs
   // A credit pulse registered at the last edge is usable now, before the counter holds it.
   // A refetch reserves its line's entries at issue, so that its response is always taken.
+  // It completes a request already made, so it does not wait for FETCH_EN. No
+  // new site request is made while a dropped line waits, so that the waiting
+  // lines are refetched before any new line can be dropped.
   assign credit_ready = credits != 6'd0 || credit_pulse;
   assign tag_ready    = held != '1;
   assign refetch_due  = refetch != '0;
   assign refetch_fits = refetch_room <= room;
   assign record_ready = hq_head_valid && record_buffer_free;
-  assign site_ready   = site_valid;
+  assign site_ready   = site_valid && !refetch_due;
 
   // A refetch goes first; new requests alternate between the kinds when both are ready
-  assign issue_refetch = fetch_enable && credit_ready && refetch_due && refetch_fits;
+  assign issue_refetch = credit_ready && refetch_due && refetch_fits;
   assign issue_new     = fetch_enable && credit_ready && tag_ready && (record_ready || site_ready) && !issue_refetch;
   assign issue_record  = issue_new && record_ready && (prefer_record || !site_ready);
   assign issue_site    = issue_new && !issue_record;

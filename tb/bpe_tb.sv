@@ -1672,7 +1672,7 @@ module bpe_tb;
   // every request in order after a fixed tag round trip, with credits topped up
   // to 63 and the BTB free. The rate counts site lines per 1000 cycles without
   // a record response.
-  task automatic line_rate_case(int bits, int round_trip, output int rate);
+  task automatic line_rate_case(int bits, int round_trip, int stall, output int rate);
     int lines;
     int cycles;
     int records;
@@ -1687,13 +1687,23 @@ module bpe_tb;
     l2_latency_max = round_trip - 1;
     bring_up();
     wait_core(500);
+
+    // A BTB stall fills the staging buffer and drops lines; the rate is
+    // measured once the dropped lines are refetched
+    if (stall > 0) begin
+      btb_mode = BtbBusy;
+      wait_core(stall);
+      btb_mode = BtbFree;
+      wait_core(500);
+    end
     measure_window(3000);
     lines = window_sites;
     cycles = window_edges;
     records = window_records;
     rate = lines * 1000 / (cycles - records);
-    $display("[%0d] line rate: mask bits %0d, round trip %0d, %0d cycles, %0d site lines, %0d record response cycles, %0d lines per 1000 cycles (%.2f)",
-             core_edge, bits, round_trip, cycles, lines, records, rate, 1000.0 * lines / (cycles - records));
+    $display("[%0d] line rate: mask bits %0d, round trip %0d, BTB stall %0d, %0d cycles, %0d site lines, %0d record response cycles, %0d lines per 1000 cycles (%.2f), %0d refetches so far",
+             core_edge, bits, round_trip, stall, cycles, lines, records, rate, 1000.0 * lines / (cycles - records),
+             model.refetches);
     if (lines < cycles - records)
       tb_fail($sformatf("line rate %.2f per 1000 cycles with %0d mask bits at round trip %0d, below 1000", 1000.0 * lines / (cycles - records),
                         bits, round_trip));
@@ -1708,8 +1718,8 @@ module bpe_tb;
     int rate;
     int lowest;
 
-    // Allow sixteen cases of about 3700 cycles and the drain of the last
-    watchdog_edges = core_edge + 16 * 4000 + 20000;
+    // Allow seventeen cases of about 3700 cycles, one stall and the drain of the last
+    watchdog_edges = core_edge + 17 * 4000 + 1000 + 20000;
     set_profile(8, 0, 0, 0, 0, 0);
     l2_record_latency = -1;
     l2_shuffle = 0;
@@ -1726,10 +1736,12 @@ module bpe_tb;
     lowest = 1 << 30;
     foreach (round_trips[t]) begin
       foreach (mask_bits[n]) begin
-        line_rate_case(mask_bits[n], round_trips[t], rate);
+        line_rate_case(mask_bits[n], round_trips[t], 0, rate);
         if (rate < lowest) lowest = rate;
       end
     end
+    line_rate_case(16, 14, 400, rate);
+    if (rate < lowest) lowest = rate;
 
     // Drain the last case, then return to the usual content
     $display("[%0d] line rate: decode stopped, draining", core_edge);
