@@ -11,7 +11,9 @@ FILTER_OFF ECO plan (``doc/eco.rst``) by working cases through the patched
 RTL, the patch script and the released databases. Rows R22 to R25 came from
 a review of the site fetch change (compaction room checked when a line
 arrives, dropped lines refetched), by a cycle model of the specification's
-rules and a port-level bench of the RTL. No requirement was eased.
+rules and a port-level bench of the RTL, and rows R26 to R28 from a second
+review of the changed RTL. No requirement was eased. R26 is open: its fix is
+not in the RTL.
 
 The bench runs are named by their plus-arguments (``+test=NAME``) and are
 described in ``doc/verification.rst``.
@@ -260,3 +262,31 @@ described in ``doc/verification.rst``.
        FETCH_EN; CTRL says so.
      - ``+test=axi_regs_filter_off``, ``+test=l2_stress`` (FETCH_EN 0 phases);
        the model accepts refetches with FETCH_EN 0 and no other request
+   * - R26
+     - Masks of 16 slots, BTB free, tag round trip 14: four lines of 16 kept
+       branches and then 28 lines of none, repeated (two kept branches a line
+       on average), give 0.35 site lines a cycle, because every line in
+       flight behind a drop is charged its whole mask, is dropped too, and
+       waits for refetches of which at most four fit at once.
+     - Moderate (open)
+     - Not made. The proposed fix takes a new line by its kept branches,
+       decoded from the registered line in the response cycle, which puts
+       the keep decode, a 16-bit count and a compare on the response
+       path; a prototype gave 0.889, the bus bound, on the same pattern.
+       The specification states the loss.
+     - Open; not in the bench
+   * - R27
+     - The plan said that 64 entries hold five lines of 16 kept branches in a
+       row; the fifth is dropped, because the first staging write comes at
+       the edge that samples it.
+     - Minor
+     - The plan says four lines.
+     - ``doc/plan.rst``, Sizing
+   * - R28
+     - The specification did not tie a refetch's room check, nor the start of
+       the waiting line's count, to an edge.
+     - Minor
+     - Both are stated: a refetch on the port after edge e+1 is checked with
+       the line sampled at edge e, and a line dropped at edge r counts from
+       the line sampled at edge r+1.
+     - ``doc/interface.rst``, compaction room and refetch

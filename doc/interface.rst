@@ -365,7 +365,9 @@ signal. The L2 samples the request at the edge that ends that cycle.
   that are not written into the staging buffer at edge r or earlier;
   popcount(mask) of every refetch that is on the port after edge r or
   earlier and sampled at edge r or later; and popcount(mask) of the dropped
-  line that waits for its refetch, if any (the one with the lowest tag). The
+  line that waits for its refetch, if any (the one with the lowest tag),
+  from the line sampled at edge r+1 on when that line was dropped at edge
+  r. The
   unkept slots of a line sampled at edge r-1 are thus free for the line
   sampled at edge r, and an entry written into the staging buffer at edge w
   for a line sampled at edge w or later. A refetch's response is always
@@ -375,7 +377,9 @@ signal. The L2 samples the request at the edge that ends that cycle.
   and the line's address. The dropped line with the lowest tag is refetched
   first, ahead of any new request, when the engine holds a credit and its
   popcount(mask) entries fit beside the other counts above, with the room
-  returned in that cycle. A refetch completes a request already made, so it
+  returned in that cycle: a refetch on the port after edge e+1 is checked
+  against the counts that apply to a line sampled at edge e, and that line
+  is checked beside it. A refetch completes a request already made, so it
   does not wait for ``CTRL.FETCH_EN``. A line dropped at edge r can be
   refetched by a request on the port after edge r+2 at the earliest, and no
   new site request is on the port after edge r+2 or later until every
@@ -389,14 +393,16 @@ Throughput bounds:
   is on the port to the edge that samples its response, of at most 14
   cycles. Longer round trips limit the rate to 16 / (round trip + 2) lines a
   cycle.
-* The mask does not limit the rate. A line is dropped only when kept
-  branches or refetches fill the compaction queue, which happens only while
-  lines keep more than four branches a cycle or the staging buffer has no
-  room. With at most two kept branches a line on average and staging room,
-  site lines enter predecode at one a cycle for any mask and any tag round
-  trip of up to 14 cycles. Lines with k kept branches, k more than four,
-  pass at 4/k lines a cycle at most. After drops, new site requests wait
-  until every dropped line is refetched.
+* A line is dropped only when kept branches or refetches fill the
+  compaction queue, which happens only after lines have kept more than four
+  branches a cycle or while the staging buffer has no room. With lines of at
+  most four kept branches and staging room, site lines enter predecode at
+  one a cycle for any mask and any tag round trip of up to 14 cycles. Lines
+  with k kept branches, k more than four, pass at 4/k lines a cycle at most.
+  After drops, new site requests wait until every dropped line is refetched,
+  and lines in flight are charged their whole mask, so with wide masks the
+  rate falls for several round trips after each burst of lines of many kept
+  branches, even where the average is two a line.
 * The engine has three record buffers, so record fetches run ahead of site
   fetches by up to two records.
 

@@ -138,25 +138,32 @@ Three buffers cover a hold time of up to 27 cycles, so they keep up for every
 round trip at which the tags allow full rate.
 
 *Compaction queue.* The queue writes up to four entries into staging a
-cycle. Its 64 entries hold a burst of five lines of 16 kept branches in five
-cycles (5 x 16 - 4 x 4 = 64) before a line must be dropped. Room is not
-reserved
-at issue, because a mask selects slots whether they hold branches or not: a
-reservation of popcount(mask) for each site fetch in flight would need 16 x
-16 entries at full rate with masks of 16 slots. Instead a site line is taken
-into predecode when its mask fits beside the kept branches that still wait
-in the queue. The unkept slots of a line are free for the next line, and the
-room of an entry written into staging for the line sampled at that edge
+cycle. Its 64 entries hold four lines of 16 kept branches (4 x 16 = 64): the
+first staging write comes at the edge that samples the fifth such line, so
+a fifth in a row is dropped. Room is not reserved at issue, because a mask
+selects slots whether they hold branches or not: a reservation of
+popcount(mask) for each site fetch in flight would need 16 x 16 entries at
+full rate with masks of 16 slots. Instead a site line is taken into
+predecode when its mask fits beside the kept branches that still wait in the
+queue. The unkept slots of a line are free for the next line, and the room
+of an entry written into staging for the line sampled at that edge
 (``doc/interface.rst``, compaction room). Lines of at most four kept
 branches leave the queue as fast as they arrive while staging has room, so
 the queue then holds a few entries and no line is dropped, whatever its
-mask. A line that does not fit, which happens only while lines keep more
-than four branches a cycle or staging is full, is dropped and fetched again
-under its tag; the refetch reserves its mask's entries at issue and is
-always taken, the room that it waits for is kept from new lines, and no new
-site request is made until every dropped line is refetched, so no entry is
-lost, every dropped line is fetched again, and the rate returns to one line a
-cycle once the queue has drained.
+mask. A line that does not fit, which happens only after lines have kept
+more than four branches a cycle or while staging is full, is dropped and
+fetched again under its tag; the refetch reserves its mask's entries at
+issue and is always taken, the room that it waits for is kept from new
+lines, and no new site request is made until every dropped line is
+refetched. So no entry is lost and every dropped line is fetched again. The
+lines in flight behind a drop are charged their whole mask as they arrive,
+and with wide masks most of them are dropped too; their refetches, up to
+four of masks of 16 slots at once, take the time of several round trips.
+Bursts of lines of many kept branches that repeat therefore lower the line
+rate even where the average is two kept branches a line: four lines of 16
+kept branches and then 28 of none, repeated, with masks of 16 slots, give
+0.35 lines a cycle (design review R26). Taking a new line by its kept
+branches instead of its mask would remove that loss.
 
 Throughput
 ----------

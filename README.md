@@ -18,7 +18,11 @@ entries still waiting there, and is otherwise dropped and fetched again
 Before the change the line rate fell to 205 per 1000 cycles with masks of
 16 slots at a tag round trip of 14 cycles; the bench's `workload` run now
 measures it for masks of 2 to 16 slots at round trips of 10 and 14 cycles,
-and every case gives 1000. The layout of this RTL (release 1.2) is not yet
+and every case gives 1000. A review of the change found one loss that is
+still open (design review R26): with masks of 16 slots, bursts of lines of
+16 kept branches that repeat lower the rate to 0.35 lines a cycle even at
+two kept branches a line on average, because the lines in flight behind a
+drop are charged their whole mask. The layout of this RTL (release 1.2) is not yet
 signed off: the figures below are those of release 1.1 and 1.0, and
 `handoff/` holds release 1.1's views. The FILTER_OFF ECO stages, scripts and
 patches (`eco/`, `flow/scripts/eco_*`, `signoff/bpe_eco.toml`) stay in the
