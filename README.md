@@ -234,13 +234,14 @@ Icarus Verilog, KLayout and Python 3.
 
     make ci
 
-It runs the bench, coverage and mutants (`signoff run --only
-lock,design,bench,coverage,mutants`), the bench of release 1.1's patched
-copy (`signoff run signoff/bpe_eco.toml --only lock,design,bench`), the
-four-state reset run in Icarus, and
-the flow from a clean build through global placement, followed by `signoff
-run --early` on the placed database and the project's floorplan and scan
-checks. It takes about 20 minutes on 8 cores.
+It checks that the Makefile expands no variable before its definition (and
+that the check fails on `tests/cases/makefile_late_variable.mk`), runs the
+bench, coverage and mutants (`signoff run --only
+lock,design,bench,coverage,mutants`), the four-state reset run in Icarus,
+the proof of the surviving record unpacker mutant, and the flow from a clean
+build through global placement, followed by `signoff run --early` on the
+placed database and the project's floorplan and scan checks. It takes about
+20 minutes on 8 cores.
 
 ## Build
 
@@ -258,16 +259,12 @@ checks. It takes about 20 minutes on 8 cores.
 | `make route` | detailed route and fill cells |
 | `make finish` | final report and GDS |
 | `make eco` | setup repair by Vt swaps on the routed database, as the flow variant `eco`: the final database |
-| `make handoff` | release 1.0's GDS, LEF abstract, netlist, Liberty and SPEF by corner, SDC by mode, from the final database, in `build/handoff`; plain `make` builds these and release 1.1's |
+| `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF by corner, SDC by mode, from the final database, in `build/handoff`; plain `make` builds these |
 | `make handoff-check` | abstract check, and the hand-off netlist, SDC and SPEF timed in a session of their own and compared with sign-off |
-| `make views` | copy of release 1.1's LEF, Liberty and SDC views into `handoff/` |
+| `make views` | copy of the built LEF, Liberty and SDC views into `handoff/` |
 | `make signoff` | everything from a clean build, then `make signoff-checks` |
-| `make signoff-checks` | for release 1.0 and then the ECO: hand-off views, `signoff run` (with `SIGNOFF_ARGS`, such as `--record` or `--release`), the hand-off check and the project's own scripts on the build as it stands |
+| `make signoff-checks` | hand-off views, `signoff run` (with `SIGNOFF_ARGS`, such as `--record` or `--release`), the hand-off check and the project's own scripts (four-state reset run, scan shift through every chain of the final database's chain table, project checks, bad inputs, Vt mix, record unpacker proof) on the build as it stands |
 | `make picture` | PNG of a database with cells coloured by unit |
-| `make eco-design` | release 1.1's patched copy of RTL, model and bench in `build/eco/design` |
-| `make eco-synth` | synthesis of the patched RTL (the reference of sign-off's `equiv` for the ECO) |
-| `make eco-patch`, `eco-route`, `eco-finish` | the functional ECO on release 1.0's final database: patch cells, changed nets routed in a scratch session, fill, final report and GDS (flow variant `filter_off`) |
-| `make eco-handoff`, `eco-handoff-check` | release 1.1's views in `build/eco/handoff`, and their check |
 
 Every stage saves its database under `build/flow` and reruns only when the
 content of its inputs changes. `build/` is a link to a cache folder on the
@@ -281,8 +278,8 @@ build machine and is not part of the repository.
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `tests/` | four-state reset run, scan shift run, and bad inputs for the project checks |
 | `flow/` | constraints by mode, flow settings by stage, and the project's hooks |
-| `eco/` | release 1.1's RTL, model and bench patches, and the script that applies them to a copy |
-| `signoff/` | sign-off configurations (`bpe.toml` for release 1.0, `bpe_eco.toml` for the ECO, shared settings in `bpe_block.toml`) and the locked limits |
+| `eco/` | release 1.1's RTL, model and bench patches and the script that applied them to a copy; outside the build since the RTL holds them (the ECO stages run at commit 609a479) |
+| `signoff/` | sign-off configurations (`bpe.toml` for the block, shared settings in `bpe_block.toml`; `bpe_eco.toml` was release 1.1's ECO, outside the build) and the locked limits |
 | `handoff/` | hand-off views for chip integration (generated; see its README) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, verification plan, integration notes, rebank note |
 | `runs/` | run table and records |
