@@ -231,7 +231,8 @@ described in ``doc/verification.rst``.
        queue's drain and the refetches ahead (146 cycles at most in the same
        case on the changed RTL).
      - ``+test=workload`` (the line rate after a BTB stall); the model fails
-       a new site request while a line it knows dropped waits
+       a new site request while a line it knows dropped waits; faults
+       ``refetch_not_waited`` and ``refetch_room_not_kept``
    * - R23
      - With new site requests going on, each refetch reserved popcount(mask)
        entries for its round trip, three or four refetches of masks of 16
@@ -260,8 +261,8 @@ described in ``doc/verification.rst``.
      - Moderate
      - A refetch completes a request already made and does not wait for
        FETCH_EN; CTRL says so.
-     - ``+test=axi_regs_filter_off``, ``+test=l2_stress`` (FETCH_EN 0 phases);
-       the model accepts refetches with FETCH_EN 0 and no other request
+     - ``+test=btb_stress`` (refetches after FETCH_EN is cleared during a
+       stall); fault ``refetch_waits_fetch_en`` of ``signoff/bpe.toml``
    * - R26
      - Masks of 16 slots, BTB free, tag round trip 14: four lines of 16 kept
        branches and then 28 lines of none, repeated (two kept branches a line

@@ -105,7 +105,9 @@ its next entry shows it taken, a new site request on the port two edges or
 more after its response shows it taken (no new site request is made while a
 dropped line waits), and three edges with an empty queue, a credit and no
 refetch show it taken. A new site request while a line that the model knows
-dropped waits fails the run, and refetches are accepted with ``FETCH_EN`` 0. A request that matches an
+dropped waits fails the run, and so does a line known dropped that four edges
+with an empty queue, a credit and no refetch in flight pass without its
+refetch. Refetches are accepted with ``FETCH_EN`` 0. A request that matches an
 open line and is also the next descriptor's request could be either, so the
 model then follows both readings in two copies and goes on with the one that
 stays free of mismatches (after 4000 edges without a mismatch in either, the
@@ -335,8 +337,11 @@ draining all work, checking that no hint, record, site line or entry is left.
        empty buffer, which measures the insertion latency at more than 300
        rows, through both banks and the change from row 255 to 0. Then random
        ready and busy patterns over a backlog, a buffer filled past 256 rows,
-       and a long stall.
-     - R9, R12, insertion latency, bank and row changes
+       and a long stall. Last, lines with masks of 16 slots behind a 800-edge
+       BTB stall, which fills the staging buffer and drops lines, with
+       ``FETCH_EN`` cleared during the stall: the refetches must go out with
+       ``FETCH_EN`` 0.
+     - R9, R12, R25, insertion latency, bank and row changes
    * - ``sparse_lines``
      - Single-branch lines ten edges apart during BTB busy periods of 900,
        61, 25, 430 and 13 edges, each then released. Then lines of one to
@@ -429,14 +434,22 @@ CTRL read-backs after writes with bit 1 set now expect it.
        duplicate again at C+1, and a fresh key sent as a pair and then alone
        gives exactly two duplicates.
 
-Five faults in ``tests/faults/filter_off_*.patch``, planted in the patched
-copy, show that the bench catches errors in the new logic whatever the
-mutant draw: the bit ignored by the decision, the bit one ``clk_core`` edge
-late, the bit kept through a cfg reset, bit 1 not read back, and a forced-new
-hint not written into the filter. Each fails ``axi_regs_filter_off`` when run
-by hand, and each is a ``[[fault]]`` of ``signoff/bpe_eco.toml``. Not
-covered by the bench: the bit kept through a core reset, and bit 1 set with
-FETCH_EN 0 in traffic.
+Five faults in ``tests/faults/filter_off_*.patch`` show that the bench
+catches errors in the FILTER_OFF logic whatever the mutant draw: the bit
+ignored by the decision, the bit one ``clk_core`` edge late, the bit kept
+through a cfg reset, bit 1 not read back, and a forced-new hint not written
+into the filter. Each fails ``axi_regs_filter_off``. Not covered by the
+bench: the bit kept through a core reset, and bit 1 set with FETCH_EN 0 in
+traffic. Four more show the same for the site fetch logic: every line taken
+whatever the room (``room_not_checked``: fails ``workload``,
+``l2_stress``, ``btb_stress``, ``dense_lines`` and ``random``), new site
+requests made while a dropped line waits (``refetch_not_waited``: the
+same five), the waiting refetch's room not kept from new lines
+(``refetch_room_not_kept``: ``l2_stress`` and ``dense_lines``), and a
+refetch that waits for FETCH_EN (``refetch_waits_fetch_en``:
+``btb_stress``). These were run by hand in Verilator with the bench of
+this commit's files, and all nine are ``[[fault]]`` entries of
+``signoff/bpe.toml``.
 
 Mutants
 -------

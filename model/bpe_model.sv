@@ -205,6 +205,7 @@ package bpe_model_pkg;
     longint      tag_drop_edge [TagCount];
     int          open_popped [TagCount];
     int          open_clear [TagCount];
+    int          dropped_clear;
 
     // Second reading of an ambiguous request
     // A site request with the tag and line address of an open line, when the
@@ -350,6 +351,7 @@ package bpe_model_pkg;
         open_popped[t] = 0;
         open_clear[t] = 0;
       end
+      dropped_clear = 0;
       records.delete();
       record_retired.delete();
       record_open = 0;
@@ -590,14 +592,18 @@ package bpe_model_pkg;
     // Settle open lines that no refetch follows
     // With no entry and no refetch in flight the compaction queue is empty, so
     // a dropped line's refetch fits and goes out at the first edge with a
-    // credit. An open line that three such edges pass without its refetch was
-    // taken.
+    // credit, whatever FETCH_EN. An open line that three such edges pass
+    // without its refetch was taken, and a line known dropped fails the run.
     function void settle_idle();
       bit clear = entries.size() == 0 && credits_held() > 0;
+      bit dropped = 0;
 
       for (int t = 0; t < TagCount; t++) begin
         if (tag_state[t] == TagRefetched) clear = 0;
+        if (tag_state[t] == TagDropped) dropped = 1;
       end
+      dropped_clear = clear && dropped ? dropped_clear + 1 : 0;
+      if (dropped_clear == 4) fail("a dropped line is not refetched with an empty queue and a credit");
       for (int t = 0; t < TagCount; t++) begin
         if (tag_state[t] != TagOpen) continue;
         open_clear[t] = clear ? open_clear[t] + 1 : 0;

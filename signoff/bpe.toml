@@ -12,7 +12,7 @@ gds = "build/flow/results/asap7/bpe/eco/6_final.gds"
 [[allow]]
 what = "unread_input"
 names = [
-  "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[1]",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
   "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]",
   "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]",
   "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
@@ -30,4 +30,43 @@ names = [
   "dec_hint1[57]", "dec_hint1[58]", "dec_hint1[59]", "dec_hint1[60]", "dec_hint1[61]",
   "dec_hint1[62]", "dec_hint1[63]"
 ]
-reason = "hint bits 63:48 and 5:0 lie outside the record line address, AXI address bits 1:0 are ignored, and only bit 0 and byte 0 of the write data are used by CTRL and CNT_CLEAR"
+reason = "hint bits 63:48 and 5:0 lie outside the record line address, AXI address bits 1:0 are ignored, and only bits 1:0 and byte 0 of the write data are used by CTRL and CNT_CLEAR"
+
+# Faults planted in a copy of the project
+# Errors that the FILTER_OFF and site fetch logic could plausibly have, each
+# of which the bench must catch whatever the mutant draw.
+[[fault]]
+patch = "tests/faults/filter_off_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_off_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_off_kept_by_cfg_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_off_not_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_off_no_filter_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/room_not_checked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refetch_not_waited.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refetch_room_not_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refetch_waits_fetch_en.patch"
+fails = "bench"

@@ -1539,6 +1539,7 @@ module bpe_tb;
 
   task automatic run_btb();
     bit [41:0] keys[$];
+    int unsigned refetches_before;
 
     // Every row, one at a time
     $display("[%0d] btb: 300 lines of one or two branches into an empty buffer", core_edge);
@@ -1585,6 +1586,29 @@ module bpe_tb;
     btb_mode = BtbRandom;
     drain();
     btb_mode = BtbFree;
+
+    // Lines dropped behind a stall are refetched with FETCH_EN 0
+    // The staging buffer is full after about 300 edges of lines of two
+    // branches, and lines are dropped from then on. FETCH_EN is cleared while
+    // the BTB is still busy, so the refetches go out with FETCH_EN 0.
+    $display("[%0d] btb: lines with masks of 16 slots dropped behind a stall, then FETCH_EN 0", core_edge);
+    rate_mask_bits = 16;
+    set_profile(8, 0, 0, 0, 0, 0);
+    btb_mode = BtbBusy;
+    keys.delete();
+    for (int i = 0; i < 60; i++) keys.push_back(fresh_key());
+    push_keys(keys);
+    wait_core(700);
+    cfg_write(RegCtrl, 0);
+    refetches_before = model.refetches;
+    wait_core(100);
+    btb_mode = BtbFree;
+    wait_core(1000);
+    $display("[%0d] btb: %0d refetches with FETCH_EN 0", core_edge, model.refetches - refetches_before);
+    if (model.refetches == refetches_before) tb_fail("no refetch with FETCH_EN 0");
+    cfg_write(RegCtrl, 1);
+    drain();
+    rate_mask_bits = 0;
   endtask
 
   task automatic run_sparse();
