@@ -116,3 +116,12 @@ one whose files made the run.
      - 0
      - 0 routing violations (sign-off); router clean in round 2, 48 nets
      - 17 cells added, 10,153.6 um2 cell area
+   * - `r12 <r12_release_1_2.rst>`_
+     - 4e724e0 (layout), 22b5661 (sign-off)
+     - GDS and whole sign-off run with the release bars from a clean clone: SIGNOFF FAIL (goals: die area; clocks: slew at 2 pins; record)
+     - +14.7 (sign-off, SS)
+     - 0
+     - +0.1 at FF (sign-off)
+     - 0
+     - 0 router markers; sign-off routing and drc pass
+     - 63,000 synthesized cells, 10,383.7 um2 cell area, die 134.784 x 175.230 um

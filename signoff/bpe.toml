@@ -70,3 +70,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/refetch_waits_fetch_en.patch"
 fails = "bench"
+
+# Hand-off views
+# make handoff writes them from the final database and make views copies
+# them to handoff/; each committed view must equal a new build. The netlist,
+# GDS and SPEF are built, not committed.
+[[rebuilt]]
+committed = "handoff/bpe.lef"
+built = "build/handoff/bpe.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"

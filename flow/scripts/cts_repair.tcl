@@ -125,6 +125,64 @@ dict for {inst_name pins} $macros {
   incr count
 }
 
+# Move far sinks of register leaves to a nearer leaf of their clock
+# The tree builder can leave a sink tens of um from its leaf buffer where the
+# flops behind one clock gate lie apart: the 64 flops of a compaction queue
+# entry sit wherever their data goes. In run r12 such a sink, 40 um from its
+# buffer, had 126 ps of clock slew at TT against sign-off's 60. Each register
+# clock pin farther than BPE_LEAF_REACH um (Manhattan) from its leaf's driver
+# moves to the leaf of the same clock net whose driver is nearest it, when
+# that driver is nearer. The builder names a leaf clknet_L_N__leaf_SOURCE,
+# and the leaves of one source come from one level of its tree, so the pin's
+# arrival changes little.
+set reach [expr {$::env(BPE_LEAF_REACH) * $dbu}]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {__leaf_(.*)$} [$net getName] -> source]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend leaves $source [list $net $x $y]
+    }
+  }
+}
+set far 0
+set moved 0
+dict for {source list} $leaves {
+  foreach leaf $list {
+    lassign $leaf net driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $reach} {
+        continue
+      }
+      incr far
+      set nearest $net
+      foreach other $list {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $distance} {
+          set distance $other_distance
+          set nearest $other_net
+        }
+      }
+      if {$nearest ne $net} {
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved
+      }
+    }
+  }
+}
+puts "moved $moved of $far register clock pins farther than $::env(BPE_LEAF_REACH) um from their leaf driver"
+estimate_parasitics -placement
+
 # Delay clk_cfg to the arrival of clk_core
 # The two clocks enter in phase and their paths are timed as synchronous,
 # but clk_cfg's 67 registers get a far shallower tree than clk_core's.

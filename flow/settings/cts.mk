@@ -22,6 +22,10 @@ export CTS_ARGS = -sink_clustering_enable \
 	-repair_clock_nets \
 	-apply_ndr none
 
+# Register clock pins farther than this from their leaf driver (um,
+# Manhattan) move to a nearer leaf of their clock (flow/scripts/cts_repair.tcl).
+export BPE_LEAF_REACH = 30
+
 # Repair
 # The stock repair after the tree runs before the constraints are read
 # again, so the hook repairs instead. Hold is repaired with some margin at

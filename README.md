@@ -18,15 +18,31 @@ entries still waiting there, and is otherwise dropped and fetched again
 Before the change the line rate fell to 205 per 1000 cycles with masks of
 16 slots at a tag round trip of 14 cycles; the bench's `workload` run now
 measures it for masks of 2 to 16 slots at round trips of 10 and 14 cycles,
-and every case gives 1000. A review of the change found one loss that is
-still open (design review R26): with masks of 16 slots, bursts of lines of
-16 kept branches that repeat lower the rate to 0.35 lines a cycle even at
-two kept branches a line on average, because the lines in flight behind a
-drop are charged their whole mask. The layout of this RTL (release 1.2) is not yet
-signed off: the figures below are those of release 1.1 and 1.0, and
-`handoff/` holds release 1.1's views. The FILTER_OFF ECO stages, scripts and
-patches (`eco/`, `flow/scripts/eco_*`, `signoff/bpe_eco.toml`) stay in the
-tree outside the build and CI; they run at commit 609a479.
+and after a BTB stall that drops lines, and every case gives 1000
+([cases](runs/r12/line_rate.txt)). A review of the change found one loss
+that is still open (design review R26): with masks of 16 slots, bursts of
+lines of 16 kept branches that repeat lower the rate to 0.35 lines a cycle
+even at two kept branches a line on average, because the lines in flight
+behind a drop are charged their whole mask.
+
+A layout of this RTL, run r12 ([record](runs/r12_release_1_2.rst),
+`make signoff SIGNOFF_ARGS=--release` in a clean clone of 4e724e0), ended
+in **SIGNOFF FAIL** on three checks: `goals` (die area 23,618 um2 against
+23,323: the frozen die width had never been set, so the outline grew with
+the netlist to 134.784 x 175.230 um), `clocks` (126 ps of clock slew at TT
+against 60, at 2 of 12,811 clock pins that lie 40 um from their leaf
+buffer), and `record` (cell area, power and cell count moved by more than
+2% from release 1.0's recorded figures). The other 27 checks passed,
+among them setup (+14.7 ps at SS) and hold (+0.15 ps at FF) in both
+modes, equiv, gatesim, lvs, drc and the nine planted faults; the project's
+scripts passed on its database. The die width is now fixed at 133.92 um and
+the clock tree hook moves clock pins far from their leaf buffer to a nearer
+leaf of their clock, so **release
+1.2 is open**: it needs a new layout. The delivered release is still 1.1:
+the figures below are release 1.1's and 1.0's, and `handoff/` holds
+release 1.1's views. The FILTER_OFF ECO stages, scripts and patches (`eco/`,
+`flow/scripts/eco_*`, `signoff/bpe_eco.toml`) stay in the tree outside the
+build and CI; they run at commit 609a479.
 
 This is **release 1.1** of the block: release 1.0 (signed off, run r07)
 with `CTRL.FILTER_OFF` (a performance debugging bit that decides every hint
@@ -35,9 +51,10 @@ plan](doc/eco.rst)). Release 1.1 is **signed off** in run r11 ([record](runs/r11
 `signoff run signoff/bpe_eco.toml --record` ended in SIGNOFF PASS (31
 passed; antenna, levels and record not applicable) with nothing pending, on
 the ECO database built at commit edb6f39; `handoff/` holds release 1.1's
-views. Open: the release run of `make signoff SIGNOFF_ARGS=--release` from
-a clean clone (started at 371eed4, no result yet), and one listed miss of
-the project's view comparison (below). The picture is the routed block of
+views. Open: a release run of `make signoff SIGNOFF_ARGS=--release` from
+a clean clone (the one started at 371eed4 stopped with its session before
+a result, and release 1.1's ECO stages have since left the build), and one
+listed miss of the project's view comparison (below). The picture is the routed block of
 r06, whose database r07, r09 and r10 rebuilt bit for bit; release 1.1's is
 [runs/images/r11_eco_routed.png](runs/images/r11_eco_routed.png).
 
@@ -102,7 +119,8 @@ obstructions (edb6f39), and the route closed:
 | View comparison (`make eco-handoff-check`) | **listed miss**: 2 of 72 paths over 1.0 ps; SS hold of `l2_req_credit` reads 18.313 ps from the views against sign-off's 20.531 ps, because the views' SDC names one reference register for all corners and sign-off picks one at each corner (their SS clock arrivals differ by 2.22 ps) |
 
 Open for release 1.1: the release run from a clean clone (`make signoff
-SIGNOFF_ARGS=--release`, started at 371eed4 in r11; not finished); the view
+SIGNOFF_ARGS=--release`, started at 371eed4 in r11; it stopped with its
+session before a result); the view
 comparison miss above; the drc deck on the ECO windows that sign-off did not
 draw; `make check-cases` on this build (not run in r11; its changed ECO
 route case was run by hand and fails as it should).

@@ -1,13 +1,13 @@
 # Hand-off views of the `bpe` block
 
-Generated files of release 1.1: `make eco-handoff` writes them into
-`build/eco/handoff` from the functional ECO's final database,
-`build/flow/results/asap7/bpe/filter_off/6_final.odb`, with
-flow/scripts/handoff_timing.tcl and handoff_design.tcl. `make views` copies
-the committed ones here. Do not edit them. The `rebuilt` check of
-`signoff/bpe_eco.toml` compares each committed view with a new build.
-`make handoff` writes release 1.0's views the same way into `build/handoff`,
-from `build/flow/results/asap7/bpe/eco/6_final.odb`; none of them is
+Generated files of release 1.1, written by `make eco-handoff` at commit
+609a479 into `build/eco/handoff` from the functional ECO's final database,
+with flow/scripts/handoff_timing.tcl and handoff_design.tcl, and copied here
+by `make views`. Do not edit them. `make handoff` now writes the views of
+the present RTL's layout the same way into `build/handoff`, from
+`build/flow/results/asap7/bpe/eco/6_final.odb`, and `make views` copies
+them here; the `rebuilt` check of `signoff/bpe.toml` compares each
+committed view with that build, so it passes once a new layout's views are
 committed.
 
 | File | Content | Corner or mode | Committed | Size |
