@@ -521,7 +521,8 @@ Synthesized cells                   60,586 (sign-off's count in run r04;
                                     60,593 in the trial synthesis of r01)
 Die (width x height)                133.92 x 174.15 um
 Core (width x height)               129.60 x 168.48 um
-Utilization outside the keep-out    53.04% at the floorplan
+Utilization outside the keep-out    53.04% at the floorplan; 54.06% with the
+                                    netlist of 4e724e0 in the same outline
 ==================================  ==========================================
 
 After freeze an RTL change needs a reason from a report, a review or a

@@ -162,7 +162,12 @@ on the same netlist (stage times 58 s floorplan, 373 s global placement, 75
 s placement, 349 s clock trees):
 
 * Frozen width: die 133.920 x 174.150 um, core 129.600 x 168.480 um, 53.96%
-  utilization outside the keep-out (``outline.txt``).
+  utilization outside the keep-out (``outline.txt``; the project check,
+  which counts the placed cells, reads 54.06% after global placement). The
+  project check required 53% +- 1 at the floorplan, which the grown netlist
+  passes only in a grown die; it now requires the frozen die (133.92 x
+  174.15 um) and at least 52%, and fails on a die two sites wider
+  (``tests/cases/outline_wide.tcl``) and on r12's floorplan.
 * Far clock pins: a first form gave each pin farther than 30 um from its
   leaf driver a BUFx4 of its own (37 pins). It raised the ``clk_core`` late
   skew at the tree stage from 50.5 to 82.2 ps and the port registers'

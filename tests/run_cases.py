@@ -92,6 +92,11 @@ def main():
     edit_database("missing_macros.tcl", floorplan, database)
     expect_failure("utilization", targets("utilization", floorplan_db=database), "utilization outside the keep-out is")
 
+    # Outline: the die two sites wider than the frozen one
+    database = args.work / "outline_wide.odb"
+    edit_database("outline_wide.tcl", floorplan, database)
+    expect_failure("outline", targets("utilization", floorplan_db=database), "not the frozen outline")
+
     # Keep-out: M3 left open
     database = args.work / "keepout_open_m3.odb"
     edit_database("keepout_open_m3.tcl", args.placed, database)

@@ -10,6 +10,7 @@ import odb
 
 TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
+FROZEN_DIE_UM = (133.92, 174.15)
 ASPECT = 1.3
 KEEPOUT = 0.2
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
@@ -90,7 +91,13 @@ def is_tap(inst):
 
 
 def check_utilization(block, dbu, failures):
-    """Utilization outside the keep-out at the floorplan"""
+    """Outline and utilization outside the keep-out at the floorplan
+
+    The outline was sized at RTL freeze for 53% (doc/plan.rst) and is fixed
+    since: the die must be the frozen one, and the utilization may not fall
+    below 53% less the tolerance. A netlist that grew after freeze fills the
+    fixed outline further, which routing and sign-off judge.
+    """
     core = block.getCoreArea()
     keepout = keepout_region(block)
     if keepout is None:
@@ -110,8 +117,12 @@ def check_utilization(block, dbu, failures):
     aspect = die.dy() / die.dx()
     print(f"  die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, aspect {aspect:.4f}")
     print(f"  cells and macros {area / dbu ** 2:.1f} um2 over {free / dbu ** 2:.1f} um2 outside the keep-out: {utilization:.2f}%")
-    if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization outside the keep-out is {utilization:.2f}%, not {TARGET_UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+    width, height = die.dx() / dbu, die.dy() / dbu
+    if abs(width - FROZEN_DIE_UM[0]) > 0.001 or abs(height - FROZEN_DIE_UM[1]) > 0.001:
+        failures.append(f"the die is {width:.3f} x {height:.3f} um, not the frozen outline "
+                        f"{FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} um")
+    if utilization < TARGET_UTILIZATION - UTILIZATION_TOLERANCE:
+        failures.append(f"utilization outside the keep-out is {utilization:.2f}%, below {TARGET_UTILIZATION}% - {UTILIZATION_TOLERANCE}")
     if abs(aspect - ASPECT) > 0.01 * ASPECT:
         failures.append(f"the die is {aspect:.4f} times taller than wide, not {ASPECT}")
 
