@@ -198,7 +198,7 @@ Open:
   view session without input drivers shows +0.9 ps of hold at an input, so
   the top must check hold at the block's ports.
 
-Noted: detailed routing takes 2.3 to 6.2 hours on 12 threads (runs r07 to r10). The cell count
+Noted: detailed routing takes 2.3 to 6.2 hours on 12 threads (runs r07 to r10), and 2.6 hours on 14 (r12). The cell count
 is 29% above the plan's estimate (see r01). Flat timing across a hierarchy
 does not apply, because the block has one level. The register-file macros
 are black boxes in drc and lvs, and paths through them use typical-only
@@ -226,9 +226,9 @@ the locked folder beside it (SIGNOFF PASS, 30 passed, the lock compared,
 every figure and committed view equal), took 4 h 42 min, with detailed
 routing at 12,466 s against r07's 8,178 s; the detailed route took 22,385 s
 in run r09 and 9,951 s in run r10 (27.97 GB peak), each with the same
-routed database. Detailed routing runs on 12
-threads and needs about 28 GB of the machine's 47 GB at its peak (28.4 GB in
-run r08), so nothing else that needs more than a few gigabytes may run beside
+routed database. Detailed routing ran on 12 threads until run r11 and runs
+on 14 since (run r12: 9,263 s, 29.8 GB peak, on release 1.2's netlist), and
+needs about 28 to 30 GB of the machine's 47 GB at its peak, so nothing else that needs more than a few gigabytes may run beside
 it: in run r08 a second session of 20.8 GB beside it made the kernel stop the
 route.
 
