@@ -18,6 +18,11 @@ set_global_routing_layer_adjustment M4-M7 0.25
 # limit, while global route estimated them below it. The repair after global
 # route therefore aims 10 ps above zero setup slack and 10% below the slew
 # limits.
+# In run r12 the worst fast-corner hold slack was 6.9 ps at global route and
+# 0.146 ps at sign-off (on a scan path), so routing took up to 6.8 ps. The
+# hold repair after global route therefore aims 15 ps above zero, 5 ps more
+# than after the tree.
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(SLEW_MARGIN) 10
-puts "global route repair margins: setup $::env(SETUP_SLACK_MARGIN) ps, slew $::env(SLEW_MARGIN)%"
+set ::env(HOLD_SLACK_MARGIN) 15
+puts "global route repair margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps, slew $::env(SLEW_MARGIN)%"
