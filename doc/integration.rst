@@ -6,23 +6,20 @@ each core. These notes give what you need to place it in the core, to connect
 its clocks, resets, scan and supplies, and to time it at the top. The ports
 and their behaviour are specified in ``doc/interface.rst``, and the floorplan
 and budgets in ``doc/plan.rst``. Every measured figure names its run, whose
-record is in ``runs/``. The delivered release is 1.1 (run r11), which is
-release 1.0's routed database (run r06, rebuilt bit for bit by r07) with the
-functional ECO of ``doc/eco.rst``. A figure named r06 or r07 was measured on
-release 1.0 and not again on release 1.1.
+record is in ``runs/``. The delivered release is 1.2 (run r13), laid out
+from its RTL. A figure named after an earlier run was measured on an earlier
+release and not again on release 1.2.
 
 Views
 -----
 
-``make`` builds the views of both releases from a clean checkout. Release
-1.1's views come from the functional ECO's final database (``make
-eco-handoff``, into ``build/eco/handoff/``), and release 1.0's from the
-timing ECO's (``make handoff``, into ``build/handoff/``).
+``make`` builds the views from a clean checkout (``make handoff``, into
+``build/handoff/``, from the final database).
 ``handoff/README.md`` lists each file with its corner or mode, its source and
-its size. Release 1.1's LEF, Liberty files and SDC files are also committed
-under ``handoff/``, and the ``rebuilt`` check of ``signoff/bpe_eco.toml``
-compares them with a new build. The netlist (9 MB), the GDS and the SPEF
-files (over 90 MB each) are built, not committed.
+its size. The LEF, Liberty files and SDC files are also committed under
+``handoff/``, and the ``rebuilt`` check of ``signoff/bpe.toml`` compares them
+with a new build. The netlist (9 MB), the GDS and the SPEF files (over 90 MB
+each) are built, not committed.
 
 =============  ==================================================  =====================
 View           Content                                             Corner or mode
@@ -67,22 +64,21 @@ block's 153 clock gates would have no clock. ``make handoff`` writes the
 corrected copies to ``build/handoff/liberty/``. Sign-off reads them the same
 way.
 
-The margins are thin. In run r11 the worst setup slack is +6.3 ps (SS,
-``func``) and the worst hold slack +5.1 ps (FF). Check hold at the block's
-ports in your own timing, with your drivers and wires. In run r07 the FF
-view session, which times the block without input drivers as the Liberty
-view is written, gave +0.9 ps of hold at an input.
+The margins are thin. In run r13 the worst setup slack is +5.6 ps (SS,
+``func``) and the worst hold slack +8.5 ps (FF). Check setup and hold at the
+block's ports in your own timing, with your drivers and wires. In run r13
+the FF view session, which times the block without input drivers as the
+Liberty view is written, gave +1.5 ps of worst hold slack, against +8.5 ps
+with the assumed input drivers.
 
 The view comparison reads the netlist, the SDC of each mode and the SPEF of
 each corner into an OpenROAD session with only the kit's views, and compares
 its worst paths with sign-off's. Each SDC names one reference register per
 clock, chosen nearest the mean arrival over the three corners, while
-sign-off picks one for each corner. In run r11, 70 of the 72 paths are
-within 1 ps. The other two are the SS hold of ``l2_req_credit`` in both
-modes, which reads 18.313 ps from the views against sign-off's 20.531 ps. At
-SS sign-off takes the ``clk_core`` budgets from
-``u_ctrl.u_insert_arb.skid_count[0]_reg``, whose early arrival differs from
-that of the SDC's register by 2.22 ps, so the views are the more pessimistic.
+sign-off picks one for each corner. In run r13 all 72 paths are within 1 ps
+of sign-off. Release 1.1's views (run r11) missed by 2.22 ps on two paths,
+because the two registers' arrivals differed at SS, so a later layout can
+miss again.
 
 Pins
 ----
@@ -102,7 +98,7 @@ South     M5     ``axi_`` (106), ``scan_`` (33),     145     x 4.332 to 129.612
                  each)
 ========  =====  ==================================  ======  ===========================
 
-The 974 signal pins were counted in the LEF of release 1.1. Buses run in bit
+The 974 signal pins were counted in the LEF of release 1.2 (run r13). Buses run in bit
 order, from south to north on the west and east edges and from west to east
 on the north edge. No pin lies beside the keep-out (north edge east of
 107.136 um, east edge north of 139.320 um).
@@ -147,8 +143,8 @@ assume that the other side registers the signal at its own boundary or drives
 it from a register: decode takes ``dec_hint_ready`` into a flop, the
 performance monitor registers the event pulses, the reset controller drives
 the resets from flops, and the chip's scan routing gets the other half. The
-reference registers are ``u_compact.g_entry[6].stored[22]_reg`` for
-``clk_core`` and ``u_cfg.write_word[3]_reg`` for ``clk_cfg``. The register-file
+reference registers of release 1.2 are ``u_staging.rows_held[4]_reg`` for
+``clk_core`` and ``u_cfg.write_word[5]_reg`` for ``clk_cfg``. The register-file
 macros need no budget from you, because none of their pins is a port.
 
 Clocks
@@ -164,31 +160,30 @@ block's constraints add that 20 ps to the uncertainty of the paths between
 the clocks, for setup and for hold. Both clocks enter on the south edge. In
 shift mode you drive both clocks at 5000 ps (200 MHz), in phase.
 
-The block's own trees were measured in run r06 (propagated clocks, extracted
-parasitics). Release 1.1 adds two ``clk_cfg`` sinks on existing leaf nets
-(run r11), whose arrivals were not measured. Insertion delay is from the
-clock port to a register's clock pin.
+The block's own trees were measured on the hand-off views of run r13
+(``make measure-clocks``: propagated clocks, extracted parasitics), and the
+port skew is sign-off's. Insertion delay is from the clock port to a
+register's clock pin.
 
 ==========  ======  =========  ===============  ===============  ===========  ===========
 Clock       Corner  Sinks      Late (ps)        Early (ps)       Mean (ps)    Port skew
                                min to max       min to max                    (ps)
 ==========  ======  =========  ===============  ===============  ===========  ===========
-clk_core    SS      12,637     291.5 to 392.2   252.9 to 334.0   300.2        27.7
-clk_core    TT      12,637     220.3 to 308.5   191.2 to 263.4   227.1        21.1
-clk_core    FF      12,637     180.9 to 262.5   157.4 to 225.1   186.8        17.2
-clk_cfg     SS      69         334.9 to 341.4   294.2 to 297.4   317.1        2.6
-clk_cfg     TT      69         247.6 to 251.9   218.1 to 220.2   234.6        1.7
-clk_cfg     FF      69         196.9 to 200.2   173.7 to 175.5   186.7        1.4
-macros      SS      14 pins    290.5 to 319.7   252.6 to 278.2
+clk_core    SS      12,749     285.9 to 353.2   245.7 to 302.7   290.7        24.4
+clk_core    TT      12,749     212.9 to 274.0   185.4 to 235.5   219.8        19.3
+clk_core    FF      12,749     173.0 to 229.6   150.7 to 197.8   180.7        16.6
+clk_cfg     SS      69         309.8 to 317.8   271.8 to 276.2   293.6        3.4
+clk_cfg     TT      69         228.8 to 234.7   201.3 to 204.8   217.1        2.6
+clk_cfg     FF      69         181.8 to 186.8   160.3 to 163.5   172.8        2.3
+macros      SS      14 pins    284.9 to 302.0   247.6 to 261.9
 ==========  ======  =========  ===============  ===============  ===========  ===========
 
-Late and early arrivals carry the 5% derate. The mean is sign-off's mean of
-the middle of each register's late and early arrival, to which the port
-budgets are referred. Port skew is sign-off's largest distance of a port
-register from that mean (limit 58.8 ps on ``clk_core``). The spread of
-``clk_core`` over all registers is 90.6 ps at SS, because the compaction and
-predecode registers far from the south edge are reached last. ``make
-measure-clocks`` repeats these figures on the hand-off views.
+Late and early arrivals carry the 5% derate. The mean is the mean of the
+middle of each register's late and early arrival, to which the port budgets
+are referred, and equals sign-off's mean at each corner. Port skew is
+sign-off's largest distance of a port register from that mean (limit 58.8 ps
+on ``clk_core``). The compaction and predecode registers far from the south
+edge are reached last.
 
 Balance your clock ports to the mean insertion delay of the registers in
 this table. The macros hang on the ``clk_core`` register tree.
@@ -246,13 +241,13 @@ edge of their clock.
 =======  ================  ==========  ======  ========================
 Chains   Ports             Clock       Flops   Scan budget at the port
 =======  ================  ==========  ======  ========================
-0 to 14  ``scan_in[i]``,   clk_core    842     588 ps, 2500 ps in shift mode
-         ``scan_out[i]``               each
+0 to 14  ``scan_in[i]``,   clk_core    849 or  588 ps, 2500 ps in shift mode
+         ``scan_out[i]``               850
 15       ``scan_in[15]``,  clk_cfg     69      588 ps, 2500 ps in shift mode
          ``scan_out[15]``
 =======  ================  ==========  ======  ========================
 
-The 12,699 flops are every flop of the block, and the chain order is written
+The 12,811 flops of release 1.2 (run r13) are every flop of the block, and the chain order is written
 with the final database (``scan_chains.txt``). ``tests/scan_shift`` shifts a
 pattern through every chain of the final netlist.
 
@@ -263,17 +258,17 @@ func    0                   ``clk_core`` 1176 ps, ``clk_cfg`` 2352 ps
 shift   1                   both 5000 ps (200 MHz), in phase
 ======  ==================  ====================================================
 
-``scan_en`` reaches 12,852 pins (the SE pin of every flop and of the 153 clock
-gates) through a buffer tree two to seven cells deep. Its arrival after the
+``scan_en`` reaches 12,964 pins (the SE pin of every flop and of the 153 clock
+gates) through a buffer tree. Its arrival after the
 port, with ``scan_en`` released and launched at a ``clk_core`` edge on the
-hand-off views of run r06, is:
+hand-off views of run r13, is:
 
 ======  ==============  ==============  ==============================
 Corner  Earliest (ps)   Latest (ps)     Needed before a capture edge
 ======  ==============  ==============  ==============================
-SS      100.2           500.9           377.6 ps
-TT      79.2            401.6           311.1 ps
-FF      68.4            352.8           283.1 ps
+SS      155.6           461.3           371.0 ps
+TT      107.1           367.5           308.4 ps
+FF      79.7            323.0           274.9 ps
 ======  ==============  ==============  ==============================
 
 The last column is the time from the ``scan_en`` edge at the port to the
@@ -333,14 +328,13 @@ cell. Package drop lies outside this static budget.
 
 The analysis uses the block's power in the workload run at TT, with the
 specification's 2.5 mW added for each of the seven macros (17.5 mW in all).
-In run r11 the block drew 76.7 mW, and the drops at 0.7 V were as below (the
-places are from run r06):
+In run r13 the block drew 74.7 mW, and the drops at 0.7 V were as below:
 
 ====  ================  =======================================  ================
 Rail  Worst drop        Where                                    Margin to 3%
 ====  ================  =======================================  ================
-VDD   2.144% (15.0 mV)  ``u_dup_filter.u_filter_bank1.u_macro``  0.856% (6.0 mV)
-VSS   1.799% (12.6 mV)  ``u_queue.u_hint_queue.u_macro``         1.201% (8.4 mV)
+VDD   2.10% (14.7 mV)   ``u_dup_filter.u_filter_bank1.u_macro``  0.90% (6.3 mV)
+VSS   1.74% (12.2 mV)   ``u_queue.u_hint_queue.u_macro``         1.26% (8.8 mV)
 ====  ================  =======================================  ================
 
 The macros' power is only what their Liberty views and the specification

@@ -50,9 +50,9 @@ four cycles) does not pass through the staging buffer.
 
 Every bench run checks the content and order of each entry at the BTB port
 against the reference model, that no entry appears before its earliest edge,
-and the insertion latency. In the twelve runs of ``signoff run --only bench``
-on the RTL of this release, the largest insertion latency was 2 cycles and
-the largest filter latency 4, as the bench defines them (``doc/verification.rst``).
+and the insertion latency. In the twelve runs of sign-off's bench check
+on the RTL of release 1.2 (run r13), the largest insertion latency was 2
+cycles and the largest filter latency 4, as the bench defines them (``doc/verification.rst``).
 The ``btb_stress`` run sends 320 lines into an empty buffer one at a time,
 which measures the latency at more than 300 rows through both banks and the
 change from row 255 to 0, then fills the buffer past 256 rows under random
@@ -62,8 +62,10 @@ cycles when the BTB is free, two a cycle.
 Cost
 ----
 
-Measured on the routed block of run r06 (sign-off's figures at SS for
-timing, at TT on the workload run for power):
+Measured on the routed block of run r06, release 1.0 (sign-off's figures at
+SS for timing, at TT on the workload run for power). The staging buffer's
+RTL is the same in release 1.2, and these figures were not measured again on
+its layout (run r13):
 
 ==========================  =========================================================
 Item                        Figure
@@ -95,6 +97,5 @@ of ``fakeram_256x128`` and removes its name from every list in the copy. It
 stops with an error if the kit has no view of that macro. ``make checks``
 runs ``flow/scripts/check_withdrawn.py`` over the platform copy (library
 lists, LEF, Liberty and Verilog), the stage results (netlists, DEF, GDS) and
-the hand-off views. In run r07 it found the name in none of 257 files, and
-the final GDS of r06, which r07 rebuilt bit for bit, holds no cell of that
-name.
+the hand-off views, the GDS among them. In run r13 it found the name in none of
+257 files.

@@ -373,12 +373,12 @@ draining all work, checking that no hint, record, site line or entry is left.
        to 1 and requests resumed; counters unchanged. Then a cfg reset with a
        read response waiting and one with a write half taken.
      - R6, R13, cfg reset rules
-   * - ``axi_regs``
+   * - ``axi_regs_filter_off``
      - Every register and eight unmapped addresses, address bits 1:0,
        strobes, read-only and unmapped writes, either channel first, delayed
        response ready, CTRL read and written together, and every counter read
        during and after traffic, before and after clears that must not clear
-       and one that must.
+       and one that must. Then the FILTER_OFF phases (`Filter off`_).
      - R11, register map
    * - ``random`` (two seeds)
      - Sixteen phases of 1500 edges that vary every knob above, with a core
@@ -389,23 +389,21 @@ R3 is covered by the 16-slot build only. The 8-slot configuration was removed
 from the RTL (R17), so the bench has no run for it. R10 and R16 are timing findings, covered by sign-off
 and not by the bench.
 
-Release 1.1: FILTER_OFF
------------------------
+Filter off
+----------
 
-Release 1.1 adds ``CTRL.FILTER_OFF`` as an ECO (``doc/eco.rst``). Its RTL,
-model and bench changes are patches in ``eco/``, which ``make eco-design``
-applies to a copy in ``build/eco/design``; the committed model and bench stay
-release 1.0's. The patched model follows the bit as each decision sees it.
-When both write channels are held after ``clk_cfg`` edge E, the write takes
-effect at W = E+2 and applies to decisions from edge W+1. A write due at an
-edge that samples ``rst_cfg_n`` low is dropped, and the second such edge C
-restores 0 for decisions from edge C+1. While the bit is 1, every hint is new
-and is written into its set and the CAM.
+``CTRL.FILTER_OFF`` came into release 1.1 as an ECO (``doc/eco.rst``), and
+the RTL, model and bench hold it since release 1.2. The model follows the
+bit as each decision sees it. When both write channels are held after
+``clk_cfg`` edge E, the write takes effect at W = E+2 and applies to
+decisions from edge W+1. A write due at an edge that samples ``rst_cfg_n``
+low is dropped, and the second such edge C restores 0 for decisions from
+edge C+1. While the bit is 1, every hint is new and is written into its set
+and the CAM.
 
-The bench still has twelve runs. The run ``+test=axi_regs`` becomes
-``+test=axi_regs_filter_off``, which runs the release 1.0 ``axi_regs``
-sequence unchanged and then the phases below. In ``axi_regs`` only the three
-CTRL read-backs after writes with bit 1 set now expect it.
+The run ``+test=axi_regs_filter_off`` runs the ``axi_regs`` sequence and
+then the phases below. In ``axi_regs`` the three CTRL read-backs after
+writes with bit 1 set expect it.
 
 .. list-table::
    :header-rows: 1
@@ -447,9 +445,8 @@ requests made while a dropped line waits (``refetch_not_waited``: the
 same five), the waiting refetch's room not kept from new lines
 (``refetch_room_not_kept``: ``l2_stress`` and ``dense_lines``), and a
 refetch that waits for FETCH_EN (``refetch_waits_fetch_en``:
-``btb_stress``). These were run by hand in Verilator with the bench of
-this commit's files, and all nine are ``[[fault]]`` entries of
-``signoff/bpe.toml``.
+``btb_stress``). All nine are ``[[fault]]`` entries of ``signoff/bpe.toml``,
+and sign-off's ``faults`` check caught each of them in run r13.
 
 Mutants
 -------

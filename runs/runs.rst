@@ -125,3 +125,12 @@ one whose files made the run.
      - 0
      - 0 router markers; sign-off routing and drc pass
      - 63,000 synthesized cells, 10,383.7 um2 cell area, die 134.784 x 175.230 um
+   * - `r13 <r13_release_1_2.rst>`_
+     - 182c797 (layout), 2b04308 (views and figures)
+     - GDS and whole sign-off run with the release bars from a clean clone; release 1.2 signed off (SIGNOFF PASS, 31 passed)
+     - +5.6 (sign-off, SS)
+     - 0
+     - +8.5 at FF (sign-off)
+     - 0
+     - 0 router markers; sign-off routing and drc pass
+     - 63,000 synthesized cells, 10,414.5 um2 cell area, die 133.920 x 174.150 um
