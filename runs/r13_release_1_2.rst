@@ -119,8 +119,8 @@ Trial of the R26 fix
 --------------------
 
 The fix of design review R26 on the branch ``r26-kept-admission`` (commit
-3860842, not in this release) was run in a build of its own to the clock
-tree stage, with the flow of 182c797 on 8 threads:
+3860842, not in this release) was run in a build of its own to global
+route, with the flow of 182c797 on 8 threads:
 
 ==========================  =====================  =====================
 Figure                      Release 1.2 (r13)      Branch 3860842
@@ -130,14 +130,20 @@ Flops                       12,811                 12,816
 Setup after placement       +37.2 ps               +11.0 ps
 Setup before tree repair    -18.0 ps               -117.1 ps
 Setup after tree repair     +0.2 ps                +1.9 ps
-Hold at the tree (fast)     +9.7 ps                +9.6 ps
+Hold at the tree, fast      +9.7 ps                +9.6 ps
+Setup at global route       +9.7 ps                +4.4 ps
+Hold at global route, fast  +12.4 ps               +8.7 ps
+Global route overflow       0                      0
 ==========================  =====================  =====================
 
 Before repair, the branch's worst setup endpoint at the tree stage is the
 enable of a fetch tracker tag's clock gate
 (``u_ctrl.u_fetch_track.g_tag[5].u_tag_gate.u_icg/ENA``), because the
 take decision now reaches the request enable and through it every tag's
-clock gate. Repair closed it, but the branch was not routed.
+clock gate. Repair closed it. At global route the branch has 5.3 ps less
+setup slack than the release, whose detailed route then took 26.6 ps that
+the timing ECO made good, and its hold repair stopped short of the 15 ps
+margin (RSZ-0064). The branch was not routed.
 
 Open
 ----

@@ -102,8 +102,8 @@ Open:
   the cycle after predecode is on the branch `r26-kept-admission`, outside
   this release. Its bench, coverage, mutants and planted faults pass, and the
   burst case gives 1000 there (368 on this release's RTL). A trial of it to
-  the clock tree stage met setup after repair (+1.9 ps; -117 ps before, at
-  the tag clock gates' enables; r13 record); it was not routed.
+  global route gave setup +4.4 ps and hold +8.7 ps there, against the
+  release's +9.7 and +12.4 (r13 record); it was not routed.
 - No timing at the top was run, and the Liberty views were not timed inside
   a top. The setup margin at SS is +5.6 ps, so the top must check the block's
   ports with its own drivers and wires.
