@@ -83,8 +83,10 @@ module bpe #(
   logic                             decoded_valid;
   logic [PREDECODE_SLOTS-1:0]       decoded_keep;
   logic [PREDECODE_SLOTS-1:0][63:0] decoded_entry;
-  logic [4:0]                       unkept_count;
+  logic [4:0]                       kept_count;
+  logic [2:0]                       leaving_count;
   logic [2:0]                       released_count;
+  logic                             line_take;
   logic [1:0]                       stage_rows;
   logic [1:0][1:0][63:0]            stage_entry;
   logic                             stage_half;
@@ -274,8 +276,10 @@ module bpe #(
     .site_line_address    (site_line_address),
     .site_line_mask       (site_line_mask),
     .decoded_valid        (decoded_valid),
-    .unkept_count         (unkept_count),
+    .kept_count           (kept_count),
+    .leaving_count        (leaving_count),
     .released_count       (released_count),
+    .line_take            (line_take),
     .staging_ready        (staging_ready),
     .read_enable          (read_enable),
     .read_row             (read_row),
@@ -321,7 +325,7 @@ module bpe #(
       .decoded_valid (decoded_valid),
       .decoded_keep  (decoded_keep),
       .decoded_entry (decoded_entry),
-      .unkept_count  (unkept_count)
+      .kept_count    (kept_count)
     );
   end else begin : g_slots_unsupported
     bpe_needs_16_predecode_slots u_unsupported ();
@@ -337,6 +341,7 @@ module bpe #(
     .decoded_valid    (decoded_valid),
     .decoded_keep     (decoded_keep),
     .decoded_entry    (decoded_entry),
+    .line_take        (line_take),
     .staging_empty    (staging_empty),
     .staging_free_one (staging_free_one),
     .staging_free_two (staging_free_two),
@@ -344,6 +349,7 @@ module bpe #(
     .stage_rows       (stage_rows),
     .stage_entry      (stage_entry),
     .stage_half       (stage_half),
+    .leaving_count    (leaving_count),
     .released_count   (released_count)
   );
 

@@ -9,6 +9,7 @@ module bpe_compact #(
   input  logic                   decoded_valid,
   input  logic [SLOTS-1:0]       decoded_keep,
   input  logic [SLOTS-1:0][63:0] decoded_entry,
+  input  logic                   line_take,
   input  logic                   staging_empty,
   input  logic                   staging_free_one,
   input  logic                   staging_free_two,
@@ -16,6 +17,7 @@ module bpe_compact #(
   output logic [1:0]             stage_rows,
   output logic [1:0][1:0][63:0]  stage_entry,
   output logic                   stage_half,
+  output logic [2:0]             leaving_count,
   output logic [2:0]             released_count
 );
 
@@ -96,6 +98,8 @@ module bpe_compact #(
   end
 
   // Register the packed line
+  // A dropped line is packed too but counts no entry, so the fetch tracker's
+  // decision reaches only the count and not the clock gate.
   bpe_clock_gate u_pack_gate (
     .clk         (clk),
     .enable      (decoded_valid),
@@ -110,7 +114,7 @@ module bpe_compact #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packed_count <= 5'd0;
-    end else if (decoded_valid) begin
+    end else if (line_take) begin
       packed_count <= kept_count;
     end else begin
       packed_count <= 5'd0;
@@ -179,7 +183,8 @@ module bpe_compact #(
     end
   end
 
-  assign stage_rows = 2'((entries_out + 3'd1) >> 1);
+  assign stage_rows    = 2'((entries_out + 3'd1) >> 1);
+  assign leaving_count = entries_out;
 
   // Send the oldest entries as two rows
   assign stage_entry[0][0] = oldest[0];

@@ -53,8 +53,10 @@ module bpe_ctrl (
   output logic [41:0]           site_line_address,
   output logic [15:0]           site_line_mask,
   input  logic                  decoded_valid,
-  input  logic [4:0]            unkept_count,
+  input  logic [4:0]            kept_count,
+  input  logic [2:0]            leaving_count,
   input  logic [2:0]            released_count,
+  output logic                  line_take,
 
   // staging read
   input  logic                  staging_ready,
@@ -106,8 +108,10 @@ module bpe_ctrl (
     .site_line_address    (site_line_address),
     .site_line_mask       (site_line_mask),
     .decoded_valid        (decoded_valid),
-    .unkept_count         (unkept_count),
+    .kept_count           (kept_count),
+    .leaving_count        (leaving_count),
     .released_count       (released_count),
+    .line_take            (line_take),
     .l2_req_valid         (l2_req_valid),
     .l2_req_kind          (l2_req_kind),
     .l2_req_tag           (l2_req_tag),

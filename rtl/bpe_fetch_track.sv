@@ -26,8 +26,10 @@ module bpe_fetch_track (
   output logic [41:0] site_line_address,
   output logic [15:0] site_line_mask,
   input  logic        decoded_valid,
-  input  logic [4:0]  unkept_count,
+  input  logic [4:0]  kept_count,
+  input  logic [2:0]  leaving_count,
   input  logic [2:0]  released_count,
+  output logic        line_take,
   output logic        l2_req_valid,
   output logic        l2_req_kind,
   output logic [3:0]  l2_req_tag,
@@ -45,7 +47,6 @@ module bpe_fetch_track (
   logic [TAGS-1:0] site_kind;
   logic [TAGS-1:0] refetch;
   logic [TAGS-1:0] refetch_reserved;
-  logic [TAGS-1:0] tag_fits;
   logic [1:0]      tag_buffer [TAGS];
   logic [41:0]     tag_address [TAGS];
   logic [15:0]     tag_mask [TAGS];
@@ -54,8 +55,10 @@ module bpe_fetch_track (
   logic [6:0]      reserved;
   logic            prefer_record;
   logic            credit_ready;
+  logic            tag_free;
   logic            tag_ready;
   logic [3:0]      free_tag;
+  logic [3:0]      new_tag;
   logic            refetch_due;
   logic [3:0]      refetch_tag;
   logic            refetch_fits;
@@ -67,9 +70,10 @@ module bpe_fetch_track (
   logic            issue_site;
   logic            issue;
   logic            response_site;
-  logic            response_taken;
-  logic            response_done;
-  logic [4:0]      returned;
+  logic [3:0]      line_tag;
+  logic            line_refetch;
+  logic            line_fits;
+  logic            line_drop;
   logic [7:0]      room;
   logic [7:0]      refetch_room;
   logic [7:0]      line_room;
@@ -94,25 +98,40 @@ module bpe_fetch_track (
     end
   end
 
-  // Compaction room, with the room returned in this cycle
-  // The reservation counts the entries of every site line taken into
-  // predecode until its unkept part is returned and its kept entries leave the
-  // compaction queue, and the entries of every refetch in flight. While a
-  // refetch waits, the room that it needs is kept from new site lines, so that
-  // it is issued once the queue has drained that far.
-  assign returned     = (decoded_valid ? unkept_count : 5'd0) + 5'(released_count);
-  assign room         = QUEUE_ENTRIES + 8'(returned) - 8'(reserved);
+  // Compaction room after the next edge
+  // The reservation counts the kept entries of every site line taken until
+  // they leave the compaction queue, and the mask of every refetch in flight.
+  // Entries written into staging at the next edge already count as free,
+  // because a line taken now is packed at that edge and reaches the queue at
+  // the edge after. While a refetch waits, the room that it needs is kept from
+  // the lines in predecode, so that it is issued once the queue has drained
+  // that far.
+  assign room         = QUEUE_ENTRIES + 8'(released_count) + 8'(leaving_count) - 8'(reserved);
   assign refetch_room = refetch_due ? 8'(tag_count[refetch_tag]) : 8'd0;
   assign line_room    = room >= refetch_room ? room - refetch_room : 8'd0;
 
+  // Take or drop the line in predecode by its kept branches
+  // Every site line enters predecode, and its registered kept count is checked
+  // here, one cycle after the response, to keep the check off the response path.
+  // A refetch reserved its mask at issue, so it is always taken.
+  always_ff @(posedge clk) begin
+    line_tag     <= response_tag;
+    line_refetch <= refetch_reserved[response_tag];
+  end
+
+  assign line_fits = 8'(kept_count) <= line_room;
+  assign line_take = decoded_valid && (line_refetch || line_fits);
+  assign line_drop = decoded_valid && !line_take;
+
   // Check what each kind of request needs
   // A credit pulse registered at the last edge is usable now, before the counter holds it.
-  // A refetch reserves its line's entries at issue, so that its response is always taken.
+  // A refetch reserves its mask's entries at issue, so that its response is always taken.
   // It completes a request already made, so it does not wait for FETCH_EN. No
   // new site request is made while a dropped line waits, so that the waiting
   // lines are refetched before any new line can be dropped.
   assign credit_ready = credits != 6'd0 || credit_pulse;
-  assign tag_ready    = held != '1;
+  assign tag_free     = held != '1;
+  assign tag_ready    = tag_free || line_take;
   assign refetch_due  = refetch != '0;
   assign refetch_fits = refetch_room <= room;
   assign record_ready = hq_head_valid && record_buffer_free;
@@ -124,6 +143,12 @@ module bpe_fetch_track (
   assign issue_record  = issue_new && record_ready && (prefer_record || !site_ready);
   assign issue_site    = issue_new && !issue_record;
   assign issue         = issue_refetch || issue_new;
+
+  // Reuse the tag of the line being taken when no other tag is free
+  // A taken line then frees its tag at the same edge as a record response
+  // would, so the tag round trip is unchanged. The choice of tag depends on
+  // registers alone, and the decision reaches only the request enable.
+  assign new_tag = tag_free ? free_tag : line_tag;
 
   assign hq_pop         = issue_record;
   assign record_reserve = issue_record;
@@ -140,7 +165,7 @@ module bpe_fetch_track (
 
   always_ff @(posedge clk) begin
     l2_req_kind <= issue_refetch || issue_site;
-    l2_req_tag  <= issue_refetch ? refetch_tag : free_tag;
+    l2_req_tag  <= issue_refetch ? refetch_tag : new_tag;
     l2_req_addr <= issue_refetch ? tag_address[refetch_tag] : (issue_site ? site_address : hq_head_key);
   end
 
@@ -157,7 +182,7 @@ module bpe_fetch_track (
 
     bpe_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (issue_new && free_tag == 4'(tag)),
+      .enable      (issue_new && new_tag == 4'(tag)),
       .test_enable (scan_en),
       .clk_gated   (tag_clk)
     );
@@ -173,24 +198,19 @@ module bpe_fetch_track (
     assign tag_address[tag] = stored_address;
     assign tag_mask[tag]    = stored_mask;
     assign tag_count[tag]   = stored_count;
-    assign tag_fits[tag]    = 8'(stored_count) <= line_room;
   end
 
   // Route each response by the kind of its tag
-  // A site line is taken into predecode when the compaction queue has room for
-  // every slot of its mask beside the room kept for a waiting refetch, or when
-  // its room was reserved by its refetch.
-  // Otherwise it is dropped, its tag stays held, and the line is fetched again.
+  // Every site line goes to predecode. A dropped one keeps its tag, address
+  // and mask, and is fetched again.
   assign response_site      = site_kind[response_tag];
-  assign response_taken     = refetch_reserved[response_tag] || tag_fits[response_tag];
-  assign response_done      = response_valid && (!response_site || response_taken);
-  assign site_line_valid    = response_valid && response_site && response_taken;
+  assign site_line_valid    = response_valid && response_site;
   assign site_line_address  = tag_address[response_tag];
   assign site_line_mask     = tag_mask[response_tag];
   assign record_fill        = response_valid && !response_site;
   assign record_fill_buffer = tag_buffer[response_tag];
 
-  // Hold a tag from its request to the response that is taken
+  // Hold a tag from its request to the record response or the line taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held             <= '0;
@@ -199,22 +219,25 @@ module bpe_fetch_track (
       refetch_reserved <= '0;
       status_tags_held <= 5'd0;
     end else begin
-      if (response_done) begin
-        held[response_tag]             <= 1'b0;
-        refetch_reserved[response_tag] <= 1'b0;
+      if (record_fill) begin
+        held[response_tag] <= 1'b0;
       end
-      if (response_valid && !response_done) begin
-        refetch[response_tag] <= 1'b1;
+      if (line_take) begin
+        held[line_tag]             <= 1'b0;
+        refetch_reserved[line_tag] <= 1'b0;
+      end
+      if (line_drop) begin
+        refetch[line_tag] <= 1'b1;
       end
       if (issue_refetch) begin
         refetch[refetch_tag]          <= 1'b0;
         refetch_reserved[refetch_tag] <= 1'b1;
       end
       if (issue_new) begin
-        held[free_tag]      <= 1'b1;
-        site_kind[free_tag] <= issue_site;
+        held[new_tag]      <= 1'b1;
+        site_kind[new_tag] <= issue_site;
       end
-      status_tags_held <= status_tags_held + 5'(issue_new) - 5'(response_done);
+      status_tags_held <= status_tags_held + 5'(issue_new) - 5'(record_fill) - 5'(line_take);
     end
   end
 
@@ -227,9 +250,10 @@ module bpe_fetch_track (
     end else begin
       credits  <= credits + 6'(credit_pulse) - 6'(issue);
       reserved <= reserved
-                + (site_line_valid && !refetch_reserved[response_tag] ? 7'(tag_count[response_tag]) : 7'd0)
+                + (line_take ? 7'(kept_count) : 7'd0)
                 + (issue_refetch ? 7'(tag_count[refetch_tag]) : 7'd0)
-                - 7'(returned);
+                - (line_take && line_refetch ? 7'(tag_count[line_tag]) : 7'd0)
+                - 7'(released_count);
       if (issue_new) begin
         prefer_record <= issue_site;
       end

@@ -13,7 +13,7 @@ module bpe_predecode #(
   output logic                       decoded_valid,
   output logic [SLOTS-1:0]           decoded_keep,
   output logic [SLOTS-1:0][63:0]     decoded_entry,
-  output logic [4:0]                 unkept_count
+  output logic [4:0]                 kept_count
 );
 
   // A block is the run of SLOTS words decoded in one cycle, which is the
@@ -22,9 +22,8 @@ module bpe_predecode #(
 
   logic                   decode_clk;
   logic [SLOTS-1:0]       keep;
-  logic [SLOTS-1:0]       dropped;
   logic [SLOTS-1:0][63:0] entry;
-  logic [4:0]             dropped_count;
+  logic [4:0]             keep_count;
 
   // Stop elaboration at any width but a whole line
   if (SLOTS != 16) begin : g_slots_unsupported
@@ -40,15 +39,14 @@ module bpe_predecode #(
       .word_pc  ({block_address, INDEX}),
       .mask_bit (block_mask[slot]),
       .keep     (keep[slot]),
-      .dropped  (dropped[slot]),
       .entry    (entry[slot])
     );
   end
 
-  // Count the masked slots that hold no branch
-  bpe_popcount16 u_dropped_count (
-    .bits  (16'(dropped)),
-    .count (dropped_count)
+  // Count the kept slots
+  bpe_popcount16 u_kept_count (
+    .bits  (16'(keep)),
+    .count (keep_count)
   );
 
   // Gate the result bank on a new block
@@ -62,7 +60,7 @@ module bpe_predecode #(
   always_ff @(posedge decode_clk) begin
     decoded_keep  <= keep;
     decoded_entry <= entry;
-    unkept_count  <= dropped_count;
+    kept_count    <= keep_count;
   end
 
   always_ff @(posedge clk) begin

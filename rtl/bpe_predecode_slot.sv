@@ -5,7 +5,6 @@ module bpe_predecode_slot (
   input  logic [45:0] word_pc,
   input  logic        mask_bit,
   output logic        keep,
-  output logic        dropped,
   output logic [63:0] entry
 );
 
@@ -69,8 +68,7 @@ module bpe_predecode_slot (
   assign target = word_pc + offset;
 
   // Form the entry
-  assign keep    = mask_bit && kind != 3'd0;
-  assign dropped = mask_bit && kind == 3'd0;
-  assign entry   = {kind, word_pc[14:0], kind[2] ? 46'd0 : target};
+  assign keep  = mask_bit && kind != 3'd0;
+  assign entry = {kind, word_pc[14:0], kind[2] ? 46'd0 : target};
 
 endmodule
