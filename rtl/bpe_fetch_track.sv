@@ -74,9 +74,12 @@ module bpe_fetch_track (
   logic            line_refetch;
   logic            line_fits;
   logic            line_drop;
-  logic [7:0]      room;
+  logic [7:0]      room_base;
   logic [7:0]      refetch_room;
-  logic [7:0]      line_room;
+  logic [7:0]      leaving_room [8];
+  logic [7:0]      leaving_line_room [8];
+  logic [7:0]      leaving_fits;
+  logic [7:0]      leaving_refetch_fits;
 
   // Find the lowest free tag
   always_comb begin
@@ -106,9 +109,20 @@ module bpe_fetch_track (
   // the edge after. While a refetch waits, the room that it needs is kept from
   // the lines in predecode, so that it is issued once the queue has drained
   // that far.
-  assign room         = QUEUE_ENTRIES + 8'(released_count) + 8'(leaving_count) - 8'(reserved);
+  assign room_base    = QUEUE_ENTRIES + 8'(released_count) - 8'(reserved);
   assign refetch_room = refetch_due ? 8'(tag_count[refetch_tag]) : 8'd0;
-  assign line_room    = room >= refetch_room ? room - refetch_room : 8'd0;
+
+  // Check the room for every count of leaving entries
+  // The leaving count settles late in the cycle, so it only selects among
+  // checks made from registers, to shorten the path to the request enables.
+  always_comb begin
+    for (int leaving = 0; leaving < 8; leaving++) begin
+      leaving_room[leaving]         = room_base + 8'(leaving);
+      leaving_line_room[leaving]    = leaving_room[leaving] >= refetch_room ? leaving_room[leaving] - refetch_room : 8'd0;
+      leaving_fits[leaving]         = 8'(kept_count) <= leaving_line_room[leaving];
+      leaving_refetch_fits[leaving] = refetch_room <= leaving_room[leaving];
+    end
+  end
 
   // Take or drop the line in predecode by its kept branches
   // Every site line enters predecode, and its registered kept count is checked
@@ -119,7 +133,7 @@ module bpe_fetch_track (
     line_refetch <= refetch_reserved[response_tag];
   end
 
-  assign line_fits = 8'(kept_count) <= line_room;
+  assign line_fits = leaving_fits[leaving_count];
   assign line_take = decoded_valid && (line_refetch || line_fits);
   assign line_drop = decoded_valid && !line_take;
 
@@ -133,7 +147,7 @@ module bpe_fetch_track (
   assign tag_free     = held != '1;
   assign tag_ready    = tag_free || line_take;
   assign refetch_due  = refetch != '0;
-  assign refetch_fits = refetch_room <= room;
+  assign refetch_fits = leaving_refetch_fits[leaving_count];
   assign record_ready = hq_head_valid && record_buffer_free;
   assign site_ready   = site_valid && !refetch_due;
 
