@@ -20,7 +20,7 @@ run is selected by ``+test=NAME`` (and ``+seed=N`` where it matters), and
 the list of runs is the ``bench.plusargs`` entry of ``design.json``. A run
 prints its progress with the edge number, one ``FIGURE`` line for each figure
 it measures, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a
-run that passes 60,000 edges. The twelve runs take about 1.6 s of simulation
+run that passes 60,000 edges. The twelve runs take about 2.2 s of simulation
 together on the RTL, well inside the 40 s that ``design.json`` allows.
 
 Reference model
@@ -48,15 +48,18 @@ checks the cycle that the edge ends before it applies the edge.
        by the record requests seen on the L2 port in that cycle
    * - L2 requests
      - A usable credit (one sampled at least two edges earlier), a tag that is
-       not held, record addresses in hint queue order, site addresses in
+       not held and, when its last response was sampled at edge r, a request
+       on the port after edge r+2 or later, record addresses in hint queue
+       order, site addresses in
        descriptor order of the records in request order, no more than three
        records waiting or unpacking, no more than 64 compaction entries
        reserved, no request after the ``clk_core`` edge that follows
        the write that clears ``CTRL.FETCH_EN``, and the edge of the record
        request of a hint that finds the hint queue empty (see below)
    * - L2 responses
-     - A held tag; a record line fills its record, a site line is predecoded
-       with the mask of its descriptor
+     - A held tag, whenever the response comes. A record line fills its
+       record. A site line is predecoded with the mask of its descriptor and
+       is taken or dropped two edges after the edge that samples it
    * - BTB port
      - The content of every valid lane against the expected entries in order,
        lanes held until taken, ``btb_valid[1]`` only with ``btb_valid[0]``,
@@ -90,31 +93,81 @@ entry, which the model never writes alone while the oldest is waiting. The
 insertion latency is measured only from an entry written with the next
 entry, or written alone when no later line had been sampled by then.
 
-Compaction room and refetches. The model cannot see the design's compaction
-queue, so it bounds it: an entry whose line was sampled less than four edges
-before is surely in the queue, and so is every entry behind the first 521
-not yet taken at the BTB port (the staging buffer and its read path hold no
-more); any entry not yet taken may be. With refetches in flight counted in
-full, and the waiting refetches counted from none to all, a site line whose
-mask fits beside the upper bound must be taken, and one whose mask does not
-fit beside the lower bound must be dropped. A line between the bounds is
-open: its entries are expected but not yet required, and the design's port
-shows the outcome. A request with the line's tag and address is its refetch,
-an entry at the output other than the line's next entry shows it dropped,
-its next entry shows it taken, a new site request on the port two edges or
-more after its response shows it taken (no new site request is made while a
-dropped line waits), and three edges with an empty queue, a credit and no
-refetch show it taken. A new site request while a line that the model knows
-dropped waits fails the run, and so does a line known dropped that four edges
-with an empty queue, a credit and no refetch in flight pass without its
-refetch. Refetches are accepted with ``FETCH_EN`` 0. A request that matches an
-open line and is also the next descriptor's request could be either, so the
-model then follows both readings in two copies and goes on with the one that
-stays free of mismatches (after 4000 edges without a mismatch in either, the
-refetch reading). STATUS may show fewer tags held than the model by the
-number of open lines. The sum of refetch reservations and the entries surely
-in the queue must never exceed 64. Site lines in the rate figures are counted
-when the model sees them taken.
+Compaction room and refetches. Every site line enters predecode. The model
+decides a line sampled at edge r at edge r+2, the edge that ends the cycle
+in which the design holds its predecoded slots, and it decides by the line's
+kept entries, not by its mask. A refetch is always taken, because it
+reserved the entries of its whole mask when it was issued. Any other line is
+taken when its kept entries fit in the 64 entries of the compaction queue
+beside three counts:
+
+* the kept entries of the lines taken before it that are still in the
+  compaction queue after edge r+2,
+* the masks of the refetches on the port after edge r+1 or earlier whose
+  lines are not yet taken,
+* the mask of the dropped line that waits for its refetch, the one with the
+  lowest tag, when a line dropped at edge r+1 or earlier waits.
+
+The model cannot see the design's compaction queue, so it bounds the first
+count. An entry whose line was sampled at edge r-1 cannot be written into
+the staging buffer by edge r+2, so it is surely in the queue, and so is every
+entry behind the first 521 not yet taken at the BTB port (the staging buffer
+and its read path hold no more). Any entry not yet taken may be in the
+queue. The refetch count is exact. The waiting line is known when no open
+line (below) has a lower tag than the lowest line known to be dropped. A
+line whose kept entries fit beside the upper bounds must be taken, and one
+whose kept entries do not fit beside the lower bounds must be dropped. A
+line with no kept entry is always taken.
+
+A line between the bounds is open. Its entries are expected but not yet
+required, its tag counts as held, and the design's ports show the outcome. A
+request with the line's tag and address is its refetch. An entry at the
+output other than the line's next entry shows it dropped, and its next entry
+shows it taken. A request that reuses its tag shows it taken, and so does a
+new site request on the port after edge r+3 or later, because no new site
+request is made once a line is dropped. Three edges with an empty queue, a
+credit and no refetch in flight also show it taken, since a dropped line's
+refetch would then be on the port after the second of them. A request that
+matches an open line and is also the next descriptor's request could be
+either, so the model then follows both readings in two copies and goes on
+with the one that stays free of mismatches (after 4000 edges without a
+mismatch in either, the refetch reading). STATUS may show fewer tags held
+than the model by the number of open lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - The run fails when
+   * - Refetch timing
+     - A refetch of a line dropped at edge r+2 is on the port after edge r+2
+       or earlier.
+   * - No new site request after a drop
+     - A new site request is on the port after edge r+3 or later while the
+       line sampled at edge r, known to be dropped, waits for its refetch.
+       Record requests go on.
+   * - Refetch with room
+     - Three edges with an empty queue, a credit and no refetch in flight
+       pass while a line known to be dropped waits, and no refetch comes.
+       Refetches are accepted with ``FETCH_EN`` 0.
+   * - Reservation
+     - The masks of the refetches in flight and the entries surely in the
+       queue add up to more than 64.
+   * - Taken line fetched again
+     - A site request repeats the tag and address of a line that the model
+       holds taken, and no descriptor due has that address. The design has
+       then dropped a line that the model had to read as taken, or a
+       refetch. The model
+       reports it, takes the line's entries off the expected list and counts
+       the request as its refetch, so that the later checks and the line
+       count stay meaningful.
+
+Every response is accepted in the cycle it comes, because the port has no
+ready signal, and the drain at the end of each run checks that every site
+line's entries reached the BTB port, so no entry is lost. Site lines in the
+rate figures are counted when the model sees them taken, and a line taken
+back off by the last rule above is subtracted again.
 
 The checks on the BTB port timing are these:
 
@@ -247,8 +300,9 @@ Bench figures
    * - ``lines_per_kcycle``
      - In the same window, with eight valid descriptors a record, one to
        three kept branches a line (two on average) and the BTB free, the
-       figure is the number of site line responses times 1000, divided by the
-       window's edges less those that sampled a record line.
+       number of site lines taken times 1000, divided by the window's edges
+       less those that sampled a record line. The figure that the workload
+       run prints is the lowest of this window and the cases of `Line rate`_.
    * - ``lines_with_records_per_kcycle``
      - The same site lines divided by all edges of the window. It is at most
        8/9 of 1000.
@@ -276,6 +330,66 @@ record request from an empty hint queue, so every run starts a few hints and
 ends with a short drain of its own. Each run prints how many record requests
 it timed this way.
 
+Line rate
+~~~~~~~~~
+
+After the workload's window, the ``workload`` run measures the site line
+rate in cases that the workload's content does not reach. Each case brings
+the engine up again, streams full beats of new hints, answers every request
+in order after a fixed tag round trip, gives a credit in every cycle in which
+fewer than 63 are unused, and keeps the BTB free. Every record lists eight
+sites. After 500 cycles the case counts the site lines taken over 3000
+cycles, and its rate is that count times 1000 divided by the cycles that
+carry no record response. A case below 1000 fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Case
+     - Round trip
+     - Site lines
+     - Record response cycles
+     - Rate
+   * - Masks of 2, 3, 4, 5, 6, 8, 12 and 16 random slots, of which exactly
+       two hold branches (each mask width a case)
+     - 10
+     - 2667
+     - 333
+     - 1000
+   * - The same eight mask widths
+     - 14
+     - 2667
+     - 334
+     - 1000
+   * - Masks of 16 slots as above, measured 500 cycles after a 400-cycle BTB
+       stall that drops lines
+     - 14
+     - 2667
+     - 333
+     - 1000
+   * - Bursts: masks of 16 slots, four lines of 16 kept branches and then 28
+       lines of none, repeated
+     - 14
+     - 2667
+     - 334
+     - 1000
+
+In the burst case the decode driver counts the new hint keys, and bits 1:0
+of each key carry the count, so one record in four has bits 1:0 at 0. That
+record lists four lines whose 16 slots all hold branches and then four lines
+without a branch, and the other three records list eight lines without a
+branch. Every line has a mask of 16 slots, so the stream averages two kept
+branches a line. This is the failing case of review row R26. A line is charged
+only its kept branches, and the compaction queue writes four entries a cycle
+into the staging buffer, so the four lines of 16 kept branches fit and no
+line is dropped. The RTL from before that fix (commit 4f5d613), which
+charged every line its whole mask, gives 1055 site lines in 2869 cycles
+without a record response in the same case, a rate of 367, with 460 lines
+dropped in the window. Its ``workload`` run fails on that rate, and the model
+reports each line that it dropped against the kept-count rule (``site line
+... held taken since its decision at edge ... is fetched again``).
+
 Runs
 ----
 
@@ -296,11 +410,14 @@ draining all work, checking that no hint, record, site line or entry is left.
        which exactly two hold branches, at tag round trips of 10 and 14
        cycles, with a credit in every cycle that fewer than 63 are unused,
        full decode beats and the BTB free, the site lines taken over 3000
-       cycles after 500 must be one per cycle without a record response; and
-       the same with masks of 16 slots at a round trip of 14 after a 400-cycle
-       BTB stall that drops lines. The run's ``lines_per_kcycle`` figure is
-       the lowest of the workload's window and these cases.
-     - Throughput, R8 (both line windows), R14, R22, R23, activity for power
+       cycles after 500 must be one per cycle without a record response; the
+       same with masks of 16 slots at a round trip of 14 after a 400-cycle
+       BTB stall that drops lines; and bursts of four lines of 16 kept
+       branches and 28 lines of none at a round trip of 14 (`Line rate`_).
+       The run's ``lines_per_kcycle`` figure is the lowest of the workload's
+       window and these cases.
+     - Throughput, R8 (both line windows), R14, R22, R23, R26, activity for
+       power
    * - ``filter_hazards``
      - A hint whose raw tag is 0 first after reset and again after a core
        reset in mid-stream; a partial-tag alias of it; one set back to back;
@@ -340,8 +457,10 @@ draining all work, checking that no hint, record, site line or entry is left.
        and a long stall. Last, lines with masks of 16 slots behind a 800-edge
        BTB stall, which fills the staging buffer and drops lines, with
        ``FETCH_EN`` cleared during the stall: the refetches must go out with
-       ``FETCH_EN`` 0.
-     - R9, R12, R25, insertion latency, bank and row changes
+       ``FETCH_EN`` 0. Then two phases of lines that keep 16 and one branch
+       in turn (`Wide and narrow refetches`_).
+     - R9, R12, R25, insertion latency, bank and row changes, the room kept
+       for a waiting refetch
    * - ``sparse_lines``
      - Single-branch lines ten edges apart during BTB busy periods of 900,
        61, 25, 430 and 13 edges, each then released. Then lines of one to
@@ -388,6 +507,35 @@ draining all work, checking that no hint, record, site line or entry is left.
 R3 is covered by the 16-slot build only. The 8-slot configuration was removed
 from the RTL (R17), so the bench has no run for it. R10 and R16 are timing findings, covered by sign-off
 and not by the bench.
+
+Results
+-------
+
+These sign-off checks were run on the RTL that decides a site line by its
+kept entries, with the bench as described here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/bpe.toml --only bench,coverage``
+     - All twelve runs pass. Lines 99.6% (535 of 537) and branches 99.6%
+       (246 of 247) are reached. The two lines left are the read of an
+       address written in the same cycle in the macro model
+       (``rtl/models/fakeregfile_128x64.sv`` line 29), on which the design
+       must not depend.
+   * - ``signoff run signoff/bpe.toml --only faults``
+     - All nine faults are caught (see `Filter off`_).
+   * - ``signoff run signoff/bpe.toml --only mutants``
+     - 29 of 30 and 19 of 20 caught, in the run before the wide and narrow
+       refetch case (see `Mutants`_).
+
+The bench figures of that run are ``lines_per_kcycle`` 1000,
+``hints_per_kcycle`` 1000, ``entries_per_kcycle`` 2000,
+``lines_with_records_per_kcycle`` 889, ``insert_latency`` 2 and
+``filter_latency`` 4.
 
 Filter off
 ----------
@@ -438,22 +586,46 @@ ignored by the decision, the bit one ``clk_core`` edge late, the bit kept
 through a cfg reset, bit 1 not read back, and a forced-new hint not written
 into the filter. Each fails ``axi_regs_filter_off``. Not covered by the
 bench: the bit kept through a core reset, and bit 1 set with FETCH_EN 0 in
-traffic. Four more show the same for the site fetch logic: every line taken
-whatever the room (``room_not_checked``: fails ``workload``,
-``l2_stress``, ``btb_stress``, ``dense_lines`` and ``random``), new site
-requests made while a dropped line waits (``refetch_not_waited``: the
-same five), the waiting refetch's room not kept from new lines
-(``refetch_room_not_kept``: ``l2_stress`` and ``dense_lines``), and a
-refetch that waits for FETCH_EN (``refetch_waits_fetch_en``:
-``btb_stress``). All nine are ``[[fault]]`` entries of ``signoff/bpe.toml``,
-and sign-off's ``faults`` check caught each of them in run r13.
+traffic. Four more show the same for the site fetch logic. The patches of
+the first three below were written again for the fetch tracker that decides
+a line one cycle after its response. The first two plant their error in the
+new room check, and the third changes only its context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Fault
+     - Error planted
+     - Runs that fail
+   * - ``room_not_checked``
+     - Every site line in predecode is taken whatever the room, so the
+       compaction queue can overflow and lose entries
+     - ``workload``, ``l2_stress``, ``btb_stress``, ``dense_lines``,
+       ``random`` (both seeds)
+   * - ``refetch_not_waited``
+     - New site requests go on while a dropped line waits for its refetch
+     - The same six
+   * - ``refetch_room_not_kept``
+     - A line in predecode is checked against the room without keeping the
+       mask of the waiting refetch from it
+     - ``l2_stress``, ``dense_lines``, ``random`` (both seeds)
+   * - ``refetch_waits_fetch_en``
+     - A refetch waits for FETCH_EN
+     - ``btb_stress``
+
+All nine are ``[[fault]]`` entries of ``signoff/bpe.toml``, and
+``signoff run signoff/bpe.toml --only faults`` caught each of them on this
+RTL. Sign-off names the first run that fails, and the last column comes from
+running all twelve runs on each faulty copy.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the bench must catch 26 and 14 of them. The latest run of
-``signoff run --only coverage,mutants`` gives these results:
+the bench must catch 26 and 14 of them. The latest run,
+``signoff run signoff/bpe.toml --only mutants`` on the RTL that decides a
+site line by its kept entries, gives these results:
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +636,9 @@ the bench must catch 26 and 14 of them. The latest run of
      - Survived
      - Required
    * - All modules
-     - 30 of 30
+     - 29 of 30
      - 1
-     - 0
+     - 1
      - 26 of 30
    * - Control logic
      - 19 of 20
@@ -474,7 +646,8 @@ the bench must catch 26 and 14 of them. The latest run of
      - 1
      - 14 of 20
 
-Each mutant that survived an earlier run has its answer below.
+Each mutant that survived a run has its answer below. The numbers are those
+of the run that drew it, and the draw changed with the site fetch change.
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +662,20 @@ Each mutant that survived an earlier run has its answer below.
        edges late
      - Caught by the record request timing. Every run fails, and sign-off
        names ``reset_cfg``.
-   * - 103
+   * - 103, and 104 in the latest draw
      - ``offer_last`` of the record unpacker stuck at 1
        (``rtl/bpe_record_unpack.sv`` line 143), so a buffer counts as taken
        while any of its sites is offered, not only its last
      - Changes no port, shown by the proof below. It stays a survivor in the
        sign-off report, whose own search does not settle it.
+   * - 0 in the latest draw
+     - Bit 0 of ``refetch_tag`` stuck at 0 where it selects the mask count
+       of the waiting refetch (``rtl/bpe_fetch_track.sv`` line 113), so for
+       an odd tag the room kept for it, and its own room check, use the
+       count stored for the even tag below it
+     - Caught by the wide and narrow refetch case of ``btb_stress``
+       (`Wide and narrow refetches`_), applied by hand. The runs before that
+       case did not catch it.
 
 An earlier site of a record is offered only from the buffer being unpacked,
 which is still filled, so that buffer is not free in either copy. The check in
@@ -530,6 +711,57 @@ claim fails.
      - UNKNOWN, the induction fails, so the script fails
      - 55 s
 
+Wide and narrow refetches
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The room that a dropped line keeps back while it waits, and the room that
+its refetch waits for, are both the popcount of its own mask. A design
+that took the count of another held line passed the runs before this case
+(mutant 0 above). The last part of
+``btb_stress`` gives the descriptors of each record masks of 16 slots and of
+one slot in turn, with every slot a branch, so lines that follow each other
+on the port keep 16 and one branch and usually hold neighbouring tags. The
+BTB is busy, so lines of 16 fill the compaction queue faster than it moves
+into the staging buffer, and lines are dropped while the queue is nearly
+full. Which later lines fit then depends on the mask of the waiting line.
+The BTB is then freed for one to four edges at a time between runs of 20
+busy edges, so the queue gains a little room in each free run. The two
+phases start with the wide mask and with the narrow one, at L2 latencies
+of 10 and 13. The run fails unless refetches on both even and odd tags had
+a wider mask than the site line last requested with the other tag of their
+pair, which the model counts from the requests. On this RTL it counts 37 on
+even tags and 13 on odd tags.
+
+The two forms of mutant 0 were applied by hand to a copy of the project,
+with the bench and model of this version, and ``btb_stress`` was run with
+Verilator on each copy and on the RTL as it stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - RTL
+     - ``btb_stress``
+   * - As it stands
+     - Passes, with 52 and 55 refetches in the two phases.
+   * - Room of a refetch taken from the even tag of its pair
+       (``tag_count[{refetch_tag[3:1], 1'b0}]``)
+     - Fails in the first phase. The first mismatch is ``MISMATCH edge
+       15097: site request 251d2cd8b15 while the line 1e016cc2b63 of tag 4,
+       dropped at edge 15094, waits for its refetch``, because lines were
+       taken that the room of the waiting refetch had to drop. Work is left
+       at the drains and the watchdog ends the run.
+   * - Room of a refetch taken from the odd tag of its pair
+       (``tag_count[{refetch_tag[3:1], 1'b1}]``)
+     - Fails in the first phase. The first mismatch is ``MISMATCH edge
+       15045: site lines and refetches reserve at least 65 compaction
+       entries``, because a refetch went out before its mask fit. Work is
+       left at the drains and the watchdog ends the run.
+
+The case adds 1500 edges to the run's 15,000, and about a fifth to its
+simulation time. The sign-off mutants check was not run again with this
+case, so the counts in the table above are those of the run before it.
+
 Tag reuse
 ---------
 
@@ -543,6 +775,10 @@ design sends it one edge later::
 The specification now states that a tag whose response is sampled at edge r
 is free after edge r+1, as the design has it, and the model counts tags that
 way. The case runs as the second phase of ``+test=l2_reorder`` and passes.
+A site line is taken only at edge r+2, but when no other tag is free the
+design gives its tag to a request in the cycle that ends at that edge, so a
+site tag is reused as early as a record tag. The model accepts the reuse on
+the port after edge r+2 and fails a request that reuses a tag earlier.
 
 Choices in the specification
 ----------------------------

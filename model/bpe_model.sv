@@ -12,6 +12,8 @@ package bpe_model_pkg;
   localparam int IntakeLimit = 2;
   localparam int ReadyFreeEntries = 4;
   localparam int StageDelay = 4;
+  localparam int DecideDelay = 2;
+  localparam int ReuseDelay = 2;
   localparam int StageWritesPerEdge = 4;
   localparam int StageModelLimit = 480;
   localparam int StagedMost = 521;
@@ -75,13 +77,15 @@ package bpe_model_pkg;
     bit        known;
     bit        tentative;
     int        line_tag;
+    int        line_id;
   } staged_entry_t;
 
   // Site tag states after the response
-  // Open: a site line answered but not yet known to be taken or dropped.
-  // Dropped: the line waits for its refetch. Refetched: the refetch is in
-  // flight with its entries reserved.
-  typedef enum int {TagNormal, TagOpen, TagDropped, TagRefetched} tag_state_t;
+  // Predecode: a site line answered and not yet decided, which happens two
+  // edges after the edge that samples it. Open: decided, but not yet known to
+  // be taken or dropped. Dropped: the line waits for its refetch. Refetched:
+  // the refetch is in flight with its mask reserved.
+  typedef enum int {TagNormal, TagPredecode, TagOpen, TagDropped, TagRefetched} tag_state_t;
 
   // Hint key and filter hash
   function automatic bit [41:0] hint_key(bit [63:0] hint);
@@ -203,6 +207,12 @@ package bpe_model_pkg;
     bit [15:0]   tag_mask [TagCount];
     tag_state_t  tag_state [TagCount];
     longint      tag_drop_edge [TagCount];
+    longint      tag_decide_edge [TagCount];
+    bit [511:0]  tag_line [TagCount];
+    bit          tag_line_refetch [TagCount];
+    int          tag_line_id [TagCount];
+    int          deciding[$];
+    int          line_serial;
     int          open_popped [TagCount];
     int          open_clear [TagCount];
     int          dropped_clear;
@@ -219,7 +229,8 @@ package bpe_model_pkg;
     string       held_messages[$];
     longint      twin_from;
     int unsigned refetches;
-    int unsigned lines_taken;
+    int unsigned wide_beside_narrow [2];
+    int          lines_taken;
     int unsigned drops;
     record_slot_t records[$];
     longint      fetch_stop_from;
@@ -273,6 +284,7 @@ package bpe_model_pkg;
       edge_no = 0;
       errors = 0;
       refetches = 0;
+      wide_beside_narrow = '{0, 0};
       lines_taken = 0;
       drops = 0;
       printed = 0;
@@ -348,10 +360,16 @@ package bpe_model_pkg;
         tag_mask[t] = 0;
         tag_state[t] = TagNormal;
         tag_drop_edge[t] = Never;
+        tag_decide_edge[t] = -Never;
+        tag_line[t] = 0;
+        tag_line_refetch[t] = 0;
+        tag_line_id[t] = 0;
         open_popped[t] = 0;
         open_clear[t] = 0;
       end
       dropped_clear = 0;
+      deciding.delete();
+      line_serial = 0;
       records.delete();
       record_retired.delete();
       record_open = 0;
@@ -574,11 +592,11 @@ package bpe_model_pkg;
         if (entries.size() > 0) pop_entry();
       open_popped[t] = 0;
       tag_state[t] = TagDropped;
-      tag_drop_edge[t] = tag_response_edge[t] + 1;
+      tag_drop_edge[t] = tag_decide_edge[t];
       drops++;
     endfunction
 
-    // Settle an open site line as taken: its tag was free after the response
+    // Settle an open site line as taken: its tag was free from its decision
     function void resolve_take(int t);
       foreach (entries[i])
         if (entries[i].tentative && entries[i].line_tag == t) entries[i].tentative = 0;
@@ -591,19 +609,20 @@ package bpe_model_pkg;
 
     // Settle open lines that no refetch follows
     // With no entry and no refetch in flight the compaction queue is empty, so
-    // a dropped line's refetch fits and goes out at the first edge with a
-    // credit, whatever FETCH_EN. An open line that three such edges pass
-    // without its refetch was taken, and a line known dropped fails the run.
+    // a dropped line's refetch fits and is on the port after the next edge
+    // when a credit is held, whatever FETCH_EN. An open line that three such
+    // edges pass without its refetch was taken, and a line known dropped fails
+    // the run.
     function void settle_idle();
       bit clear = entries.size() == 0 && credits_held() > 0;
       bit dropped = 0;
 
       for (int t = 0; t < TagCount; t++) begin
-        if (tag_state[t] == TagRefetched) clear = 0;
+        if (tag_state[t] == TagRefetched || (tag_state[t] == TagPredecode && tag_line_refetch[t])) clear = 0;
         if (tag_state[t] == TagDropped) dropped = 1;
       end
       dropped_clear = clear && dropped ? dropped_clear + 1 : 0;
-      if (dropped_clear == 4) fail("a dropped line is not refetched with an empty queue and a credit");
+      if (dropped_clear == 3) fail("a dropped line is not refetched with an empty queue and a credit");
       for (int t = 0; t < TagCount; t++) begin
         if (tag_state[t] != TagOpen) continue;
         open_clear[t] = clear ? open_clear[t] + 1 : 0;
@@ -632,37 +651,152 @@ package bpe_model_pkg;
       end
     endfunction
 
-    // Compaction room bounds for a site line sampled at this edge
-    // The design takes the line when popcount(mask) fits in 64 entries less the
-    // kept entries of earlier lines still in the compaction queue, the entries
-    // reserved by refetches in flight and those of the refetch that waits. An entry sampled less than
-    // StageDelay edges ago is surely in the queue, and so is every entry
-    // behind the first StagedMost not yet taken at the BTB port, since the
-    // staging buffer and its read path hold no more. Any entry not yet taken
-    // may be in the queue.
-    function int site_fate(int t);
-      int count = $countones(tag_mask[t]);
+    // Compaction room bounds for the site line decided at this edge
+    // The design takes the line when its kept entries fit in 64 less the kept
+    // entries of earlier lines that are still in the compaction queue after
+    // this edge, the masks of the refetches in flight and the mask of the
+    // dropped line that waits, the one with the lowest tag. An entry is surely
+    // in the queue when its line was sampled too late for a write at this edge,
+    // or when it lies behind the first StagedMost entries not taken at the BTB
+    // port, since the staging buffer and its read path hold no more. Any entry
+    // not yet taken may be in the queue. An open line counts in both ways in
+    // the upper bound, as kept entries and as the waiting line.
+    function int site_fate(int t, int kept, int taking);
       int queue_low = 0;
       int queue_high = 0;
-      int refetch_low = 0;
-      int refetch_high = 0;
+      int refetch = 0;
+      int wait_low = 0;
+      int wait_high = 0;
+      int wait_least = CompactionEntries;
+      bit wait_known = 0;
       int firm = 0;
+      int count;
+      int room_low;
+      int room_high;
 
-      foreach (entries[i]) begin
+      for (int i = taking; i < entries.size(); i++) begin
         if (!entries[i].tentative) begin
           if (entries[i].avail > edge_no || firm >= StagedMost) queue_low++;
           firm++;
         end
         queue_high++;
       end
+
+      // Refetches in flight, answered or not
       for (int u = 0; u < TagCount; u++) begin
-        if (tag_state[u] == TagRefetched && u != t) refetch_low += $countones(tag_mask[u]);
-        if ((tag_state[u] == TagDropped || tag_state[u] == TagOpen) && u != t) refetch_high += $countones(tag_mask[u]);
+        if (u == t) continue;
+        if (tag_state[u] == TagRefetched || (tag_state[u] == TagPredecode && tag_line_refetch[u]))
+          refetch += $countones(tag_mask[u]);
       end
-      refetch_high += refetch_low;
-      if (count <= CompactionEntries - queue_high - refetch_high) return 1;
-      if (count > CompactionEntries - queue_low - refetch_low) return 0;
+
+      // Waiting line, from the open lines below the lowest known drop
+      for (int u = 0; u < TagCount && !wait_known; u++) begin
+        if (u == t || (tag_state[u] != TagOpen && tag_state[u] != TagDropped)) continue;
+        count = $countones(tag_mask[u]);
+        if (count > wait_high) wait_high = count;
+        if (count < wait_least) wait_least = count;
+        wait_known = tag_state[u] == TagDropped;
+      end
+      if (wait_known) wait_low = wait_least;
+
+      room_low = CompactionEntries - queue_high - refetch - wait_high;
+      room_high = CompactionEntries - queue_low - refetch - wait_low;
+      if (room_low < 0) room_low = 0;
+      if (room_high < 0) room_high = 0;
+      if (kept <= room_low) return 1;
+      if (kept > room_high) return 0;
       return 2;
+    endfunction
+
+    // Take or drop the site lines sampled DecideDelay edges before this edge
+    // Called once the requests of the cycle before this edge are counted, so a
+    // refetch on the port after the edge before counts as in flight. Entries
+    // that the BTB takes at this edge have left the compaction queue.
+    function void decide_lines(port_sample_t s);
+      int taking = 0;
+
+      if (s.btb_valid[0] && s.btb_ready && !s.btb_busy) taking = s.btb_valid[1] ? 2 : 1;
+      if (taking > entries.size()) taking = entries.size();
+      while (deciding.size() > 0 && tag_response_edge[deciding[0]] + DecideDelay <= edge_no)
+        decide_line(deciding.pop_front(), taking);
+    endfunction
+
+    // Take or drop one line by its kept entries
+    // A refetch reserved its mask when it was issued, so it is always taken.
+    function void decide_line(int t, int taking);
+      bit [63:0] kept[$];
+      int        fate;
+      bit        tentative;
+
+      predecode_line(tag_addr[t], tag_mask[t], tag_line[t], kept);
+      fate = tag_line_refetch[t] ? 1 : site_fate(t, kept.size(), taking);
+      tag_decide_edge[t] = edge_no;
+      tag_line_refetch[t] = 0;
+      open_clear[t] = 0;
+      open_popped[t] = 0;
+      if (fate == 0) begin
+        drops++;
+        tag_state[t] = TagDropped;
+        tag_drop_edge[t] = edge_no;
+        return;
+      end
+
+      tentative = fate == 2;
+      line_serial++;
+      tag_line_id[t] = line_serial;
+      tag_state[t] = tentative ? TagOpen : TagNormal;
+      if (!tentative) begin
+        tag_held[t] = 0;
+        lines_taken++;
+      end
+      foreach (kept[i])
+        entries.push_back('{entry: kept[i], avail: tag_response_edge[t] + StageDelay, staged: -1, known: 0,
+                            tentative: tentative, line_tag: t, line_id: line_serial});
+    endfunction
+
+    // Check whether a site request fetches again a line that the model holds taken
+    // The tag still names that line and no descriptor due has its address, so
+    // the design dropped a line that the model saw taken, or dropped a refetch.
+    function bit is_taken_refetch(port_sample_t s);
+      bit [41:0] addr;
+      bit [15:0] mask;
+      int        t = s.req_tag;
+
+      if (!s.req_kind || tag_state[t] != TagNormal || tag_held[t] || !tag_kind[t] || tag_line_id[t] == 0) return 0;
+      if (s.req_addr != tag_addr[t]) return 0;
+      return !(next_site(addr, mask) && addr == s.req_addr);
+    endfunction
+
+    // Report a wrong drop and follow the design
+    // Later checks and the line count then stay meaningful.
+    function void take_wrong_refetch(port_sample_t s);
+      int t = s.req_tag;
+      int removed_written = 0;
+      int written = int'(write_index - head_index);
+
+      fail($sformatf("site line %h of tag %0d, held taken since its decision at edge %0d, is fetched again", s.req_addr, t,
+                     tag_decide_edge[t]));
+      for (int i = entries.size() - 1; i >= 0; i--) begin
+        if (entries[i].line_id == tag_line_id[t]) begin
+          if (i < written) removed_written++;
+          entries.delete(i);
+        end
+      end
+      write_index -= removed_written;
+      lines_taken--;
+      drops++;
+      refetches++;
+      counts.site_req++;
+      tag_held[t] = 1;
+      tag_state[t] = TagRefetched;
+    endfunction
+
+    // Count refetches whose mask is wider than that of the site line last
+    // requested with the other tag of its pair, by the parity of its own tag
+    function void count_refetch_beside(int t);
+      int other = t ^ 1;
+
+      if (tag_kind[other] && $countones(tag_mask[other]) < $countones(tag_mask[t])) wide_beside_narrow[t % 2]++;
     endfunction
 
     // Checks of the cycle after edge k-1
@@ -676,31 +810,49 @@ package bpe_model_pkg;
       credits_usable--;
 
       // A refetch repeats the request of a dropped site line with its tag, and
-      // does not wait for FETCH_EN
+      // does not wait for FETCH_EN. The line waits from its decision edge, so
+      // its refetch is on the port after the next edge at the earliest.
       if (is_refetch(s)) begin
         if (tag_state[s.req_tag] == TagOpen) resolve_drop(s.req_tag);
+        count_refetch_beside(s.req_tag);
+        if (edge_no - 1 <= tag_drop_edge[s.req_tag])
+          fail($sformatf("refetch of line %h on the port after edge %0d, its drop was decided at edge %0d", s.req_addr,
+                         edge_no - 1, tag_drop_edge[s.req_tag]));
         tag_state[s.req_tag] = TagRefetched;
         counts.site_req++;
         refetches++;
         return;
       end
+      if (is_taken_refetch(s)) begin
+        take_wrong_refetch(s);
+        return;
+      end
       request_edges.push_back(edge_no - 1);
       if (request_edges.size() > 16) void'(request_edges.pop_front());
       if (edge_no - 1 >= fetch_stop_from) fail("L2 request with FETCH_EN 0");
+
       // No new site request follows a drop until the refetch is out, so one on
-      // the port after edge r+2 or later shows an open line sampled at edge r
+      // the port after edge d+1 or later shows an open line decided at edge d
       // taken.
       for (int t = 0; t < TagCount; t++) begin
-        if (s.req_kind && tag_state[t] == TagOpen && tag_response_edge[t] + 2 <= edge_no - 1) resolve_take(t);
+        if (s.req_kind && tag_state[t] == TagOpen && tag_decide_edge[t] + 1 <= edge_no - 1) resolve_take(t);
         if (s.req_kind && tag_state[t] == TagDropped && edge_no - 1 >= tag_drop_edge[t] + 1)
           fail($sformatf("site request %h while the line %h of tag %0d, dropped at edge %0d, waits for its refetch",
                          s.req_addr, tag_addr[t], t, tag_drop_edge[t]));
       end
+
+      // Check the tag of a new request
+      // A record response sampled at edge r frees its tag for a request on the
+      // port after edge r+2, and so does a site line taken at its decision edge
+      // r+2, whose tag the design can hand to a request in that same cycle.
       if (tag_state[s.req_tag] == TagOpen) resolve_take(s.req_tag);
-      if (tag_state[s.req_tag] != TagNormal)
+      if (tag_state[s.req_tag] == TagDropped)
         fail($sformatf("L2 request %h with tag %0d, whose dropped line %h waits for its refetch", s.req_addr, s.req_tag,
                        tag_addr[s.req_tag]));
       if (tag_held[s.req_tag]) fail($sformatf("L2 request reuses held tag %0d", s.req_tag));
+      else if (edge_no - 1 < tag_response_edge[s.req_tag] + ReuseDelay)
+        fail($sformatf("L2 request on the port after edge %0d reuses tag %0d, whose response was sampled at edge %0d",
+                       edge_no - 1, s.req_tag, tag_response_edge[s.req_tag]));
       tag_held[s.req_tag] = 1;
       tag_kind[s.req_tag] = s.req_kind;
       tag_addr[s.req_tag] = s.req_addr;
@@ -978,14 +1130,11 @@ package bpe_model_pkg;
     endfunction
 
     function void take_response(port_sample_t s);
-      bit [63:0] kept[$];
-      int        index;
-
-      int        fate;
-      bit        tentative;
+      int index;
 
       if (!s.rsp_valid) return;
-      if (!tag_held[s.rsp_tag] || tag_state[s.rsp_tag] == TagOpen || tag_state[s.rsp_tag] == TagDropped) begin
+      if (!tag_held[s.rsp_tag] || tag_state[s.rsp_tag] == TagPredecode || tag_state[s.rsp_tag] == TagOpen
+          || tag_state[s.rsp_tag] == TagDropped) begin
         fail($sformatf("L2 response with tag %0d not held", s.rsp_tag));
         return;
       end
@@ -1003,24 +1152,11 @@ package bpe_model_pkg;
         records[index].line = s.rsp_data;
         retire_records();
       end else begin
-        // A refetch's response is always taken; another site line by the room
-        fate = (tag_state[s.rsp_tag] == TagRefetched) ? 1 : site_fate(s.rsp_tag);
-        if (fate == 0) begin
-          drops++;
-          tag_state[s.rsp_tag] = TagDropped;
-          tag_drop_edge[s.rsp_tag] = edge_no + 1;
-          return;
-        end
-        tentative = (fate == 2);
-        tag_state[s.rsp_tag] = tentative ? TagOpen : TagNormal;
-        if (!tentative) begin
-          tag_held[s.rsp_tag] = 0;
-          lines_taken++;
-        end
-        predecode_line(tag_addr[s.rsp_tag], tag_mask[s.rsp_tag], s.rsp_data, kept);
-        foreach (kept[i])
-          entries.push_back('{entry: kept[i], avail: edge_no + StageDelay, staged: -1, known: 0, tentative: tentative,
-                              line_tag: s.rsp_tag});
+        // Hold every site line in predecode until its decision
+        tag_line_refetch[s.rsp_tag] = tag_state[s.rsp_tag] == TagRefetched;
+        tag_state[s.rsp_tag] = TagPredecode;
+        tag_line[s.rsp_tag] = s.rsp_data;
+        deciding.push_back(s.rsp_tag);
       end
     endfunction
 
@@ -1106,7 +1242,8 @@ package bpe_model_pkg;
       int held = 0;
 
       for (int t = 0; t < TagCount; t++)
-        if (tag_state[t] == TagRefetched) held += $countones(tag_mask[t]);
+        if (tag_state[t] == TagRefetched || (tag_state[t] == TagPredecode && tag_line_refetch[t]))
+          held += $countones(tag_mask[t]);
       foreach (entries[i])
         if (!entries[i].tentative && entries[i].avail > edge_no) held++;
       if (held > reserve_most) reserve_most = held;
@@ -1184,6 +1321,7 @@ package bpe_model_pkg;
           check_events(s);
           popped_decided = -Never;
           check_request(s);
+          decide_lines(s);
           check_record_latency(s);
           check_ready(s);
           check_output(s);

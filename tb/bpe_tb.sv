@@ -174,6 +174,9 @@ module bpe_tb;
   // Site line content
   int site_dense;
   int rate_mask_bits;
+  int mask_turns;
+  bit rate_burst;
+  int burst_sequence;
 
   // Pick the first count slots of a random order of the sixteen
   // A line's first two picks hold its branches and its first rate_mask_bits
@@ -209,7 +212,11 @@ module bpe_tb;
     kind = site_dense ? int'(h[15:0] % 12) : int'(h[3:0]);
 
     // Kinds 0 to 11 are branches, 12 to 15 decode to no branch
-    if (rate_mask_bits > 0) begin
+    // A burst site line holds 16 branches when its address bit 0 is set, and
+    // none otherwise.
+    if (rate_burst) begin
+      kind = line_addr[0] ? int'(h[15:0] % 12) : 12 + int'(h[1:0]);
+    end else if (rate_mask_bits > 0) begin
       branches = rate_slots(line_addr, 2);
       kind = branches[slot] ? int'(h[15:0] % 12) : 12 + int'(h[1:0]);
     end
@@ -260,6 +267,15 @@ module bpe_tb;
       tb_fail($sformatf("site line %h has mask %h and %0d branches, %0d of them masked", line_addr, mask, held, kept));
   endfunction
 
+  // Check that a site line of the burst profile holds 16 branches or none
+  function automatic void burst_kept_check(bit [41:0] line_addr);
+    int held = 0;
+
+    for (int s = 0; s < 16; s++) held += slot_is_branch(line_addr, s);
+    if (held != (line_addr[0] ? 16 : 0))
+      tb_fail($sformatf("burst site line %h holds %0d branches", line_addr, held));
+  endfunction
+
   // Record line content
   int record_sites;
   int kept_min;
@@ -292,7 +308,14 @@ module bpe_tb;
       extra = below(state, extra_max + 1);
       start = below(state, 16);
       mask = 0;
-      if (rate_mask_bits > 0) begin
+      if (rate_burst) begin
+        // Make the first four sites of one record in four the dense lines
+        site[0] = key[1:0] == 2'd0 && d < 4;
+        mask = 16'hFFFF;
+      end else if (mask_turns > 0) begin
+        // Give every other descriptor all 16 slots and the rest one slot
+        mask = (d % 2 == mask_turns - 1) ? 16'hFFFF : 16'(1 << start);
+      end else if (rate_mask_bits > 0) begin
         mask = rate_slots(site, rate_mask_bits);
       end else begin
         for (int i = 0; i < 16; i++) begin
@@ -383,6 +406,10 @@ module bpe_tb;
     bit [41:0] key;
     if (stream_recent.size() == 0 || below(rng_decode, 100) < stream_new_percent) begin
       key = 42'(next_random(rng_decode));
+      if (rate_burst) begin
+        key[1:0] = 2'(burst_sequence);
+        burst_sequence++;
+      end
       stream_recent.push_back(key);
       if (stream_recent.size() > 32) void'(stream_recent.pop_front());
       return key;
@@ -582,8 +609,8 @@ module bpe_tb;
   // Model and window counts
   int unsigned window_edges;
   int unsigned window_events;
-  int unsigned window_sites;
-  int unsigned taken_before;
+  int          window_sites;
+  int          taken_before;
   int unsigned window_records;
   bit          window_open;
   int          window_free_min;
@@ -621,11 +648,12 @@ module bpe_tb;
     model = model.survivor();
 
     // Site lines are counted as the model learns that they were taken into
-    // predecode; a dropped line is counted when its refetch is taken.
+    // predecode; a dropped line is counted when its refetch is taken. A line
+    // that the model took and the design fetches again is taken back off.
     if (window_open) begin
       window_edges++;
       window_events += evt_hint_new + evt_hint_dup;
-      if (model.lines_taken > taken_before) window_sites += model.lines_taken - taken_before;
+      window_sites += model.lines_taken - taken_before;
       if (rst_core_n && l2_rsp_valid && !l2_rsp_site) window_records++;
       if (model.free_entries() < window_free_min) window_free_min = model.free_entries();
     end
@@ -1609,6 +1637,68 @@ module bpe_tb;
     cfg_write(RegCtrl, 1);
     drain();
     rate_mask_bits = 0;
+    run_btb_mask_turns();
+  endtask
+
+  // Refetches of wide masks beside narrow ones
+  // Descriptors give all 16 slots and one slot in turn, and every slot holds a
+  // branch, so lines that follow each other keep 16 and one branch and often
+  // hold neighbouring tags. With the BTB busy, lines of 16 fill the compaction
+  // queue faster than it moves into staging, and lines are dropped while the
+  // queue is nearly full. The room kept for the waiting refetch then decides
+  // which later lines fit, and the refetch must wait for the room of its own
+  // mask. The BTB is then freed for one to four edges at a time, so the queue
+  // gains a little room in each free run and nothing drains between them.
+  task automatic run_btb_mask_turns();
+    bit [41:0] keys[$];
+    int unsigned refetches_before;
+    int unsigned drops_before;
+    int unsigned beside_before [2];
+    int waited;
+
+    site_dense = 1;
+    set_profile(8, 0, 0, 0, 0, 0);
+    beside_before = model.wide_beside_narrow;
+    for (int phase = 0; phase < 2; phase++) begin
+      mask_turns = 1 + phase;
+      l2_latency_min = 10 + 3 * phase;
+      l2_latency_max = 10 + 3 * phase;
+      $display("[%0d] btb: masks of %s in turn, L2 latency %0d, BTB busy", core_edge,
+               phase == 0 ? "16 and one slot" : "one and 16 slots", l2_latency_min);
+      refetches_before = model.refetches;
+      drops_before = model.drops;
+      btb_mode = BtbBusy;
+      keys.delete();
+      for (int i = 0; i < 12; i++) keys.push_back(fresh_key());
+      push_keys(keys);
+      waited = 0;
+      while (model.drops == drops_before && waited < 1000) begin
+        wait_core(1);
+        waited++;
+      end
+      wait_core(40);
+      $display("[%0d] btb: %0d lines dropped, %0d entries waiting, BTB freed in short runs", core_edge,
+               model.drops - drops_before, model.entries.size());
+      for (int run = 0; run < 12; run++) begin
+        btb_mode = BtbFree;
+        wait_core(1 + run % 4);
+        btb_mode = BtbBusy;
+        wait_core(20);
+      end
+      btb_mode = BtbFree;
+      drain();
+      $display("[%0d] btb: %0d refetches", core_edge, model.refetches - refetches_before);
+    end
+
+    // Check that both tag parities saw a refetch wider than its pair
+    $display("[%0d] btb: %0d refetches on an even tag and %0d on an odd tag wider than the line on the other tag of the pair",
+             core_edge, model.wide_beside_narrow[0] - beside_before[0], model.wide_beside_narrow[1] - beside_before[1]);
+    if (model.wide_beside_narrow[0] == beside_before[0] || model.wide_beside_narrow[1] == beside_before[1])
+      tb_fail("no refetch wider than the line on the other tag of its pair, on one tag parity");
+    mask_turns = 0;
+    site_dense = 0;
+    l2_latency_min = 10;
+    l2_latency_max = 10;
   endtask
 
   task automatic run_sparse();
@@ -1695,14 +1785,27 @@ module bpe_tb;
   // Each case brings the engine up, streams full beats of new hints and answers
   // every request in order after a fixed tag round trip, with credits topped up
   // to 63 and the BTB free. The rate counts site lines per 1000 cycles without
-  // a record response.
-  task automatic line_rate_case(int bits, int round_trip, int stall, output int rate);
+  // a record response. A burst case gives every site a mask of 16 slots and
+  // sends four lines of 16 kept branches and then 28 lines of none, repeated.
+  task automatic line_rate_case(int bits, int round_trip, int stall, bit burst, output int rate);
     int lines;
     int cycles;
     int records;
+    int drops;
+    string profile;
 
-    rate_mask_bits = bits;
-    for (int i = 0; i < 64; i++) line_kept_check(42'(next_random(rng_test)));
+    rate_mask_bits = burst ? 0 : bits;
+    rate_burst = burst;
+
+    // Drop the beats made for the last case, so that the first record after
+    // the reset opens a burst and every later record keeps the pattern
+    if (burst) beats.delete();
+    burst_sequence = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (burst) burst_kept_check(42'(next_random(rng_test)));
+      else line_kept_check(42'(next_random(rng_test)));
+    end
+    profile = burst ? "bursts of 4 lines of 16 kept and 28 of none" : $sformatf("mask bits %0d", bits);
 
     // Set the responder one edge short of the round trip
     // Its latency counts from the edge that samples the request, one edge after
@@ -1720,17 +1823,18 @@ module bpe_tb;
       btb_mode = BtbFree;
       wait_core(500);
     end
+    drops = model.drops;
     measure_window(3000);
     lines = window_sites;
     cycles = window_edges;
     records = window_records;
     rate = lines * 1000 / (cycles - records);
-    $display("[%0d] line rate: mask bits %0d, round trip %0d, BTB stall %0d, %0d cycles, %0d site lines, %0d record response cycles, %0d lines per 1000 cycles (%.2f), %0d refetches so far",
-             core_edge, bits, round_trip, stall, cycles, lines, records, rate, 1000.0 * lines / (cycles - records),
-             model.refetches);
+    $display("[%0d] line rate: %s, round trip %0d, BTB stall %0d, %0d cycles, %0d site lines, %0d record response cycles, %0d lines per 1000 cycles (%.2f), %0d drops in the window, %0d refetches so far",
+             core_edge, profile, round_trip, stall, cycles, lines, records, rate, 1000.0 * lines / (cycles - records),
+             model.drops - drops, model.refetches);
     if (lines < cycles - records)
-      tb_fail($sformatf("line rate %.2f per 1000 cycles with %0d mask bits at round trip %0d, below 1000", 1000.0 * lines / (cycles - records),
-                        bits, round_trip));
+      tb_fail($sformatf("line rate %.2f per 1000 cycles with %s at round trip %0d, below 1000", 1000.0 * lines / (cycles - records),
+                        profile, round_trip));
   endtask
 
   // Line rate of the workload's window, when the run had one
@@ -1742,8 +1846,8 @@ module bpe_tb;
     int rate;
     int lowest;
 
-    // Allow seventeen cases of about 3700 cycles, one stall and the drain of the last
-    watchdog_edges = core_edge + 17 * 4000 + 1000 + 20000;
+    // Allow eighteen cases of about 3700 cycles, one stall and the drain of the last
+    watchdog_edges = core_edge + 18 * 4000 + 1000 + 20000;
     set_profile(8, 0, 0, 0, 0, 0);
     l2_record_latency = -1;
     l2_shuffle = 0;
@@ -1760,11 +1864,13 @@ module bpe_tb;
     lowest = 1 << 30;
     foreach (round_trips[t]) begin
       foreach (mask_bits[n]) begin
-        line_rate_case(mask_bits[n], round_trips[t], 0, rate);
+        line_rate_case(mask_bits[n], round_trips[t], 0, 0, rate);
         if (rate < lowest) lowest = rate;
       end
     end
-    line_rate_case(16, 14, 400, rate);
+    line_rate_case(16, 14, 400, 0, rate);
+    if (rate < lowest) lowest = rate;
+    line_rate_case(16, 14, 0, 1, rate);
     if (rate < lowest) lowest = rate;
 
     // Drain the last case, then return to the usual content
@@ -1773,6 +1879,7 @@ module bpe_tb;
     drain();
     check_all_counters();
     rate_mask_bits = 0;
+    rate_burst = 0;
     l2_credit_initial = 16;
     l2_latency_min = 10;
     l2_latency_max = 10;
@@ -2266,6 +2373,9 @@ module bpe_tb;
     seed = 1;
     site_dense = 0;
     rate_mask_bits = 0;
+    mask_turns = 0;
+    rate_burst = 0;
+    burst_sequence = 0;
     set_profile(8, 1, 3, 1, 0, 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
