@@ -12,8 +12,7 @@ RTL, the patch script and the released databases. Rows R22 to R25 came from
 a review of the site fetch change (compaction room checked when a line
 arrives, dropped lines refetched), by a cycle model of the specification's
 rules and a port-level bench of the RTL, and rows R26 to R28 from a second
-review of the changed RTL. No requirement was eased. R26 is open: its fix is
-not in the RTL.
+review of the changed RTL. No requirement was eased.
 
 The bench runs are named by their plus-arguments (``+test=NAME``) and are
 described in ``doc/verification.rst``.
@@ -266,16 +265,18 @@ described in ``doc/verification.rst``.
    * - R26
      - Masks of 16 slots, BTB free, tag round trip 14: four lines of 16 kept
        branches and then 28 lines of none, repeated (two kept branches a line
-       on average), give 0.35 site lines a cycle, because every line in
-       flight behind a drop is charged its whole mask, is dropped too, and
-       waits for refetches of which at most four fit at once.
-     - Moderate (open)
-     - Not made. The proposed fix takes a new line by its kept branches,
-       decoded from the registered line in the response cycle, which puts
-       the keep decode, a 16-bit count and a compare on the response
-       path; a prototype gave 0.889, the bus bound, on the same pattern.
-       The specification states the loss.
-     - Open; not in the bench
+       on average), gave 0.35 site lines a cycle, because every line in
+       flight behind a drop was charged its whole mask, was dropped too, and
+       waited for refetches of which at most four fit at once.
+     - Moderate
+     - Every site line enters predecode, and the fetch tracker takes or drops
+       it in the next cycle by its registered kept count, so the keep decode
+       stays off the response path. The reservation counts kept entries, and
+       a new request reuses the tag of the line being taken when no other
+       tag is free, which keeps the tag round trip. The pattern gives 1000
+       lines per 1000 cycles without record responses (367 on the previous
+       RTL).
+     - ``+test=workload`` (burst case of the line rate)
    * - R27
      - The plan said that 64 entries hold five lines of 16 kept branches in a
        row; the fifth is dropped, because the first staging write comes at
@@ -287,7 +288,7 @@ described in ``doc/verification.rst``.
      - The specification did not tie a refetch's room check, nor the start of
        the waiting line's count, to an edge.
      - Minor
-     - Both are stated: a refetch on the port after edge e+1 is checked with
-       the line sampled at edge e, and a line dropped at edge r counts from
-       the line sampled at edge r+1.
+     - Both are stated: a refetch on the port after edge e is checked
+       beside the line taken at edge e, and a line dropped at edge d counts
+       for the line taken at edge d+1.
      - ``doc/interface.rst``, compaction room and refetch

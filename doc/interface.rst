@@ -331,12 +331,14 @@ signal. The L2 samples the request at the edge that ends that cycle.
   credit and a request in one cycle are both counted. A credit sampled at
   edge k can be used by a request that appears after edge k+1 at the
   earliest.
-* Tags. The engine has 16 tags, shared by both kinds. A tag is held from its
-  request until the edge that samples its response, and the tag of a dropped
-  site line until the edge that samples the response of its refetch. A tag
-  whose response is sampled at edge r, and not dropped, is free after edge
-  r+1, so a request on the port after edge r+2 is the first that can use it
-  again. Which free tag is chosen is free.
+* Tags. The engine has 16 tags, shared by both kinds. A record tag is held
+  from its request until the edge that samples its response. A site tag is
+  held until the edge that takes its line, two edges after the edge that
+  samples the response (see compaction room below), and the tag of a dropped
+  line until the edge that takes the line of its refetch. For both kinds, a
+  tag whose response is sampled at edge r, and whose line is not dropped,
+  can be used by a request on the port after edge r+2. Which free tag is
+  chosen is free.
 * Kinds. Record and site requests share the port. Each kind leaves in its own
   order (record requests in hint queue order, site requests in descriptor
   order); how the two kinds interleave is free. Site requests of one record
@@ -345,9 +347,10 @@ signal. The L2 samples the request at the edge that ends that cycle.
 * Responses. The L2 answers each request once, in any order, with a
   ``l2_rsp_valid`` cycle carrying the request's tag. Responses are never
   back-pressured, and none is lost: a record request holds its record buffer
-  from issue, and a site line that finds no room in the compaction queue is
-  dropped and fetched again. A response with a tag that is not held is a
-  protocol error, and the engine's behaviour is then undefined.
+  from issue, and a site line whose kept branches find no room in the
+  compaction queue is dropped and fetched again. A response with a tag that
+  is not held is a protocol error, and the engine's behaviour is then
+  undefined.
 * A record response fills the record buffer reserved for it. Records are
   unpacked in the order of their requests, whatever order their responses
   arrive in, and the descriptors of a record are handled in index order, one
@@ -357,33 +360,38 @@ signal. The L2 samples the request at the edge that ends that cycle.
   ``l2_req_kind`` 1 and ``l2_req_addr`` equal to the descriptor's line
   address.
 * A site request is issued when the engine holds a credit and a free tag,
-  ``CTRL.FETCH_EN`` is 1 and no dropped line waits for its refetch. It
-  reserves no room.
-* Compaction room. A site line sampled at edge r is taken into predecode
-  when popcount(mask) entries fit in the compaction queue's 64 beside: the
-  kept branches of lines sampled at edge r-1 or earlier, refetches included,
-  that are not written into the staging buffer at edge r or earlier;
-  popcount(mask) of every refetch that is on the port after edge r or
-  earlier and sampled at edge r or later; and popcount(mask) of the dropped
-  line that waits for its refetch, if any (the one with the lowest tag),
-  from the line sampled at edge r+1 on when that line was dropped at edge
-  r. The
-  unkept slots of a line sampled at edge r-1 are thus free for the line
-  sampled at edge r, and an entry written into the staging buffer at edge w
-  for a line sampled at edge w or later. A refetch's response is always
-  taken.
+  ``CTRL.FETCH_EN`` is 1 and no dropped line waits for its refetch. The tag
+  of a line taken at the edge that puts the request on the port counts as
+  free. A site request reserves no room.
+* Compaction room. Every site line sampled at edge r enters predecode, and
+  at edge r+2 it is taken or dropped by its kept branches k (the masked
+  slots that hold a branch). It is taken when k entries fit in the
+  compaction queue's 64 beside: the kept branches of lines taken at edge r+1
+  or earlier that are not written into the staging buffer at edge r+2 or
+  earlier; popcount(mask) of every refetch that is on the port after edge
+  r+1 or earlier and whose line is not taken at edge r+1 or earlier; and
+  popcount(mask) of the dropped line that waits for its refetch, if any (the
+  one with the lowest tag), when that line was dropped at edge r+1 or
+  earlier. A line with no kept branch is always taken. So an entry written
+  into the staging buffer at edge w is free for the line taken at edge w,
+  and a taken line holds its k entries from the edge that takes it until
+  they are written into the staging buffer. A refetch's line is always
+  taken, and its popcount(mask) entries are held from the edge after which
+  the refetch is on the port until that line is taken, when its k entries
+  replace them.
 * Refetch. A site line that is not taken is dropped: none of its slots is
   kept, and its tag stays held. A refetch is a site request with that tag
   and the line's address. The dropped line with the lowest tag is refetched
   first, ahead of any new request, when the engine holds a credit and its
-  popcount(mask) entries fit beside the other counts above, with the room
-  returned in that cycle: a refetch on the port after edge e+1 is checked
-  against the counts that apply to a line sampled at edge e, and that line
-  is checked beside it. A refetch completes a request already made, so it
-  does not wait for ``CTRL.FETCH_EN``. A line dropped at edge r can be
-  refetched by a request on the port after edge r+2 at the earliest, and no
-  new site request is on the port after edge r+2 or later until every
-  dropped line is refetched; record requests go on.
+  popcount(mask) entries fit beside the first two counts above: a refetch
+  on the port after edge e is checked against the counts that apply to the
+  line taken at edge e, and that line is checked beside it. So an entry
+  written into the staging buffer at edge e is free for a refetch on the
+  port after edge e. A refetch completes a request already made, so it does
+  not wait for ``CTRL.FETCH_EN``. A line dropped at edge d can be refetched
+  by a request on the port after edge d+1 at the earliest, and no new site
+  request is on the port after edge d+1 or later until every dropped line
+  is refetched; record requests go on.
 
 Throughput bounds:
 
@@ -395,25 +403,24 @@ Throughput bounds:
   cycle.
 * A line is dropped only when kept branches or refetches fill the
   compaction queue, which happens only after lines have kept more than four
-  branches a cycle or while the staging buffer has no room. With lines of at
-  most four kept branches and staging room, site lines enter predecode at
-  one a cycle for any mask and any tag round trip of up to 14 cycles. Lines
-  with k kept branches, k more than four, pass at 4/k lines a cycle at most.
-  After drops, new site requests wait until every dropped line is refetched,
-  and lines in flight are charged their whole mask, so with wide masks the
-  rate falls for several round trips after each burst of lines of many kept
-  branches, even where the average is two a line.
+  branches a cycle for long enough to fill it, or while the staging buffer
+  has no room. With lines of at most four kept branches and staging room,
+  site lines enter predecode at one a cycle for any mask and any tag round
+  trip of up to 14 cycles. Lines with k kept branches, k more than four,
+  pass at 4/k lines a cycle at most. After drops, new site requests wait
+  until every dropped line is refetched.
 * The engine has three record buffers, so record fetches run ahead of site
   fetches by up to two records.
 
 Predecode and insertion order
 -----------------------------
 
-A site line response that is taken (see the compaction room rule of the L2
-ports) enters predecode in the cycle after the edge that samples it. The
-kept slots of a line become BTB entries, and entries leave in the order
-their site lines were taken, and in slot order within a line; a dropped
-line's entries come from its refetch. Record lines are never predecoded.
+Every site line response enters predecode in the cycle after the edge that
+samples it. The kept slots of a taken line (see the compaction room rule of
+the L2 ports) become BTB entries, and entries leave in the order their site
+lines were taken, and in slot order within a line. A dropped line's slots
+are discarded, and its entries come from its refetch. Record lines are never
+predecoded.
 
 Up to four entries a cycle move from the compaction queue into the staging
 buffer, two rows of two entries, one row to each bank. At an edge, four
@@ -580,9 +587,11 @@ counter, STATUS or CREDITS returns the fields as they stand after the
 ``clk_core`` edge before the ``clk_cfg`` edge that registers the data.
 STATUS counts a held hint queue entry from its decision edge until the edge
 after which its record request is on the port, and a tag from the edge after
-which its request is on the port until edge r+1, when its response is sampled
-at edge r (for a dropped site line, the response of its refetch). CREDITS counts a credit sampled at edge k from edge k+1 until the
-edge after which the request that uses it is on the port. An access to a
+which its request is on the port until edge r+1 for a record response
+sampled at edge r, and until edge r+2 for a site line sampled at edge r and
+taken (for a dropped line, the line of its refetch). CREDITS counts a credit
+sampled at edge k from edge k+1 until the edge after which the request that
+uses it is on the port. An access to a
 register marked core, a SLVERR write to one included, waits while the
 registered core reset is active (see `Resets`_). An access that completes at
 the first edge that samples ``rst_core_n`` low returns the values from before

@@ -62,10 +62,10 @@ Wrappers           ``bpe_sram_2p_128x64``,    Macro wrapper and clock gate wrapp
                    ``bpe_clock_gate``
 =================  =========================  ==================================================  ==========
 
-Insertion order is the order in which site lines are taken into predecode,
-and slot order within a line. A line that finds no room in the compaction
-queue is dropped and fetched again, and its entries follow those of the
-lines taken before its refetch.
+Insertion order is the order in which site lines are taken, one cycle after
+predecode, and slot order within a line. A line whose kept branches find no
+room in the compaction queue is dropped and fetched again, and its entries
+follow those of the lines taken before its refetch.
 
 Memories
 --------
@@ -138,32 +138,36 @@ Three buffers cover a hold time of up to 27 cycles, so they keep up for every
 round trip at which the tags allow full rate.
 
 *Compaction queue.* The queue writes up to four entries into staging a
-cycle. Its 64 entries hold four lines of 16 kept branches (4 x 16 = 64): the
-first staging write comes at the edge that samples the fifth such line, so
-a fifth in a row is dropped. Room is not reserved at issue, because a mask
-selects slots whether they hold branches or not: a reservation of
-popcount(mask) for each site fetch in flight would need 16 x 16 entries at
-full rate with masks of 16 slots. Instead a site line is taken into
-predecode when its mask fits beside the kept branches that still wait in the
-queue. The unkept slots of a line are free for the next line, and the room
-of an entry written into staging for the line sampled at that edge
-(``doc/interface.rst``, compaction room). Lines of at most four kept
-branches leave the queue as fast as they arrive while staging has room, so
-the queue then holds a few entries and no line is dropped, whatever its
-mask. A line that does not fit, which happens only after lines have kept
-more than four branches a cycle or while staging is full, is dropped and
-fetched again under its tag; the refetch reserves its mask's entries at
-issue and is always taken, the room that it waits for is kept from new
-lines, and no new site request is made until every dropped line is
-refetched. So no entry is lost and every dropped line is fetched again. The
-lines in flight behind a drop are charged their whole mask as they arrive,
-and with wide masks most of them are dropped too; their refetches, up to
-four of masks of 16 slots at once, take the time of several round trips.
-Bursts of lines of many kept branches that repeat therefore lower the line
-rate even where the average is two kept branches a line: four lines of 16
-kept branches and then 28 of none, repeated, with masks of 16 slots, give
-0.35 lines a cycle (design review R26). Taking a new line by its kept
-branches instead of its mask would remove that loss.
+cycle. Its 64 entries hold four lines of 16 kept branches (4 x 16 = 64). A
+fifth such line in a row is dropped, because by the edge that takes it only
+12 entries of the first have been written into staging. Room is not
+reserved at issue, because a mask selects slots whether they hold branches
+or not: a reservation of popcount(mask) for each site fetch in flight would
+need 16 x 16 entries at full rate with masks of 16 slots. Nor is a line
+checked by its mask when it arrives, because every line in flight behind a
+burst of many kept branches would then be charged its whole mask and
+dropped. Instead every site line enters predecode, and in the next cycle it
+is taken when its kept branches fit beside those that still wait in the
+queue, or dropped (``doc/interface.rst``, compaction room). The check
+compares the registered kept count, so it adds nothing to the response
+path, and an entry written into staging at an edge is free for the line
+taken at that edge. Lines of at most four kept branches leave the queue as
+fast as they arrive while staging has room, so the queue then holds a few
+entries and no line is dropped, whatever its mask. A line that does not fit,
+which happens only after lines have kept more than four branches a cycle
+for long enough to fill the queue, or while staging is full, is dropped and
+fetched again under its tag. Its refetch reserves the mask's entries at
+issue and its line is always taken, the room that it waits for is kept from
+new lines, and no new site request is made until every dropped line is
+refetched. So no entry is lost and every dropped line is fetched again.
+Four lines of 16 kept branches and then 28 of none, repeated, with masks of
+16 slots and a round trip of 14 cycles, pass without a drop at one line a
+cycle without record responses (design review R26).
+
+The take decision costs one cycle of each site tag, which is held until its
+line is taken. To keep the tag round trip at the round trip plus two
+cycles, a new request reuses the tag of the line being taken when no other
+tag is free.
 
 Throughput
 ----------
