@@ -6,19 +6,19 @@ bpe,bench_insert_latency,2
 bpe,bench_lines_per_kcycle,1000
 bpe,bench_lines_with_records_per_kcycle,889
 bpe,bench_predecode_slots,16
-bpe,cell_area_um2,10414.5
+bpe,cell_area_um2,10388.3
 bpe,core_area_um2,21835
 bpe,die_area_um2,23322.2
 bpe,excepted_endpoints,0
 bpe,exceptions,1
-bpe,hold_slack_ns,0.008476
+bpe,hold_slack_ns,0.001408
 bpe,line_rate_per_kcycle,1000
 bpe,period_ns,1.176
-bpe,power_mw,74.6835
-bpe,setup_slack_ns,0.00563
-bpe,synth_cells,63000
-bpe,timed_endpoints,53098
-bpe,wire_length_um,463189
+bpe,power_mw,74.4983
+bpe,setup_slack_ns,0.012386
+bpe,synth_cells,61627
+bpe,timed_endpoints,53118
+bpe,wire_length_um,464796
 bpe_eco,bench_entries_per_kcycle,2000
 bpe_eco,bench_filter_latency,4
 bpe_eco,bench_hints_per_kcycle,1000
