@@ -6,9 +6,9 @@ each core. These notes give what you need to place it in the core, to connect
 its clocks, resets, scan and supplies, and to time it at the top. The ports
 and their behaviour are specified in ``doc/interface.rst``, and the floorplan
 and budgets in ``doc/plan.rst``. Every measured figure names its run, whose
-record is in ``runs/``. The delivered release is 1.2 (run r13), laid out
+record is in ``runs/``. The delivered release is 1.3 (run r14), laid out
 from its RTL. A figure named after an earlier run was measured on an earlier
-release and not again on release 1.2.
+release and not again on release 1.3.
 
 Views
 -----
@@ -64,18 +64,22 @@ block's 153 clock gates would have no clock. ``make handoff`` writes the
 corrected copies to ``build/handoff/liberty/``. Sign-off reads them the same
 way.
 
-The margins are thin. In run r13 the worst setup slack is +5.6 ps (SS,
-``func``) and the worst hold slack +8.5 ps (FF). Check setup and hold at the
-block's ports in your own timing, with your drivers and wires. In run r13
-the FF view session, which times the block without input drivers as the
-Liberty view is written, gave +1.5 ps of worst hold slack, against +8.5 ps
-with the assumed input drivers.
+The margins are thin. In run r14 the worst setup slack is +12.4 ps (SS,
+``func``) and the worst hold slack +1.4 ps (FF), on the path from
+``l2_req_credit`` to its register (``u_ctrl.credit_pulse_reg``). Check setup
+and hold at the block's ports in your own timing, with your drivers and
+wires. In run r14 the FF view session, which times the block without input
+drivers as the Liberty view is written, gave -6.0 ps of worst hold slack,
+against +1.4 ps with the assumed input drivers. So a driver of
+``l2_req_credit`` with a sharper edge than ``BUFx4f_ASAP7_75t_L``, launched
+at the reference register's edge, can miss hold by up to 6 ps, and the L2 side
+must then add that much delay to its minimum.
 
 The view comparison reads the netlist, the SDC of each mode and the SPEF of
 each corner into an OpenROAD session with only the kit's views, and compares
 its worst paths with sign-off's. Each SDC names one reference register per
 clock, chosen nearest the mean arrival over the three corners, while
-sign-off picks one for each corner. In run r13 all 72 paths are within 1 ps
+sign-off picks one for each corner. In run r14 all 72 paths are within 1 ps
 of sign-off. Release 1.1's views (run r11) missed by 2.22 ps on two paths,
 because the two registers' arrivals differed at SS, so a later layout can
 miss again.
@@ -98,7 +102,8 @@ South     M5     ``axi_`` (106), ``scan_`` (33),     145     x 4.332 to 129.612
                  each)
 ========  =====  ==================================  ======  ===========================
 
-The 974 signal pins were counted in the LEF of release 1.2 (run r13). Buses run in bit
+The 974 signal pins were counted in the LEF of release 1.3 (run r14), which
+equals release 1.2's. Buses run in bit
 order, from south to north on the west and east edges and from west to east
 on the north edge. No pin lies beside the keep-out (north edge east of
 107.136 um, east edge north of 139.320 um).
@@ -143,8 +148,8 @@ assume that the other side registers the signal at its own boundary or drives
 it from a register: decode takes ``dec_hint_ready`` into a flop, the
 performance monitor registers the event pulses, the reset controller drives
 the resets from flops, and the chip's scan routing gets the other half. The
-reference registers of release 1.2 are ``u_staging.rows_held[4]_reg`` for
-``clk_core`` and ``u_cfg.write_word[5]_reg`` for ``clk_cfg``. The register-file
+reference registers of release 1.3 are ``u_compact.packed_entry[673]_reg``
+for ``clk_core`` and ``u_cfg.write_word[5]_reg`` for ``clk_cfg``. The register-file
 macros need no budget from you, because none of their pins is a port.
 
 Clocks
@@ -160,7 +165,7 @@ block's constraints add that 20 ps to the uncertainty of the paths between
 the clocks, for setup and for hold. Both clocks enter on the south edge. In
 shift mode you drive both clocks at 5000 ps (200 MHz), in phase.
 
-The block's own trees were measured on the hand-off views of run r13
+The block's own trees were measured on the hand-off views of run r14
 (``make measure-clocks``: propagated clocks, extracted parasitics), and the
 port skew is sign-off's. Insertion delay is from the clock port to a
 register's clock pin.
@@ -169,13 +174,13 @@ register's clock pin.
 Clock       Corner  Sinks      Late (ps)        Early (ps)       Mean (ps)    Port skew
                                min to max       min to max                    (ps)
 ==========  ======  =========  ===============  ===============  ===========  ===========
-clk_core    SS      12,749     285.9 to 353.2   245.7 to 302.7   290.7        24.4
-clk_core    TT      12,749     212.9 to 274.0   185.4 to 235.5   219.8        19.3
-clk_core    FF      12,749     173.0 to 229.6   150.7 to 197.8   180.7        16.6
-clk_cfg     SS      69         309.8 to 317.8   271.8 to 276.2   293.6        3.4
-clk_cfg     TT      69         228.8 to 234.7   201.3 to 204.8   217.1        2.6
-clk_cfg     FF      69         181.8 to 186.8   160.3 to 163.5   172.8        2.3
-macros      SS      14 pins    284.9 to 302.0   247.6 to 261.9
+clk_core    SS      12,754     272.2 to 330.4   230.0 to 285.4   283.2        18.8
+clk_core    TT      12,754     203.0 to 252.0   172.2 to 218.0   212.8        17.5
+clk_core    FF      12,754     165.2 to 208.3   140.8 to 180.4   173.9        16.7
+clk_cfg     SS      69         312.5 to 323.3   274.5 to 281.3   297.9        4.4
+clk_cfg     TT      69         230.4 to 239.1   202.9 to 208.5   220.3        3.6
+clk_cfg     FF      69         182.9 to 190.4   161.4 to 166.5   175.5        3.3
+macros      SS      14 pins    287.9 to 304.0   249.7 to 262.9
 ==========  ======  =========  ===============  ===============  ===========  ===========
 
 Late and early arrivals carry the 5% derate. The mean is the mean of the
@@ -247,7 +252,8 @@ Chains   Ports             Clock       Flops   Scan budget at the port
          ``scan_out[15]``
 =======  ================  ==========  ======  ========================
 
-The 12,811 flops of release 1.2 (run r13) are every flop of the block, and the chain order is written
+The 12,816 flops of release 1.3 (run r14) are every flop of the block, and the
+chain order is written
 with the final database (``scan_chains.txt``). ``tests/scan_shift`` shifts a
 pattern through every chain of the final netlist.
 
@@ -258,17 +264,17 @@ func    0                   ``clk_core`` 1176 ps, ``clk_cfg`` 2352 ps
 shift   1                   both 5000 ps (200 MHz), in phase
 ======  ==================  ====================================================
 
-``scan_en`` reaches 12,964 pins (the SE pin of every flop and of the 153 clock
+``scan_en`` reaches 12,969 pins (the SE pin of every flop and of the 153 clock
 gates) through a buffer tree. Its arrival after the
 port, with ``scan_en`` released and launched at a ``clk_core`` edge on the
-hand-off views of run r13, is:
+hand-off views of run r14, is:
 
 ======  ==============  ==============  ==============================
 Corner  Earliest (ps)   Latest (ps)     Needed before a capture edge
 ======  ==============  ==============  ==============================
-SS      155.6           461.3           371.0 ps
-TT      107.1           367.5           308.4 ps
-FF      79.7            323.0           274.9 ps
+SS      120.7           416.4           332.2 ps
+TT      85.3            338.3           259.3 ps
+FF      66.2            305.9           244.4 ps
 ======  ==============  ==============  ==============================
 
 The last column is the time from the ``scan_en`` edge at the port to the
@@ -328,12 +334,12 @@ cell. Package drop lies outside this static budget.
 
 The analysis uses the block's power in the workload run at TT, with the
 specification's 2.5 mW added for each of the seven macros (17.5 mW in all).
-In run r13 the block drew 74.7 mW, and the drops at 0.7 V were as below:
+In run r14 the block drew 74.5 mW, and the drops at 0.7 V were as below:
 
 ====  ================  =======================================  ================
 Rail  Worst drop        Where                                    Margin to 3%
 ====  ================  =======================================  ================
-VDD   2.10% (14.7 mV)   ``u_dup_filter.u_filter_bank1.u_macro``  0.90% (6.3 mV)
+VDD   2.13% (14.9 mV)   ``macro_clock_buffer_5``                 0.87% (6.1 mV)
 VSS   1.74% (12.2 mV)   ``u_queue.u_hint_queue.u_macro``         1.26% (8.8 mV)
 ====  ================  =======================================  ================
 

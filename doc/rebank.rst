@@ -51,7 +51,7 @@ four cycles) does not pass through the staging buffer.
 Every bench run checks the content and order of each entry at the BTB port
 against the reference model, that no entry appears before its earliest edge,
 and the insertion latency. In the twelve runs of sign-off's bench check
-on the RTL of release 1.2 (run r13), the largest insertion latency was 2
+on the RTL of release 1.3 (run r14), the largest insertion latency was 2
 cycles and the largest filter latency 4, as the bench defines them (``doc/verification.rst``).
 The ``btb_stress`` run sends 320 lines into an empty buffer one at a time,
 which measures the latency at more than 300 rows through both banks and the
@@ -64,8 +64,8 @@ Cost
 
 Measured on the routed block of run r06, release 1.0 (sign-off's figures at
 SS for timing, at TT on the workload run for power). The staging buffer's
-RTL is the same in release 1.2, and these figures were not measured again on
-its layout (run r13):
+RTL is the same in release 1.3, and these figures were not measured again on
+its layout (run r14):
 
 ==========================  =========================================================
 Item                        Figure
@@ -97,5 +97,5 @@ of ``fakeram_256x128`` and removes its name from every list in the copy. It
 stops with an error if the kit has no view of that macro. ``make checks``
 runs ``flow/scripts/check_withdrawn.py`` over the platform copy (library
 lists, LEF, Liberty and Verilog), the stage results (netlists, DEF, GDS) and
-the hand-off views, the GDS among them. In run r13 it found the name in none of
+the hand-off views, the GDS among them. In run r14 it found the name in none of
 257 files.

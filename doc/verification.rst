@@ -511,26 +511,26 @@ and not by the bench.
 Results
 -------
 
-These sign-off checks were run on the RTL that decides a site line by its
-kept entries, with the bench as described here.
+These sign-off checks ran in the second pass of run r14 (release 1.3),
+``make signoff-checks SIGNOFF_ARGS=--release``, on the RTL that decides a
+site line by its kept entries, with the bench as described here.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Command
+   * - Check
      - Result
-   * - ``signoff run signoff/bpe.toml --only bench,coverage``
+   * - ``bench`` and ``coverage``
      - All twelve runs pass. Lines 99.6% (535 of 537) and branches 99.6%
        (246 of 247) are reached. The two lines left are the read of an
        address written in the same cycle in the macro model
        (``rtl/models/fakeregfile_128x64.sv`` line 29), on which the design
        must not depend.
-   * - ``signoff run signoff/bpe.toml --only faults``
+   * - ``faults``
      - All nine faults are caught (see `Filter off`_).
-   * - ``signoff run signoff/bpe.toml --only mutants``
-     - 29 of 30 and 19 of 20 caught, in the run before the wide and narrow
-       refetch case (see `Mutants`_).
+   * - ``mutants``
+     - 30 of 30 and 19 of 20 caught (see `Mutants`_).
 
 The bench figures of that run are ``lines_per_kcycle`` 1000,
 ``hints_per_kcycle`` 1000, ``entries_per_kcycle`` 2000,
@@ -614,18 +614,16 @@ new room check, and the third changes only its context.
      - A refetch waits for FETCH_EN
      - ``btb_stress``
 
-All nine are ``[[fault]]`` entries of ``signoff/bpe.toml``, and
-``signoff run signoff/bpe.toml --only faults`` caught each of them on this
-RTL. Sign-off names the first run that fails, and the last column comes from
+All nine are ``[[fault]]`` entries of ``signoff/bpe.toml``, and sign-off's
+``faults`` check caught each of them on this RTL in run r14. Sign-off names the first run that fails, and the last column comes from
 running all twelve runs on each faulty copy.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the bench must catch 26 and 14 of them. The latest run,
-``signoff run signoff/bpe.toml --only mutants`` on the RTL that decides a
-site line by its kept entries, gives these results:
+the bench must catch 26 and 14 of them. The latest run, the mutants check
+of ``make signoff-checks`` in run r14 (release 1.3), gives these results:
 
 .. list-table::
    :header-rows: 1
@@ -636,9 +634,9 @@ site line by its kept entries, gives these results:
      - Survived
      - Required
    * - All modules
-     - 29 of 30
+     - 30 of 30
      - 1
-     - 1
+     - 0
      - 26 of 30
    * - Control logic
      - 19 of 20
@@ -674,8 +672,9 @@ of the run that drew it, and the draw changed with the site fetch change.
        an odd tag the room kept for it, and its own room check, use the
        count stored for the even tag below it
      - Caught by the wide and narrow refetch case of ``btb_stress``
-       (`Wide and narrow refetches`_), applied by hand. The runs before that
-       case did not catch it.
+       (`Wide and narrow refetches`_), applied by hand and in sign-off's
+       mutants check of run r14. The runs before that case did not catch
+       it.
 
 An earlier site of a record is offered only from the buffer being unpacked,
 which is still filled, so that buffer is not free in either copy. The check in

@@ -134,3 +134,12 @@ one whose files made the run.
      - 0
      - 0 router markers; sign-off routing and drc pass
      - 63,000 synthesized cells, 10,414.5 um2 cell area, die 133.920 x 174.150 um
+   * - `r14 <r14_release_1_3.rst>`_
+     - 346bf37 (layout), 5abd6ac (views and figures)
+     - GDS and whole sign-off run with the release bars from a clean clone; release 1.3 signed off (SIGNOFF PASS, 31 passed)
+     - +12.4 (sign-off, SS)
+     - 0
+     - +1.4 at FF (sign-off)
+     - 0
+     - 0 router markers; sign-off routing and drc pass
+     - 61,627 synthesized cells, 10,388.3 um2 cell area, die 133.920 x 174.150 um

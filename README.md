@@ -6,50 +6,48 @@ duplicate hints, queues the rest, fetches each hint record and the code lines
 it lists from L2, predecodes all 16 slots of every line, and sends the
 branches it finds to the BTB two a cycle. One engine sits in each core. The
 block is implemented flat on the ASAP7 PDK at 850 MHz with seven
-`fakeregfile_128x64` macros and about 63,000 synthesized cells.
+`fakeregfile_128x64` macros and about 62,000 synthesized cells.
 
-<img src="runs/images/r13_routed.png" width="300" alt="Routed block">
+<img src="runs/images/r14_routed.png" width="300" alt="Routed block">
 
-This is **release 1.2** of the block, laid out again from RTL with two
-changes after freeze, each made for a failing test:
+This is **release 1.3** of the block, laid out again from RTL with one
+change after freeze, made for a failing test (design review R26):
 
-- `CTRL.FILTER_OFF` (bit 1 of CTRL, a performance debugging bit that decides
-  every hint new), which release 1.1 added as a functional ECO, is in the
-  RTL, model and bench.
-- Site fetches reserve no compaction room at issue. A site line is taken
-  into predecode when its mask fits in the compaction queue beside the
-  entries still waiting there, and is otherwise dropped and fetched again
+- Every site line enters predecode, and the fetch tracker takes or drops it
+  in the next cycle by its kept branches against the compaction queue's
+  room, instead of by its mask when it arrives
   ([specification](doc/interface.rst), "Compaction room" and "Refetch").
-  Before the change the line rate fell to 205 per 1000 cycles with masks of
-  16 slots at a tag round trip of 14 cycles. The bench's `workload` run
-  measures masks of 2 to 16 slots at round trips of 10 and 14 cycles, and a
+  The reservation counts kept entries, and a new request reuses the tag of
+  the line being taken when no other tag is free, so the tag round trip is
+  unchanged. With masks of 16 slots at a tag round trip of 14 cycles, four
+  lines of 16 kept branches and then 28 of none, repeated, gave 367 lines
+  per 1000 cycles without record responses on release 1.2's RTL and give
+  1000 now. The bench's `workload` run measures that burst, masks of 2 to
+  16 slots with two kept branches at round trips of 10 and 14 cycles, and a
   BTB stall that drops lines, and every case gives 1000
-  ([cases](runs/r12/line_rate.txt)).
+  ([cases](doc/verification.rst), "Line rate").
 
-Release 1.2 is **signed off** in run r13 ([record](runs/r13_release_1_2.rst)).
+Release 1.3 is **signed off** in run r14 ([record](runs/r14_release_1_3.rst)).
 Its layout was built by `make signoff SIGNOFF_ARGS=--release` in a clean
-clone of commit 182c797, whose first sign-off failed only the `rebuilt` and
-`record` checks, because the committed views and figures were still release
-1.1's and 1.0's. The run's figures were then recorded and its views
-committed (commit 2b04308), and `make signoff-checks SIGNOFF_ARGS=--release`
-on the same build ended in SIGNOFF PASS (31 passed; frozen, antenna and
-levels not applicable), with every project script passing. `handoff/` holds
-release 1.2's views. Every figure below comes from r13 unless its row names
-another run.
+clone of commit 346bf37. That clone still held release 1.2's bench and
+model, so its first sign-off failed the function checks and the two checks
+that compare the build with committed files, and passed the other 21. The
+clone was then fast-forwarded to the bench, model and specification of the
+change (ebf34b2), the run's figures were recorded and its views committed
+(5abd6ac), and `make signoff-checks SIGNOFF_ARGS=--release` on the same
+build ended in SIGNOFF PASS (31 passed; frozen, antenna and levels not
+applicable), with every project script passing. The figures in this README
+come from run r14 (layout of 346bf37, figures recorded at 5abd6ac). `handoff/` holds release
+1.3's views. Every figure below comes from r14 unless its row names another
+run.
 
-One rate loss found by review is open (design review R26): with masks of 16
-slots, bursts of lines of 16 kept branches that repeat lower the rate to
-0.35 lines a cycle even at two kept branches a line on average, because the
-lines in flight behind a drop are charged their whole mask. No bench run of
-this release has that pattern, and the specification states the loss.
-
-## Release 1.2
+## Release 1.3
 
 | | |
 | --- | --- |
-| Changes | `CTRL.FILTER_OFF` in the source; site lines taken by their mask against the compaction queue's waiting entries, dropped lines fetched again |
-| Commit of the layout | 182c797 |
-| Run | r13, `make signoff SIGNOFF_ARGS=--release` in a new clone with an empty build folder and an empty `HOME` ([record](runs/r13_release_1_2.rst)) |
+| Changes | site lines taken or dropped one cycle after predecode by their kept branches, the reservation by kept entries, the tag of the line being taken reused when no other is free (design review R26) |
+| Commit of the layout | 346bf37 |
+| Run | r14, `make signoff SIGNOFF_ARGS=--release` in a new clone with an empty build folder and an empty `HOME` ([record](runs/r14_release_1_3.rst)) |
 | Verdict | SIGNOFF PASS with `--release`: 31 passed; not applicable: frozen (nothing frozen), antenna (no rules in the kit), levels (no hardened block inside) |
 | Hand-off | GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, SDC for `func` and `shift` ([handoff/](handoff/README.md)), [integration notes](doc/integration.rst), [rebank note](doc/rebank.rst) |
 
@@ -57,39 +55,38 @@ this release has that pattern, and the specification states the loss.
 
 | Target | Specification | Result |
 | --- | --- | --- |
-| clk_core setup at SS, 5% OCV | 1176 ps, slack >= 0 | +5.6 ps, func mode, after 14 Vt swaps on the routed block |
-| Hold at SS, TT and FF | slack >= 0 | +8.5 ps (FF), +13.9 ps (TT), +20.2 ps (SS), both modes |
-| Shift mode at 200 MHz | slack >= 0 | setup +2003 ps, hold +8.5 ps |
-| Clock trees | from the south edge, balanced; port registers near the mean | clk_core port skew 24.4 ps (SS, limit 58.8), mean arrival 290.7 ps (SS); clock slew 33.3 ps (TT, limit 60); clocks check passes (16 of 16) |
+| clk_core setup at SS, 5% OCV | 1176 ps, slack >= 0 | +12.4 ps, func mode; the timing ECO found nothing to swap |
+| Hold at SS, TT and FF | slack >= 0 | +1.4 ps (FF), +5.8 ps (TT), +11.0 ps (SS), both modes, at the `l2_req_credit` input |
+| Shift mode at 200 MHz | slack >= 0 | setup +2032.8 ps, hold +1.4 ps |
+| Clock trees | from the south edge, balanced; port registers near the mean | clk_core port skew 18.8 ps (SS, limit 58.8), mean arrival 283.2 ps (SS); clock slew 35.4 ps (TT, limit 60); clocks check passes (16 of 16) |
 | Uncertainty | 35 ps setup, 8 ps hold | in the SDC, plus 20 ps between the clocks; sign-off's sdc check passes |
 | Port budgets | decode 470, L2 620 in / 530 out, BTB 590 in / 470 out, AXI 820 ps | in the SDC; sdc and constrained pass |
 | Slew | Liberty's limits | within them; electrical passes (13 of 13) |
-| Full scan | every flop on a chain | 16 chains (15 of 849 or 850 on clk_core, 69 on clk_cfg), 12,811 flops; shift run passes on the final database |
+| Full scan | every flop on a chain | 16 chains (15 of 849 or 850 on clk_core, 69 on clk_cfg), 12,816 flops; shift run passes on the final database |
 | Clock gating | | 153 ICG cells behind `bpe_clock_gate` (r01) |
-| Vt mix | SLVT at most 32% of cells | 7.0% (4,936 of 70,209 cells) in the final netlist |
-| Static IR drop | 3% per rail, bumps on the block's M9 (doc/integration.rst) | VDD 2.10% (14.7 mV), VSS 1.74% (12.2 mV); sign-off's ir passes |
-| Power | | 74.7 mW on the bench workload (sign-off's power check) |
-| Outline | 1.3 times taller than wide, 53% outside the keep-out; die area at most 23,323 um2 (goal) | 133.92 x 174.15 um (23,322 um2, sign-off's goals pass); 53.96% at the floorplan, 54.06% with the placed cells (project check) |
+| Vt mix | SLVT at most 32% of cells | 6.9% (4,769 of 69,266 cells) in the final netlist |
+| Static IR drop | 3% per rail, bumps on the block's M9 (doc/integration.rst) | VDD 2.13% (14.9 mV), VSS 1.74% (12.2 mV); sign-off's ir passes |
+| Power | | 74.5 mW on the bench workload (sign-off's power check) |
+| Outline | 1.3 times taller than wide, 53% outside the keep-out; die area at most 23,323 um2 (goal) | 133.92 x 174.15 um (23,322 um2, sign-off's goals pass); 53.72% at the floorplan, 53.82% with the placed cells (project check) |
 | Keep-out | north-east 0.2 W x 0.2 H, no cells, macros, pins or routing below M5 | empty of cells, macros, pins and M1 to M4 wires (project check); open on M1 to M4 in the LEF (abstract check) |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7; detailed route ended with 0 markers; sign-off's routing and drc pass |
 | Withdrawn `fakeram_256x128` | in no list, netlist or layout | absent from 257 files: platform copy, stage results, final database, hand-off views |
-| Hand-off views | GDS, LEF, netlist, Liberty and SPEF by corner, SDC by mode | built by `make`; committed views equal to a rebuild from r13's database (rebuilt 6 of 6); the views' own sessions and a session of their own within 1.0 ps of sign-off on all 72 paths |
+| Hand-off views | GDS, LEF, netlist, Liberty and SPEF by corner, SDC by mode | built by `make`; committed views equal to a rebuild from r14's database (rebuilt 6 of 6); the views' own sessions and a session of their own within 1.0 ps of sign-off on all 72 paths |
 | Entries to the BTB | at least 2000 per 1000 cycles | 2000 (bench) |
 | Hints through the filter | at least 1000 per 1000 cycles | 1000 (bench) |
-| Lines into predecode, times 16/slots | at least 1000 per 1000 cycles without record responses, at most two kept branches a line on average | 1000 (889 with records counted) in the workload run, which includes masks of 2 to 16 slots with two branches each at round trips of 10 and 14 cycles, and a BTB stall; not met for repeated bursts of 16-branch lines (R26, open) |
+| Lines into predecode, times 16/slots | at least 1000 per 1000 cycles without record responses, at most two kept branches a line on average | 1000 (889 with records counted), the lowest of the workload's window and 18 cases: masks of 2 to 16 slots with two kept branches each at round trips of 10 and 14 cycles, a BTB stall, and bursts of four lines of 16 kept branches and 28 of none at a round trip of 14 |
 | Insertion latency | at most 5 cycles | 2 (bench) |
 | Filter decision latency | at most 4 cycles | 4 (bench) |
-| Size | about 47,000 cells (estimate) | 63,000 synthesized, 57,777 without buffers and ties |
+| Size | about 47,000 cells (estimate) | 61,627 synthesized, 56,534 without buffers and ties |
 
 ### Closed and open
 
-Closed: the specification and review tables (R1 to R25, R27, R28), the
-reference model and bench (12 runs; coverage 99.6% of lines and branches;
-mutants 30 of 30 and 19 of 20 in control logic, the one survivor proved to
-change no output; nine planted faults, each caught), the routed and filled
-GDS from `make`, the whole sign-off run in both modes at every corner with
-the release bars, and the hand-off: views, integration notes and the rebank
-note. The project's own scripts pass on the final database of r13: scan
+Closed: the specification and review tables (R1 to R28), the reference
+model and bench (12 runs; coverage 99.6% of lines and branches; mutants
+30 of 30 and 19 of 20 in control logic, the one survivor proved to change no output; nine planted faults, each caught), the routed and filled GDS
+from `make`, the whole sign-off run in both modes at every corner with the
+release bars, and the hand-off: views, integration notes and the rebank
+note. The project's own scripts pass on the final database of r14: scan
 shift through all 16 chains, the four-state reset run, the project checks
 (utilization outside the keep-out, keep-out contents and routing, pin sides,
 macro orientation, chains, routing layers, withdrawn macro), every bad input
@@ -98,24 +95,31 @@ sign-off, the Vt mix and the record unpacker proof.
 
 Open:
 
-- Design review R26 (above). A fix that takes a line by its kept branches in
-  the cycle after predecode is on the branch `r26-kept-admission`, outside
-  this release. Its bench, coverage, mutants and planted faults pass, and the
-  burst case gives 1000 there (368 on this release's RTL). A trial of it to
-  global route gave setup +4.4 ps and hold +8.7 ps there, against the
-  release's +9.7 and +12.4 (r13 record); it was not routed.
-- No timing at the top was run, and the Liberty views were not timed inside
-  a top. The setup margin at SS is +5.6 ps, so the top must check the block's
-  ports with its own drivers and wires.
-- No second layout of release 1.2 was run: the `rebuilt` check compared the
-  committed views with views written again from r13's database.
+- The hold margin at FF is +1.4 ps, at the `l2_req_credit` input to its
+  register (the views' own FF session, without input drivers, gives
+  +1.0 ps), and the setup margin at SS is +12.4 ps. No timing at the top was
+  run, and the Liberty views were not timed inside a top, so the top must
+  check the block's ports with its own drivers and wires.
+- No second layout of release 1.3 was run: the `rebuilt` check compared the
+  committed views with views written again from r14's database.
+- The model bounds the compaction queue from the ports, so a site line
+  between its bounds stays open until the ports show whether it was taken.
+  In the burst case most lines are open, and that case is judged by its
+  rate ([verification plan](doc/verification.rst)).
 
 Noted: the register-file macros are black boxes in drc and lvs, and paths
 through them use typical-only timing views (sign-off's notes). The cell
-count is 34% above the plan's estimate (see r01). Flat timing across a
+count is 31% above the plan's estimate (see r01). Flat timing across a
 hierarchy does not apply, because the block has one level.
 
 ## Earlier releases
+
+Release 1.2 (run r13, [record](runs/r13_release_1_2.rst)) took site lines
+by their mask against the compaction queue's waiting entries, with
+`CTRL.FILTER_OFF` in the RTL, and was signed off by `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of 182c797 and a second pass at
+2b04308 (SIGNOFF PASS). It lost the line rate in the burst case of design
+review R26.
 
 Release 1.1 (run r11, [record](runs/r11_release_1_1.rst)) was release 1.0's
 routed database with `CTRL.FILTER_OFF` added as a functional ECO ([ECO
@@ -135,17 +139,17 @@ of r13.
 ## Rebuilding the hand-off
 
 From a clean checkout on the build machine (15 cores, 47 GB; detailed
-routing peaks at 29.9 GB):
+routing peaks at 29.2 GB):
 
     ln -s /var/cache/bpe-build build       # optional: keep the build outside the checkout
     make                                   # every stage, then the hand-off views in build/handoff
     make signoff SIGNOFF_ARGS=--release    # the same from clean, then sign-off and the project's scripts
     make views                             # copy the committed views from build/handoff into handoff/
 
-In run r13 the stages took 116 s (synthesis), 63 s (floorplan), 424 s
-(global placement), 79 s (placement), 375 s (clock trees), 806 s (global
-route), 8,132 s (detailed route on 14 threads), 201 s (finish) and 362 s
-(ECO), and `make signoff` took 3 h 32 min in all. `make handoff-check`
+In run r14 the stages took 104 s (synthesis), 60 s (floorplan), 372 s
+(global placement), 71 s (placement), 294 s (clock trees), 605 s (global
+route), 7,680 s (detailed route on 14 threads), 231 s (finish) and 356 s
+(ECO), and `make signoff` took 3 h 24 min in all. `make handoff-check`
 (4 min) and `make measure-clocks` (2 min) run on the built views.
 
 These times vary by half from one build machine of the same kind to
@@ -161,12 +165,14 @@ the route.
 RTL freeze is declared at commit 9dff396 with `PREDECODE_SLOTS` = 16,
 60,586 synthesized cells, die 133.92 x 174.15 um and core 129.60 x 168.48 um
 (details in doc/plan.rst). After freeze an RTL change needs a reason from a
-report, a review or a failing test, written in its commit. Three were made:
+report, a review or a failing test, written in its commit. Four were made:
 the 8-slot configuration was removed (review row R17, commit 57bd319; the
 synthesized netlist stayed byte-identical), `CTRL.FILTER_OFF` went into the
-source (85eba2f, release 1.1's ECO), and site fetches were changed for the
-failing line-rate cases (85eba2f and 4e724e0). The die stays 133.92 x
-174.15 um.
+source (85eba2f, release 1.1's ECO), site fetches were changed for the
+failing line-rate cases (85eba2f and 4e724e0), and site lines are taken by
+their kept branches after predecode for the failing burst case of review
+row R26 (7865c54, with the timing of the room check in 346bf37). The die
+stays 133.92 x 174.15 um.
 
 ## Tools
 
