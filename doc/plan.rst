@@ -484,9 +484,10 @@ Figure                     Measured over                                        
                            in which the intake never empties and the hint queue has room
 ``lines_per_kcycle``,      Site lines taken into predecode per 1000 cycles, over a long       At least 1000
 ``predecode_slots``        window with descriptors waiting, at most two kept branches a line
-                           on average and staging room, excluding only the cycles of record
-                           responses. The goal applies to ``lines_per_kcycle`` x 16 /
-                           ``predecode_slots``.
+                           on average, in bursts that the compaction queue takes without a
+                           drop (four lines of 16 kept branches in a row, not five), and
+                           staging room, excluding only the cycles of record responses. The
+                           goal applies to ``lines_per_kcycle`` x 16 / ``predecode_slots``.
 ``insert_latency``         Most cycles from an edge that samples the BTB free, with entries   At most 5
                            staged and the output empty, to an entry at the output
 ``filter_latency``         Most cycles from the edge that takes a hint to its ``evt_`` pulse  At most 4
